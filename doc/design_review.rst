@@ -1,0 +1,176 @@
+=========================
+GMP ingress design review
+=========================
+
+1 Result
+========
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. Rows R1 to R11 of the following table
+are their findings, with the fix now in the plan or the reason for none,
+and the test or run that covers each one. Rows C1 and C2 record two changes
+made to the architecture after that review, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 32-slot ODUflex. The drain reads row 4 of slot 0 at cycle 48, but
+       the next beat of slot 0 rewrote its entry at cycle 32. Tributaries
+       of 22 slots or more lose bytes.
+     - high
+     - Bytes that the next beat of a slot would overwrite before the drain
+       reads them are copied to a spill store of 48 bytes (plan, sections
+       2.2 and 4.6, as changed by C2).
+     - ``test=multislot`` with 1, 2, 8, 21, 22 and 32 slots and a mixed
+       map, byte for byte. Spill tests of ``tests/test_gmp_model.py``
+   * - R2
+     - 256 in-phase ODU0s emit 64 words on consecutive ``lclk`` edges,
+       4.5 more than ``cclk`` reads, with about 3 more in flight each way
+       through the synchronizers, so an 8-entry FIFO reads full and drops
+       words. A plain binary-to-Gray pointer fails at depths 6, 10, 12 and
+       14 (at 12 the wrap from 11 to 0 changes three bits).
+     - high
+     - FIFO of 12 entries. Pointers count 0 to 23 as the Gray codes of
+       indices 4 to 27, one bit per step including the wrap (plan, section
+       4.5).
+     - ``test=workload``, which fails on any FIFO drop. ``test=overflow``
+       with a slow ``cclk``. Pointer code test of
+       ``tests/test_gmp_model.py``
+   * - R3
+     - With bank = w[0], in-phase ODU0s write about 30 consecutive words of
+       one index into one bank. With writes first, reads of that bank wait
+       up to 67 cycles and 4 to 15% of cells are lost. A lone 32-slot
+       tributary stretches a cell read to 9 cycles and its latency past
+       15.
+     - high
+     - Bank = w[0] XOR slot[0] XOR half (plan, section 2.4).
+     - ``test=workload`` with no ring drop allowed. ``test=latency`` with an
+       ODU0 and a lone 32-slot tributary
+   * - R4
+     - A ``cclk`` reset alone clears the read pointer of the top while the
+       ring cursor of the partition keeps alternating, so sequence 44
+       leaves before 43 from then on. A line reset alone restarts the
+       sequence at 0 although the plan said it continues. The FIFO read side
+       sees 11 stale entries after its pointer clears.
+     - high
+     - The cell path of a port is cleared as one unit on either reset,
+       through a handshake that clears both FIFO pointers. Sequence numbers
+       restart at 0 (interface specification, section 9).
+     - ``test=reset_line``, ``test=reset_core`` and ``test=reset_apb``, each
+       in mid-traffic with an APB access in the first cycle after the reset
+   * - R5
+     - With one cell register per slice, the next read starts only after
+       ``cell_out`` takes the cell. With all slices busy a slice gets a turn
+       every 15 to 16 cycles, under the 0.089 cells per cycle that a full
+       port needs, and in-phase bursts overflow the rings.
+     - medium
+     - ``cell_out`` holds a two-entry pool and frees the slice register as
+       it takes the cell. The top flop budget counts the pool (plan,
+       section 4.8).
+     - ``test=workload`` with no ring drop allowed. Flop count of the top
+       at the first synthesis
+   * - R6
+     - ΣCnD is a running sum. With CnD = 1 in each multiframe, adding ΣCnD
+       itself gains 55 bytes in 10 multiframes instead of 10, and the stamps
+       drift.
+     - medium
+     - The phase count adds the change since the last ΣCnD whose CRC-5
+       matched (interface specification, section 4.6).
+     - ``test=multiframe`` with ΣCnD changes over several multiframes and
+       one CRC-5 error
+   * - R7
+     - G.709 maps ODU1 and ODU2 into OPU3 by AMP (ODTU13, ODTU23), whose JC
+       bytes fail the CRC-8 here in each multiframe. An ODU2 at +20 ppm
+       over a server at −20 ppm needs a Cm above P, and G.709 allows any
+       slot set, not only consecutive slots.
+     - high as stated
+     - No change to the function, because the block is defined as a GMP
+       demapper for all its tributary types, with the slots of a
+       multi-slot tributary updating it back to back. The interface
+       specification (sections 1 and 8.1) and the integration notes
+       (section 6) state the restriction to GMP-mapped tributaries in
+       consecutive slots, and that a Cm above P is a JC error.
+     - ``test=jc_errors``, including a Cm above P
+   * - R8
+     - A 60 ps SRAM clock advance at SS is about 33 ps at FF. With 31 to
+       37 ps of clock-to-Q, the 50 ps memory hold plus 10 ps uncertainty
+       misses by up to 12 ps, and a buffer on each of the 2,016 memory
+       inputs would take half the hold-buffer budget of the top.
+     - medium
+     - Advance of at least 45 ps at FF (about 80 ps at SS), RVT launch
+       flops, SRAM clock pins reported apart from the register skew (plan,
+       section 6).
+     - Hold report at FF on the memory pins. Hold-buffer area script at the
+       top
+   * - R9
+     - The first outline (255 × 410 um die, 165 × 46 um partitions) gives
+       the top 40% utilization instead of 52%, and a 75 um east region makes
+       the die too short for the partition column.
+     - medium
+     - The partition pitch floats above the bank height and the outline is
+       derived from both utilization targets. New estimate 168 × 45 um
+       partitions, 4 um channels, about 243 × 390 um die (plan, section
+       4.9).
+     - Utilization script at placement of both levels. Outline reported at
+       RTL freeze
+   * - R10
+     - Eight partitions decoding ``paddr[8:0]`` fill all 4,096 bytes of
+       ``paddr[11:0]``, so the top registers alias a partition.
+     - medium
+     - Partitions decode ``paddr[7:0]``, port p at 0x100·p, top registers
+       from 0x800 (interface specification, section 7.2).
+     - ``test=apb`` over all registers of both levels and unmapped
+       addresses
+   * - R11
+     - The per-tributary state alone is near 4,600 flops, and the first
+       design (double slot buffer, 16-entry FIFO, slot-map shadow) exceeds
+       the 8,000 flops that four chains of 2,000 hold.
+     - medium
+     - Flop budgets of 8,000 and 12,000 per level, no slot-map shadow (map
+       writes refused while enabled), FIFO of 12 entries. The estimate of
+       the plan (section 4.8) is still about 9,000 for the partition, so
+       this finding stays open until the count at the first synthesis.
+     - Flop count per level at the first synthesis. Scan chain lengths
+       after scan insertion
+   * - C1
+     - The slot-turn scheduler of the ring slice serves a cell only at the
+       turn of its slot. A turn pointer that steps one slot a cycle leaves a
+       lone cell waiting up to 31 cycles, over the 15-cycle bound, and one
+       that jumps to the next pending slot needs a 32-way search in the
+       pick cycle.
+     - medium
+     - The slice reads its cells in completion order, oldest first, from a
+       queue of locations. Order per tributary is kept, and each tributary
+       gets a share of the port in proportion to its cells (plan, section
+       2.4).
+     - ``test=latency``, ``test=workload``, ``test=multislot`` and
+       ``test=backpressure``
+   * - C2
+     - The fix of R1 streamed the first row of each round into the residue.
+       For a 32-slot tributary the first row of the next round arrives from
+       cycle 32, while the previous round drains until cycle 52, so its
+       bytes enter the residue ahead of earlier client bytes.
+     - high
+     - ``byte_pack`` keeps all five rows of the latest beat of each slot
+       and drains each round of a tributary in client order after its last
+       beat, up to 8 bytes a cycle and crossing rows within a cycle. The
+       48-byte spill store takes the bytes of entries rewritten before the
+       drain reaches them, at most 44 bytes (rows 1 to 4 of the first slots
+       of a 32-slot tributary). See plan, sections 2.2 and 4.6.
+     - ``test=multislot``. Spill tests of ``tests/test_gmp_model.py``
+
+The reviewers also recomputed the following and found them sound: the cell
+bus load of 71.1%, the 0.9298 ns line period at +20 ppm, the bank capacity
+and the 46-bit stamp entry with its write mask, the bank load of 62%, the
+uncontended latency of about 11 cycles, the pin counts of the east edge,
+the partition east edge and the north edge, the boundary budgets, the split
+of the IR-drop limit, the polarity of the lockup latches, and ``scan_en``
+being held only in mode func.

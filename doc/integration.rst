@@ -1,0 +1,215 @@
+=============================
+GMP ingress integration notes
+=============================
+
+1 Design
+========
+
+``gmp_ingress`` is delivered as one hard block in the ASAP7 PDK. It contains
+eight placements of the hardened partition ``gmp_port`` (``u_port0`` to
+``u_port7``), 16 ``fakeram_256x64`` banks and 8 ``fakeregfile_32x46`` stamp
+RAMs, all from the kit. The outline is a rectangle 1.6 times as tall as
+wide, with the partitions in one column on the west edge and the memories
+and top logic to the east. The function is given in the GMP ingress
+interface specification and the structure and budgets in the GMP ingress
+block plan.
+
+2 Hand-off views
+================
+
+Each level has a flow that runs synthesis and then the
+stage scripts under ``flow/`` to the final stage. The views of a level are
+written to ``build/<level>/final/``, where ``<level>`` is ``gmp_port`` or
+``gmp_ingress``. ``make signoff`` rebuilds both levels from a clean checkout
+and runs the sign-off checks. The views are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File in ``build/<level>/final/``
+     - Note
+   * - Layout
+     - ``<level>.gds``
+     - The kit has no layout for the SRAMs, which stay as empty cells to be
+       merged at chip level
+   * - Abstract
+     - ``<level>.lef``
+     - Pins, obstructions and supply pins
+   * - Timing model
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - One per corner
+   * - Netlist
+     - ``<level>.v``
+     - After scan insertion and the final ECO
+   * - Parasitics
+     - ``<level>_<corner>.spef``
+     - One per corner
+   * - Constraints
+     - ``<level>.sdc``, with the sources in ``constraints/<level>/``
+     - ``func.sdc`` and ``shift.sdc``, one per mode
+
+The scan chain description of each level (order, clock domain, length and
+inversion of each chain) is written to ``build/<level>/scan_chains.json``.
+The hold report per level comes from the hold-buffer script under
+``scripts/``.
+
+3 Pins and edges
+================
+
+The pins of the block are grouped by interface in the following table. The
+budgets apply in mode func and are given against the clock named. In mode
+shift all pins are timed at 4 ns each way against ``tclk``. Each pin is
+timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 12 10 18
+
+   * - Interface
+     - Pins
+     - Edge
+     - Count
+     - Budget
+   * - Line port p
+     - ``lclk<p>``, ``lrst<p>_n``, ``line<p>_valid``, ``line<p>_slot[4:0]``,
+       ``line<p>_data[39:0]``, ``line<p>_mfs``, ``line<p>_jc_valid``,
+       ``line<p>_jc_index[2:0]``, ``line<p>_jc[7:0]``
+     - west, beside partition p
+     - 61 per port
+     - input 370 ps against ``lclk<p>``
+   * - Cell bus
+     - ``cell_valid``, ``cell_data[511:0]``, ``cell_ready``
+     - east
+     - 514
+     - 455 ps each way against ``cclk``
+   * - APB3
+     - ``pclk``, ``prst_n``, ``psel``, ``penable``, ``pwrite``,
+       ``paddr[11:0]``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
+       ``pslverr``
+     - north
+     - 83
+     - 1.8 ns each way against ``pclk``
+   * - Core
+     - ``cclk``, ``crst_n``
+     - north
+     - 2
+     -
+   * - Test
+     - ``tclk``, ``test_mode``, ``scan_en``, ``scan_in[37:0]``,
+       ``scan_out[37:0]``
+     - north
+     - 79
+     - 4 ns each way against ``tclk``, mode shift
+
+Port 0 is at the south end of the west edge. The line framer of each port
+must sit next to its pins, because the 370 ps budget leaves no time for a
+route across the die. The cell bus budget assumes a fabric interface across
+the die. Pins on the west and east edges are planned on M4, and pins on the
+north edge on M5. The block routes signals on M1 to M7, so the chip can
+route over it from M8 up.
+
+4 Clocks and modes
+==================
+
+The block has the clock pins of the following table. All clocks are
+asynchronous to each other, and the block makes no assumption about their
+phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Pin
+     - Rate
+     - Use
+   * - ``lclk0`` to ``lclk7``
+     - 1,075.46 MHz, ±20 ppm
+     - Recovered clock of each line framer
+   * - ``cclk``
+     - 1,000 MHz
+     - Core clock, also the clock of the cell bus
+   * - ``pclk``
+     - 250 MHz
+     - APB clock
+   * - ``tclk``
+     - 100 MHz
+     - Scan shift clock from the test controller
+
+The mode is set by ``test_mode`` and ``scan_en`` as in the interface
+specification, section 3.2. ``test_mode`` must be static within a mode and
+``scan_en`` must be 0 in mode func. In mode shift, ``tclk`` replaces the
+other clocks through the multiplexers inside the block, so the other clock
+pins may run or stop. In mode func, ``tclk`` may toggle or be held. The
+``cclk`` and ``pclk`` trees are balanced through the partitions inside the
+block, and their insertion delay from the pin is planned at 595 ps at most.
+
+5 Reset rules
+=============
+
+``lrst<p>_n``, ``crst_n`` and ``prst_n`` are active low and may be asserted
+and released at any time, in any order and each one alone. The block
+synchronizes each of them into its domains, so no reset needs to be
+synchronous at the pin. The rules are:
+
+* the domain clock must run while its reset is asserted, because assertion
+  is synchronized too,
+* a reset must stay asserted for at least four cycles of its domain clock,
+* ``lrst<p>_n`` affects port p only, ``crst_n`` the cell paths of all ports
+  and the top ``cclk`` logic, and ``prst_n`` all registers, which disables
+  all ports (interface specification, section 9).
+
+After ``prst_n``, software must write the slot maps and enable the ports
+again. After ``lrst<p>_n`` or ``crst_n``, the registers keep their values
+and traffic resumes without an APB access, but each affected tributary
+restarts its sequence numbers at 0, which the egress sees as a restart. An
+APB access in the first ``pclk`` cycle after a reset ends is served
+(interface specification, section 9.6). In mode shift the reset pins have
+no effect on the chains.
+
+6 Tributary mapping
+===================
+
+The block demaps GMP only. Each tributary must be GMP-mapped into
+consecutive slots of one port, with its word size equal to its slot count.
+The following cases are not supported:
+
+* AMP-mapped tributaries, such as ODU1 in ODTU13 and ODU2 in ODTU23, whose
+  JC bytes fail the Cm check in each multiframe,
+* tributaries spread over slots that are not consecutive,
+* a client that needs a Cm above P = 15,232, which is refused as a JC error.
+
+The framer must send slots in cyclic order, put ``line_mfs`` on a beat of
+slot 0, send the JC bytes of a tributary on its last slot, and keep the JC1
+to JC3 bytes (and JC4 and JC5) of one slot together (interface
+specification, section 4.5). Two adjacent tributaries are separated by
+setting SLOT_FIRST on the first slot of the second.
+
+7 Known limits
+==============
+
+The limits that integration must plan around are the following.
+
+* The line has no backpressure. Beats that arrive while a port is disabled
+  or in line reset are lost, and so are the words produced while its cell
+  path is being cleared.
+* A slot map can change only while its port is disabled, so a map change
+  interrupts all tributaries of that port.
+* The rings hold two cells per slot. At full load, ``cell_ready`` held low
+  for more than about 700 ``cclk`` cycles drops cells (estimate from the
+  720-cycle reuse time of a ring location). Drops are counted per port in
+  RING_DROPS_p.
+* The crossing FIFOs are sized for ``cclk`` at 1,000 MHz. A slower ``cclk``
+  drops words at full load, counted in FIFO_DROPS.
+* Cells of different tributaries leave in no fixed order. Only the order
+  within a tributary is kept.
+* The latency bound of 15 ``cclk`` cycles holds without contention. Under
+  load a cell may wait for the other cells of its port and for the bus.
+* The port error counters saturate at 0xFFFF and clear only on enable or a
+  line reset.
+* The ASAP7 SRAM views are abstract and typical only, so the memory timing
+  and the IR drop of the memories are estimates. A chip that uses real
+  memories must rerun the memory paths with their views.
+* The sign-off state of each level is given in the README and under
+  ``runs/``.
