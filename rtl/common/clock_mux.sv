@@ -1,0 +1,14 @@
+// ============================================================================
+// clock_mux.sv  Static selection of functional or test clock
+// ============================================================================
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule

@@ -1,0 +1,213 @@
+// ============================================================================
+// port_regs.sv  APB registers and error counters of one port
+// ============================================================================
+
+module port_regs (
+  input  logic        pclk,
+  input  logic        pclk_reset,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [7:0]  paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+  input  logic        flushing,
+
+  input  logic        lclk,
+  input  logic        lclk_reset,
+  output logic        line_enable,
+  output logic [31:0] slot_active,
+  output logic [31:0] slot_first,
+  input  logic        cm_error,
+  input  logic        cnd_error,
+  input  logic        fifo_drop
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam logic [7:0]  CTRL_OFFSET        = 8'h00;
+  localparam logic [7:0]  STATUS_OFFSET      = 8'h04;
+  localparam logic [7:0]  SLOT_ACTIVE_OFFSET = 8'h08;
+  localparam logic [7:0]  SLOT_FIRST_OFFSET  = 8'h0C;
+  localparam logic [7:0]  CM_ERRORS_OFFSET   = 8'h10;
+  localparam logic [7:0]  CND_ERRORS_OFFSET  = 8'h14;
+  localparam logic [7:0]  FIFO_DROPS_OFFSET  = 8'h18;
+
+  localparam int          COUNTERS           = 3;
+  localparam int          CM_COUNTER         = 0;
+  localparam int          CND_COUNTER        = 1;
+  localparam int          DROP_COUNTER       = 2;
+  localparam logic [15:0] COUNT_LIMIT        = 16'hFFFF;
+
+  function automatic logic [15:0] binary_to_gray(input logic [15:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    logic [15:0] value;
+    value[15] = gray[15];
+    for (int i = 14; i >= 0; i--) begin
+      value[i] = value[i+1] ^ gray[i];
+    end
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Enable and status crossings
+  // --------------------------------------------------------------------------
+
+  logic ctrl_enable;
+  logic line_enabled_status;
+  logic flushing_status;
+
+  sync_cell u_enable_sync (
+    .clk (lclk),
+    .d   (ctrl_enable),
+    .q   (line_enable)
+  );
+
+  sync_cell u_line_enabled_sync (
+    .clk (pclk),
+    .d   (line_enable),
+    .q   (line_enabled_status)
+  );
+
+  sync_cell u_flushing_sync (
+    .clk (pclk),
+    .d   (flushing),
+    .q   (flushing_status)
+  );
+
+  // --------------------------------------------------------------------------
+  // Error counters (lclk)
+  // --------------------------------------------------------------------------
+
+  logic                line_enable_q;
+  logic                counter_clear;
+  logic [COUNTERS-1:0] count_event;
+  logic [15:0]         count_value     [COUNTERS];
+  logic [15:0]         count_gray      [COUNTERS];
+  logic [15:0]         count_gray_sync [COUNTERS];
+
+  assign count_event[CM_COUNTER]   = cm_error;
+  assign count_event[CND_COUNTER]  = cnd_error;
+  assign count_event[DROP_COUNTER] = fifo_drop;
+
+  always_ff @(posedge lclk) begin
+    line_enable_q <= line_enable;
+  end
+
+  assign counter_clear = lclk_reset | (line_enable & ~line_enable_q);
+
+  // The binary copy only feeds the increment. The Gray copy is the one that
+  // crosses, so it must come straight from a flop.
+  always_ff @(posedge lclk) begin
+    for (int n = 0; n < COUNTERS; n++) begin
+      if (counter_clear) begin
+        count_value[n] <= '0;
+        count_gray[n]  <= '0;
+      end else if (count_event[n] && count_value[n] != COUNT_LIMIT) begin
+        count_value[n] <= count_value[n] + 16'd1;
+        count_gray[n]  <= binary_to_gray(count_value[n] + 16'd1);
+      end
+    end
+  end
+
+  // counters into pclk
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    for (genvar i = 0; i < 16; i++) begin : g_bit
+      sync_cell u_sync (
+        .clk (pclk),
+        .d   (count_gray[n][i]),
+        .q   (count_gray_sync[n][i])
+      );
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // APB decode (pclk)
+  // --------------------------------------------------------------------------
+
+  logic        setup_phase;
+  logic        write_commit;
+  logic        slot_map_locked;
+  logic [31:0] read_value;
+  logic        address_error;
+  logic        write_refused;
+
+  assign setup_phase     = psel & ~penable;
+  assign write_commit    = psel & penable & pwrite & ~pslverr;
+  assign slot_map_locked = ctrl_enable | line_enabled_status;
+  assign pready          = 1'b1;
+
+  always_comb begin
+    read_value    = '0;
+    address_error = 1'b0;
+    write_refused = 1'b0;
+    case (paddr)
+      CTRL_OFFSET: begin
+        read_value[0] = ctrl_enable;
+      end
+      STATUS_OFFSET: begin
+        read_value[0] = line_enabled_status;
+        read_value[1] = flushing_status;
+        write_refused = 1'b1;
+      end
+      SLOT_ACTIVE_OFFSET: begin
+        read_value    = slot_active;
+        write_refused = slot_map_locked;
+      end
+      SLOT_FIRST_OFFSET: begin
+        read_value    = slot_first;
+        write_refused = slot_map_locked;
+      end
+      CM_ERRORS_OFFSET: begin
+        read_value[15:0] = gray_to_binary(count_gray_sync[CM_COUNTER]);
+        write_refused    = 1'b1;
+      end
+      CND_ERRORS_OFFSET: begin
+        read_value[15:0] = gray_to_binary(count_gray_sync[CND_COUNTER]);
+        write_refused    = 1'b1;
+      end
+      FIFO_DROPS_OFFSET: begin
+        read_value[15:0] = gray_to_binary(count_gray_sync[DROP_COUNTER]);
+        write_refused    = 1'b1;
+      end
+      default: begin
+        address_error = 1'b1;
+      end
+    endcase
+  end
+
+  // read data and error, setup phase
+  always_ff @(posedge pclk) begin
+    if (pclk_reset) begin
+      prdata  <= '0;
+      pslverr <= 1'b0;
+    end else if (setup_phase) begin
+      prdata  <= pwrite ? '0 : read_value;
+      pslverr <= address_error | (pwrite & write_refused);
+    end
+  end
+
+  // register writes, access phase
+  always_ff @(posedge pclk) begin
+    if (pclk_reset) begin
+      ctrl_enable <= 1'b0;
+      slot_active <= '0;
+      slot_first  <= '0;
+    end else if (write_commit) begin
+      case (paddr)
+        CTRL_OFFSET:        ctrl_enable <= pwdata[0];
+        SLOT_ACTIVE_OFFSET: slot_active <= pwdata;
+        SLOT_FIRST_OFFSET:  slot_first  <= pwdata;
+        default:            ;
+      endcase
+    end
+  end
+
+endmodule
