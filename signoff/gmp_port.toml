@@ -1,0 +1,168 @@
+# ==============================================================================
+# gmp_port.toml  Sign-off configuration of the gmp_port partition
+# ==============================================================================
+
+include = "signoff/gmp_port.limits.toml"
+design  = "designs/gmp_port.json"
+
+[files]
+synth = "build/gmp_port/synth.v"
+odb   = "build/gmp_port/6_final.odb"
+gds   = "build/gmp_port/final/gmp_port.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/gmp_port/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gmp_port/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+# The partition holds no SRAM, but the top's testbench that tests it in place
+# does. The kit's models are wrong for both, so the project's own stand in.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The partitions stack in the top's west column, so the line pins sit on the
+# block's west edge. The framer's 370 ps at the top's pins grows by 30 ps for
+# the top's port buffer and the abutting wire.
+[[timing.port]]
+name      = ["line*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+against   = "mean"
+
+# wd_ready comes from a register of ring slice p, east of bank A (16.7 um
+# wide), which leaves the partition 670 ps of the 973 ps cclk budget for the
+# FIFO pop and the output-register load.
+[[timing.port]]
+name      = ["wd_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+against   = "mean"
+
+# The word leaves cclk flops at the east edge and crosses bank A to ring slice
+# p, which decodes the cell location and word index into bank select and
+# pending state before its registers. Half the period goes to the top.
+[[timing.port]]
+name      = ["wd_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.500]
+against   = "mean"
+
+# The APB slice is decoded in ingress_regs from the top's north pins, which the
+# top budgets at 1.8 ns. Routing from the north edge down to port 0 (about
+# 400 um) and the decode or read mux add up to 0.6 ns each way.
+[[timing.port]]
+name      = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes     = ["func"]
+input_ns  = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+against   = "mean"
+
+# The tester's 4 ns at the top's north pins plus up to 1 ns of routing and
+# port buffers across the top to the partition's east edge.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+against   = "mean"
+
+# Every other data port in shift, as at the top.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against   = "mean"
+
+# Every port, clocks included: outside driver and load, as at the top.
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches four chains after synthesis, while the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the flow places where a scan chain passes from one clock tree to the next"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["pready"]
+reason = "APB3 ready is tied to 1 because every access completes without wait states"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["lrst_n", "crst_n", "prst_n"]
+modes  = ["func"]
+reason = "each raw reset enters the reset_sync of the one domain that uses it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["lrst_n", "crst_n", "prst_n"]
+modes  = ["shift"]
+reason = "in test every reset_sync runs on tclk and still takes its raw reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cross_fifo.write_gray", "u_cross_fifo.read_gray"]
+reason = "FIFO pointers as Gray codes, each bit through its own sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cross_fifo.clear_request", "u_cross_fifo.clear_ack", "u_cross_fifo.line_clear_pending"]
+reason = "four-phase request and acknowledge of the cell-path clear, and the line side's clear cause"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_regs.ctrl_enable", "u_port_regs.u_enable_sync.q", "u_cross_fifo.flushing"]
+reason = "levels: CTRL.ENABLE into lclk, and LINE_ENABLED and FLUSHING back into pclk for STATUS"
+
+# Synthesis merges the top bit of a counter's Gray copy with its binary copy,
+# since the two are equal, so that bit crosses under the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port_regs.count_gray", "u_port_regs.count_value[0][15]"]
+reason = "error counters as Gray codes, each bit through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cross_fifo.storage"]
+to     = ["u_cross_fifo.wd_entry"]
+reason = "FIFO words, loaded into the output register only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port_regs.slot_active", "u_port_regs.slot_first"]
+reason = "the slot map is written only while the port and its line side are disabled, and read only while the synchronized enable is set"
