@@ -1,0 +1,241 @@
+// ============================================================================
+// cross_fifo.sv  Word crossing from lclk to cclk with path clear
+// ============================================================================
+
+module cross_fifo (
+  input  logic         lclk,
+  input  logic         line_clear,
+  input  logic         write_valid,
+  input  logic [101:0] write_entry,
+  output logic         path_clear_l,
+  output logic         drop_pulse,
+
+  input  logic         cclk,
+  input  logic         cclk_reset,
+  input  logic         wd_ready,
+  output logic         wd_valid,
+  output logic [101:0] wd_entry,
+  output logic         wd_flush,
+  output logic         flushing
+);
+
+  // --------------------------------------------------------------------------
+  // Sizes and pointer code
+  // --------------------------------------------------------------------------
+
+  localparam int         FIFO_DEPTH    = 12;
+  localparam int         ENTRY_WIDTH   = 102;
+  localparam logic [5:0] POINTER_RANGE = 6'd24;
+  localparam logic [4:0] LAST_POINTER  = 5'd23;
+  localparam logic [4:0] CODE_OFFSET   = 5'd4;
+  localparam logic [4:0] START_GRAY    = 5'b00110;
+
+  // 15 cclk cycles outlast a late acknowledge for lclk up to four times slower.
+  localparam logic [3:0] QUIET_CYCLES  = 4'd15;
+
+  // Pointers 0..23 map to reflected Gray indices 4..27. The two ends of that
+  // range are mirror images, so the wrap from 23 to 0 also flips one bit.
+  function automatic logic [4:0] pointer_to_gray(input logic [4:0] pointer);
+    logic [4:0] code_index;
+    code_index = pointer + CODE_OFFSET;
+    return code_index ^ (code_index >> 1);
+  endfunction
+
+  function automatic logic [4:0] gray_to_pointer(input logic [4:0] gray);
+    logic [4:0] code_index;
+    code_index[4] = gray[4];
+    for (int i = 3; i >= 0; i--) begin
+      code_index[i] = code_index[i+1] ^ gray[i];
+    end
+    return code_index - CODE_OFFSET;
+  endfunction
+
+  function automatic logic [4:0] next_pointer(input logic [4:0] pointer);
+    return (pointer == LAST_POINTER) ? 5'd0 : pointer + 5'd1;
+  endfunction
+
+  function automatic logic [3:0] entry_index(input logic [4:0] pointer);
+    return (pointer >= 5'(FIFO_DEPTH)) ? 4'(pointer - 5'(FIFO_DEPTH)) : pointer[3:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+
+  logic [ENTRY_WIDTH-1:0] storage [FIFO_DEPTH];
+
+  logic [4:0] write_pointer;
+  logic [4:0] write_gray;
+  logic       write_accept;
+  logic       write_drop;
+
+  always_ff @(posedge lclk) begin
+    if (write_accept) begin
+      storage[entry_index(write_pointer)] <= write_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write side (lclk)
+  // --------------------------------------------------------------------------
+
+  logic [4:0] read_gray;
+  logic [4:0] read_gray_sync;
+  logic [4:0] read_pointer_sync;
+  logic [5:0] fill_level;
+  logic       fifo_full;
+
+  logic       clear_request;
+  logic       clear_request_sync;
+  logic       clear_ack;
+  logic       line_clear_pending;
+
+  // read pointer into lclk
+  for (genvar i = 0; i < 5; i++) begin : g_read_gray_sync
+    sync_cell u_sync (
+      .clk (lclk),
+      .d   (read_gray[i]),
+      .q   (read_gray_sync[i])
+    );
+  end
+
+  sync_cell u_request_sync (
+    .clk (lclk),
+    .d   (clear_request),
+    .q   (clear_request_sync)
+  );
+
+  // fill level seen from the write side
+  always_comb begin
+    read_pointer_sync = gray_to_pointer(read_gray_sync);
+    fill_level        = {1'b0, write_pointer} - {1'b0, read_pointer_sync};
+    if (write_pointer < read_pointer_sync) begin
+      fill_level = fill_level + POINTER_RANGE;
+    end
+  end
+
+  assign fifo_full    = (fill_level >= 6'(FIFO_DEPTH));
+  assign path_clear_l = line_clear | line_clear_pending | clear_request_sync | clear_ack;
+  assign write_accept = write_valid & ~path_clear_l & ~fifo_full;
+  assign write_drop   = write_valid & ~line_clear & (path_clear_l | fifo_full);
+
+  // A line clear is held pending until the read side has acknowledged a
+  // request, so that even a one-cycle line_clear reaches cclk.
+  always_ff @(posedge lclk) begin
+    line_clear_pending <= line_clear | (line_clear_pending & ~clear_ack);
+    clear_ack          <= clear_request_sync;
+    drop_pulse         <= write_drop;
+  end
+
+  // The write pointer jumps back only once the read side is flushing, because
+  // that jump changes several Gray bits at a time.
+  always_ff @(posedge lclk) begin
+    if (clear_request_sync | clear_ack) begin
+      write_pointer <= '0;
+      write_gray    <= START_GRAY;
+    end else if (write_accept) begin
+      write_pointer <= next_pointer(write_pointer);
+      write_gray    <= pointer_to_gray(next_pointer(write_pointer));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side (cclk)
+  // --------------------------------------------------------------------------
+
+  logic [4:0] write_gray_sync;
+  logic [4:0] read_pointer;
+  logic [4:0] read_pointer_next;
+  logic [4:0] read_gray_next;
+  logic       clear_ack_sync;
+  logic       line_clear_sync;
+  logic       reset_clear_due;
+  logic [3:0] ack_quiet_count;
+  logic       ack_quiet;
+  logic       request_start;
+  logic       clear_cause;
+  logic       flush_active;
+  logic       word_pop;
+  logic       word_available;
+
+  // write pointer and handshake into cclk
+  for (genvar i = 0; i < 5; i++) begin : g_write_gray_sync
+    sync_cell u_sync (
+      .clk (cclk),
+      .d   (write_gray[i]),
+      .q   (write_gray_sync[i])
+    );
+  end
+
+  sync_cell u_ack_sync (
+    .clk (cclk),
+    .d   (clear_ack),
+    .q   (clear_ack_sync)
+  );
+
+  sync_cell u_line_clear_sync (
+    .clk (cclk),
+    .d   (line_clear_pending),
+    .q   (line_clear_sync)
+  );
+
+  // The flush holds until the acknowledge has fallen again, so it outlasts the
+  // lclk-side clear and the synchronized write pointer is back at start.
+  assign clear_cause  = cclk_reset | line_clear_sync | reset_clear_due;
+  assign flush_active = clear_cause | clear_request | clear_ack_sync;
+
+  // A cclk reset drops the request and leaves a full handshake due. The new
+  // request waits until the acknowledge has read 0 for QUIET_CYCLES cycles,
+  // because a request cut short by the reset can still be crossing.
+  always_ff @(posedge cclk) begin
+    if (cclk_reset || clear_ack_sync) begin
+      ack_quiet_count <= '0;
+    end else if (!ack_quiet) begin
+      ack_quiet_count <= ack_quiet_count + 4'd1;
+    end
+  end
+
+  assign ack_quiet     = (ack_quiet_count == QUIET_CYCLES);
+  assign request_start = !clear_ack_sync && (reset_clear_due ? ack_quiet : line_clear_sync);
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      clear_request   <= 1'b0;
+      reset_clear_due <= 1'b1;
+    end else if (request_start) begin
+      clear_request   <= 1'b1;
+      reset_clear_due <= 1'b0;
+    end else if (!clear_cause && clear_ack_sync) begin
+      clear_request   <= 1'b0;
+    end
+  end
+
+  // next read position
+  assign word_pop          = wd_valid & wd_ready;
+  assign read_pointer_next = word_pop ? next_pointer(read_pointer) : read_pointer;
+  assign read_gray_next    = pointer_to_gray(read_pointer_next);
+  assign word_available    = (read_gray_next != write_gray_sync);
+
+  always_ff @(posedge cclk) begin
+    wd_flush <= flush_active;
+    if (flush_active) begin
+      read_pointer <= '0;
+      read_gray    <= START_GRAY;
+      wd_valid     <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer_next;
+      read_gray    <= read_gray_next;
+      wd_valid     <= word_available;
+    end
+  end
+
+  // output register
+  always_ff @(posedge cclk) begin
+    if (!flush_active && word_available) begin
+      wd_entry <= storage[entry_index(read_pointer_next)];
+    end
+  end
+
+  assign flushing = wd_flush;
+
+endmodule
