@@ -145,7 +145,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=multislot",
+      "+test=jc_errors",
+      "+test=multiframe",
+      "+test=backpressure",
+      "+test=overflow",
+      "+test=apb",
+      "+test=reset_line",
+      "+test=reset_core",
+      "+test=reset_apb"
     ]
   },
   "spec": "doc/interface.rst",

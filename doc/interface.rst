@@ -146,7 +146,7 @@ is the port number 0 to 7, and the line ports of port p are sampled on
      - out
      - 1
      - ``pclk``
-     - Always 1
+     - 0 while the APB logic is in reset, else 1
    * - ``pslverr``
      - out
      - 1
@@ -537,8 +537,10 @@ partition.
 7.1 Access
 ----------
 
-The APB3 slave runs on ``pclk`` with ``pready`` always 1, so each access
-takes one setup and one access phase. Read data and ``pslverr`` are
+The APB3 slave runs on ``pclk``. Outside reset ``pready`` is 1, so each
+access takes one setup and one access phase. While the APB logic is in reset
+``pready`` is 0, so an access started then waits in its access phase and
+completes in the first cycle after the reset has ended. Read data and ``pslverr`` are
 registered in the setup phase (``psel`` = 1, ``penable`` = 0) and presented
 in the access phase. A write takes effect at the edge that ends the access
 phase (``psel``, ``penable`` and ``pwrite`` all 1). ``prdata`` is meaningful
@@ -775,9 +777,10 @@ dropped and counted.
 
 An APB access whose setup phase begins in the first ``pclk`` cycle after
 any reset has ended is served normally. For ``prst_n`` the reset ends at the
-second ``pclk`` edge after the pin is sampled high (section 3.3). An access
-completed while the APB logic is in reset reads 0, gives ``pslverr`` = 0 and
-writes nothing.
+second ``pclk`` edge after the pin is sampled high (section 3.3). No access
+completes while the APB logic is in reset, because ``pready`` is 0 then. An
+access that was waiting completes once the reset has ended, with the
+registers at their reset values, and a write in it takes effect.
 
 10 Contention and order
 =======================

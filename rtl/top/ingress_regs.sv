@@ -140,11 +140,11 @@ module ingress_regs (
   logic [31:0] top_rdata_q;
   logic        top_error_q;
 
-  // Registered in the setup phase. A setup phase is served even while the
-  // synchronized reset is still asserted, so an access in the first pclk
-  // cycle after prst_n rises is not lost.
+  // Registered in the setup phase, and again in every access phase that
+  // waits on pready, so an access held over a reset returns the values the
+  // registers have once it ends.
   always_ff @(posedge pclk) begin
-    if (setup) begin
+    if (setup || (psel && !pready)) begin
       select_q    <= paddr[11:8];
       top_rdata_q <= (top_hit && !pwrite) ? top_value : 32'd0;
       top_error_q <= ~top_hit | pwrite;
@@ -158,6 +158,7 @@ module ingress_regs (
 
   assign prdata  = select_q[3] ? top_rdata_q : port_prdata[select_q[2:0]];
   assign pslverr = select_q[3] ? top_error_q : port_pslverr[select_q[2:0]];
-  assign pready  = 1'b1;
+  // No transfer completes while the APB logic is in reset
+  assign pready  = ~pclk_reset;
 
 endmodule
