@@ -1,0 +1,47 @@
+# ==============================================================================
+# checks.mk  Bench, sign-off and CI targets
+# ==============================================================================
+
+CI_OUT := $(BUILD)/ci
+
+# ------------------------------------------------------------------------------
+# Bench and early checks
+# ------------------------------------------------------------------------------
+.PHONY: bench early-port early-top
+bench:
+	signoff run signoff/gmp_ingress.toml --only lock,design,bench --out $(BUILD)/bench/gmp_ingress
+
+early-port: $(PORT_BUILD)/3_place.odb
+	signoff run signoff/gmp_port.toml --early $(PORT_BUILD)/3_place.odb --out $(CI_OUT)/early_gmp_port
+
+early-top: $(TOP_BUILD)/synth.v
+	signoff run signoff/gmp_ingress.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_gmp_ingress
+
+# ------------------------------------------------------------------------------
+# Project measurements outside the sign-off command
+# ------------------------------------------------------------------------------
+.PHONY: fourstate scan-shift
+fourstate: $(PORT_BUILD)/synth.v
+	python3 scripts/fourstate_sim.py
+
+scan-shift: $(PORT_BUILD)/6_final.odb
+	python3 scripts/scan_shift_sim.py
+
+# ------------------------------------------------------------------------------
+# Whole sign-off, partition first
+# ------------------------------------------------------------------------------
+.PHONY: signoff signoff-port signoff-top
+signoff-port: port
+	signoff run signoff/gmp_port.toml
+
+signoff-top: signoff-port top
+	signoff run signoff/gmp_ingress.toml
+
+signoff: signoff-port signoff-top port-reports fourstate scan-shift flat-timing
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,284 @@
+# ==============================================================================
+# design.tcl  Libraries, modes, corners and stage database procedures
+# ==============================================================================
+
+set_thread_count $::env(THREADS)
+
+set design      $::env(DESIGN_NAME)
+set build_dir   $::env(BUILD_DIR)
+set level_dir   $::env(LEVEL_DIR)
+set common_dir  $::env(COMMON_DIR)
+set platform    $::env(PLATFORM_DIR)
+file mkdir $build_dir/reports
+
+# ------------------------------------------------------------------------------
+# Cell libraries
+# ------------------------------------------------------------------------------
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags  {}
+foreach vt $::env(ASAP7_USE_VT) {
+  lappend vt_tags [string map {VT ""} $vt]
+}
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# The file names follow the platform's own lists, whose release dates differ
+# by cell group.
+proc corner_liberty {corner} {
+  global platform
+  set files {}
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach pattern {
+      AO_%s_%s_nldm_211120.lib.gz
+      INVBUF_%s_%s_nldm_220122.lib.gz
+      OA_%s_%s_nldm_211120.lib.gz
+      SIMPLE_%s_%s_nldm_211120.lib.gz
+      SEQ_%s_%s_nldm_220123.lib
+    } {
+      lappend files $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
+    }
+  }
+  return $files
+}
+
+# A session times one mode. With both modes loaded, OpenSTA crashed on the
+# reference pins that the port budgets use once the tree is built, so shift
+# gets a hold pass of its own after each functional repair. A script may set
+# its mode and corners before sourcing this file.
+if {![info exists mode]} {
+  set mode $::env(FLOW_MODE)
+}
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+set kit_corners {slow SS typical TT fast FF}
+
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_liberty [dict get $kit_corners $corner]] {
+    read_liberty -corner $corner $file
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Timing margins
+# ------------------------------------------------------------------------------
+# Hold inside a block reads a few ps worse in flat timing at the top than in
+# the block alone, so hold is repaired with 8 ps to spare.
+set setup_margin 10
+set hold_margin  8
+
+# ------------------------------------------------------------------------------
+# Cell choices
+# ------------------------------------------------------------------------------
+set dont_use_patterns {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDFL*
+  ICG*
+  DHL*
+  DLL*
+  DFFHQx4*
+  DFFHQN*
+}
+
+proc apply_dont_use {} {
+  global dont_use_patterns
+  foreach pattern $dont_use_patterns {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# The kit's HB delay cells hold more per area than buffers, so hold repair
+# may use them. They stay barred elsewhere, or repair_design buffers long
+# wires with them, the clock input's too.
+proc repair_hold {utilization} {
+  global hold_margin
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_timing -hold \
+    -hold_margin        $hold_margin \
+    -max_buffer_percent 20 \
+    -max_utilization    $utilization \
+    -verbose
+  set_dont_use $delay_cells
+}
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+proc read_constraints {} {
+  global mode
+  read_sdc $::env(SDC_[string toupper $mode])
+}
+
+proc read_parasitic_models {} {
+  global platform
+  source $platform/setRC.tcl
+  # The platform's clock wire is an average at 51 ohm/um. The tree is routed
+  # on M4 to M6, so it is estimated on M5 at 19 ohm/um.
+  set_wire_rc -clock -layer M5
+}
+
+# ------------------------------------------------------------------------------
+# Stage databases
+# ------------------------------------------------------------------------------
+# From the clock tree on (stage 4 and later) the SDC is read with the tree
+# built, so that port budgets count from the registers' mean clock arrival.
+proc open_stage {stage} {
+  global build_dir
+  set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+  read_db $build_dir/$stage.odb
+  read_parasitic_models
+  read_constraints
+  apply_dont_use
+  set ::stage_start [clock seconds]
+}
+
+proc save_stage {stage} {
+  global build_dir
+  global_connect
+  write_db $build_dir/$stage.odb.tmp
+  file rename -force $build_dir/$stage.odb.tmp $build_dir/$stage.odb
+  report_stage $stage
+}
+
+# Extracted parasitics where the stage has them, else the best estimate.
+proc load_parasitics {stage} {
+  global build_dir
+  if {[file exists $build_dir/$stage.spef]} {
+    read_spef $build_dir/$stage.spef
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The tree is named by its root net: the clock back through clock gates and
+# buffers to a port or to the first other driver (the lclk mux).
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    set name   [$master getName]
+    if {[string match ICG* $name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[string match BUF* $name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------------------
+# Changes to a routed database
+# ------------------------------------------------------------------------------
+# New and moved cells are legalized, the nets on their pins lose their wires,
+# and the routers fill those in again.
+proc begin_routed_change {} {
+  global routed_cells
+  set routed_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+}
+
+proc end_routed_change {stage} {
+  global routed_cells build_dir
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now  [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $routed_cells $name] || [dict get $routed_cells $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$stage: [dict size $touched] nets rerouted"
+
+  global_route -end_incremental
+  set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
+  detailed_route \
+    -output_drc $build_dir/reports/${stage}_drc.rpt \
+    -verbose    1
+  if {[detailed_route_num_drvs] > 0} {
+    error "$stage: the rerouted design has [detailed_route_num_drvs] violations"
+  }
+}
+
+# Extraction drops the router's patches from the wires in memory, so it runs
+# only after the stage's database is written.
+proc write_extraction {stage} {
+  global platform build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+}
+
+# ------------------------------------------------------------------------------
+# Stage summary
+# ------------------------------------------------------------------------------
+proc report_stage {stage} {
+  global build_dir design mode corners
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [string match DECAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu        [$block getDbUnitsPerMicron]
+  set cell_area  [expr {$cell_area / $dbu / $dbu}]
+  set core       [$block getCoreArea]
+  set core_area  [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+  set seconds    [expr {[clock seconds] - $::stage_start}]
+
+  set report [open $build_dir/reports/$stage.summary w]
+  puts $report [format "%-24s %s" stage $stage]
+  puts $report [format "%-24s %d" cells $cells]
+  puts $report [format "%-24s %.1f" cell_area_um2 $cell_area]
+  puts $report [format "%-24s %.2f" utilization_pct [expr {100.0 * $cell_area / $core_area}]]
+  foreach corner $corners {
+    foreach path_delay {max min} {
+      set name  [expr {$path_delay eq "max" ? "setup" : "hold"}]_${mode}_$corner
+      set wns   [sta::worst_slack -corner $corner -$path_delay]
+      set tns   [sta::total_negative_slack -corner $corner -$path_delay]
+      puts $report [format "%-24s %8.1f ps  tns %10.1f ps" $name $wns $tns]
+    }
+  }
+  puts $report [format "%-24s %d" seconds $seconds]
+  close $report
+  puts [exec cat $build_dir/reports/$stage.summary]
+}

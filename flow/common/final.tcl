@@ -1,0 +1,62 @@
+# ==============================================================================
+# final.tcl  Final database, layout views and parasitics
+# ==============================================================================
+
+source $::env(COMMON_DIR)/design.tcl
+open_stage 5_4_eco_shift
+
+# ------------------------------------------------------------------------------
+# Filler
+# ------------------------------------------------------------------------------
+set fillers {}
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fillers ${cell}_ASAP7_75t_[lindex $vt_tags 0]
+}
+filler_placement $fillers
+check_placement -verbose
+save_stage 6_final
+
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# ------------------------------------------------------------------------------
+# Layout and netlist
+# ------------------------------------------------------------------------------
+# Taps, decaps and fillers carry no logic and stay out of the netlist.
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+
+write_def     $final_dir/$design.def
+write_verilog -remove_cells $physical_cells $final_dir/$design.v
+write_abstract_lef -bloat_occupied_layers $final_dir/$design.lef
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the three corners share one
+# extraction and differ only in their Liberty.
+write_extraction 6_final
+foreach name {slow typical fast} {
+  file copy -force $build_dir/6_final.spef $final_dir/${design}_$name.spef
+}
+
+# ------------------------------------------------------------------------------
+# Constraints for the views
+# ------------------------------------------------------------------------------
+# A timing model counts the SDC's driving cell into every arc of its clock
+# port, so the views are written from a copy without set_driving_cell.
+set source [open $::env(SDC_FUNC)]
+set target [open $final_dir/$design.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target

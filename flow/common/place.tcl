@@ -1,0 +1,57 @@
+# ==============================================================================
+# place.tcl  Placement, scan stitching and electrical repair
+# ==============================================================================
+
+# Placement repairs setup only, at slow.
+set corners {slow}
+source $::env(COMMON_DIR)/design.tcl
+open_stage 2_2_pdn
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+# The initial placement alone gives the pin placer the cells' positions, and
+# the full run then places the cells against the final pins. The timing-driven
+# mode rebuffers every net on each of its passes and took over 20 minutes
+# here, so setup is left to the repair below.
+set placement_density 0.66
+
+global_placement -skip_io -skip_nesterov_place -density $placement_density
+source $level_dir/pins.tcl
+global_placement -density $placement_density -routability_driven
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source $common_dir/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+# The functional mode holds scan_en constant, so repair_design would leave
+# its net of several thousand SE pins unbuffered. The case is lifted for it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_R/H
+repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_R/L
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Setup repair before the tree
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage 3_place

@@ -1,0 +1,237 @@
+# ==============================================================================
+# floorplan.tcl  Top outline, partition column and memory placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Grid snapping
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# ------------------------------------------------------------------------------
+# Measured areas
+# ------------------------------------------------------------------------------
+set partition_master [[ord::get_db] findMaster gmp_port]
+set partition_width  [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+
+set cell_area   0.0
+set macro_area  0.0
+set flop_counts [dict create slice 0 output 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    if {$master ne $partition_master} {
+      set macro_area [expr {$macro_area + $area}]
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set name [$inst getName]
+    if {[string match u_slice* $name]} {
+      dict incr flop_counts slice
+    } elseif {[string match u_cell_out* $name]} {
+      dict incr flop_counts output
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The eight partitions stack in one column on the west edge, port 0 at the
+# south. A 4.32 um channel (16 rows) keeps every partition on the 2.16 um grid
+# of rows and M4 tracks, so their pins line up with the top's tracks.
+set target_utilization 0.52
+set channel            4.32
+set margin             2.16
+set grid_y             2.16
+set grid_x             0.432
+
+set core_height [expr {8 * $partition_height + 7 * $channel}]
+set east_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set east_width  [snap_up [expr {$east_area / $core_height}] $grid_x]
+set core_width  [expr {$partition_width + $east_width}]
+set die_width   [snap_up [expr {$core_width + 2 * $margin}] $grid_x]
+set die_height  [snap_up [expr {$core_height + 2 * $margin}] $grid_y]
+
+initialize_floorplan \
+  -site      asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+set core    [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+
+# ------------------------------------------------------------------------------
+# Slice geometry
+# ------------------------------------------------------------------------------
+# Each band holds, from west to east: partition p, bank A mirrored with its
+# pins facing east, the slice logic around the stamp RAM, bank B with its pins
+# facing west, and the output strip. The word bus crosses bank A on M5 to M7,
+# so a gap of 3.24 um east of the partition leaves room for the via stacks
+# down to the partition's M4 pins. The logic width is shared between slices
+# and output strip in proportion to their flops.
+set bank_master   [[ord::get_db] findMaster fakeram_256x64]
+set stamp_master  [[ord::get_db] findMaster fakeregfile_32x46]
+set bank_width    [microns [$bank_master getWidth]]
+set bank_height   [microns [$bank_master getHeight]]
+set stamp_width   [microns [$stamp_master getWidth]]
+set stamp_height  [microns [$stamp_master getHeight]]
+set pin_gap       3.24
+set halo          1.08
+set track_y       0.048
+set site_x        0.054
+
+set column_x1     [expr {$core_x0 + $partition_width}]
+set bank_a_x      [snap [expr {$column_x1 + $pin_gap}] $site_x]
+set logic_width   [expr {$core_x1 - $bank_a_x - 2 * $bank_width}]
+set output_share  [expr {double([dict get $flop_counts output]) / \
+                         ([dict get $flop_counts output] + [dict get $flop_counts slice])}]
+set output_width  [expr {$logic_width * $output_share}]
+set bank_b_x      [snap [expr {$core_x1 - $output_width - $bank_width}] $site_x]
+set slice_x0      [expr {$bank_a_x + $bank_width}]
+set stamp_x       [snap [expr {($slice_x0 + $bank_b_x - $stamp_width) / 2}] $site_x]
+
+# ------------------------------------------------------------------------------
+# Partitions, banks and stamp RAMs
+# ------------------------------------------------------------------------------
+# Instances are found by master and by the port number in their names, so the
+# script follows any renaming of the netlist's flattened hierarchy.
+proc band_y {port} {
+  global core_y0 partition_height channel
+  return [expr {$core_y0 + $port * ($partition_height + $channel)}]
+}
+
+# Every y is a multiple of the 48 nm M4 pitch, so the macros' M4 pins sit on
+# the top's tracks whatever the orientation.
+proc place_block {inst x y orientation} {
+  global dbu
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+set placed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name   [$inst getName]
+  if {$master eq "gmp_port" && [regexp {^u_port([0-7])$} $name -> port]} {
+    place_block $inst $core_x0 [band_y $port] R0
+  } elseif {$master eq "fakeram_256x64" && [regexp {u_slice([0-7]).u_bank_([ab])} $name -> port bank]} {
+    set y [snap [expr {[band_y $port] + ($partition_height - $bank_height) / 2}] $track_y]
+    if {$bank eq "a"} {
+      place_block $inst $bank_a_x $y MY
+    } else {
+      place_block $inst $bank_b_x $y R0
+    }
+  } elseif {$master eq "fakeregfile_32x46" && [regexp {u_slice([0-7]).u_stamp} $name -> port]} {
+    set y [snap [expr {[band_y $port] + ($partition_height - $stamp_height) / 2}] $track_y]
+    place_block $inst $stamp_x $y R0
+  } else {
+    continue
+  }
+  incr placed
+}
+if {$placed != 32} {
+  error "floorplan: placed $placed of the 8 partitions and 24 memories"
+}
+
+# ------------------------------------------------------------------------------
+# Buffers on the partitions' scan ports
+# ------------------------------------------------------------------------------
+# scan_in and scan_out of the partitions run straight to the north edge, up to
+# 400 um away. The partition's views give those pins no load or slew limit,
+# so repair would leave the nets unbuffered. A buffer on each gives repair a
+# cell to work from.
+set scan_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction bit] || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne $partition_master} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$bit]
+  set inner  [odb::dbNet_create $block scan_${direction}_buffered_$bit]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  if {$direction eq "in"} {
+    [lindex $iterms 0] connect $inner
+  } else {
+    $bterm connect $inner
+  }
+  incr scan_buffers
+}
+puts "floorplan: $scan_buffers partition scan nets buffered"
+
+# ------------------------------------------------------------------------------
+# Rows and placement blockages
+# ------------------------------------------------------------------------------
+# No top cell goes into the partition column, its channels or the pin gap, so
+# every row starts at bank A. A row there would only collect tap cells.
+set row_x0 [expr {round($bank_a_x * $dbu)}]
+foreach row [$block getRows] {
+  set site  [$row getSite]
+  set box   [$row getBBox]
+  set sites [expr {([$box xMax] - $row_x0) / [$site getWidth]}]
+  set y      [lindex [$row getOrigin] 1]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $row_x0 $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# Each memory keeps a 1.08 um halo clear for its pins and the grid's vias.
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "gmp_port"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Outline report
+# ------------------------------------------------------------------------------
+set east_core [expr {($core_x1 - $column_x1) * $core_height}]
+set outline [open $build_dir/reports/outline.txt w]
+foreach {label value unit} [list \
+  partition_width  $partition_width  um \
+  partition_height $partition_height um \
+  cell_area        $cell_area        um2 \
+  macro_area       $macro_area       um2 \
+  die_width        $die_width        um \
+  die_height       $die_height       um \
+  bank_a_x         $bank_a_x         um \
+  stamp_x          $stamp_x          um \
+  bank_b_x         $bank_b_x         um \
+  output_width     [expr {$core_x1 - $bank_b_x - $bank_width}] um \
+  east_utilization [expr {100.0 * ($cell_area + $macro_area) / $east_core}] % \
+] {
+  puts $outline [format "%-20s %10.3f %s" $label $value $unit]
+}
+close $outline
+puts [exec cat $build_dir/reports/outline.txt]

@@ -1,0 +1,153 @@
+# ==============================================================================
+# top.mk  Flow targets of the gmp_ingress top
+# ==============================================================================
+
+TOP_BUILD     := $(BUILD)/gmp_ingress
+TOP_ORFS      := $(TOP_BUILD)/orfs
+TOP_SDC       := constraints/gmp_ingress/func.sdc constraints/gmp_ingress/shift.sdc
+TOP_LIMITS    := signoff/gmp_ingress.limits.toml
+TOP_TOP_LAYER := $(shell python3 -c "import tomllib; print(tomllib.load(open('$(TOP_LIMITS)', 'rb'))['routing']['top_layer'])")
+TOP_VT        := RVT LVT SLVT
+TOP_VT_TAGS   := $(patsubst %VT,%,$(TOP_VT))
+TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# The partition's hand-off views. Before its final run they can come from an
+# abstract of an earlier partition database written into another folder.
+PARTITION_VIEWS ?= $(BUILD)/gmp_port/final
+TOP_VIEWS       := $(PARTITION_VIEWS)/gmp_port.lef \
+                   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/gmp_port_$(corner).lib)
+
+TOP_ENV       := DESIGN_NAME=gmp_ingress \
+                 BUILD_DIR=$(TOP_BUILD) \
+                 LEVEL_DIR=$(CURDIR)/flow/gmp_ingress \
+                 COMMON_DIR=$(CURDIR)/flow/common \
+                 PLATFORM_DIR=$(PLATFORM_DIR) \
+                 ASAP7_USE_VT="$(TOP_VT)" \
+                 THREADS=$(THREADS) \
+                 SDC_FUNC=$(CURDIR)/constraints/gmp_ingress/func.sdc \
+                 SDC_SHIFT=$(CURDIR)/constraints/gmp_ingress/shift.sdc \
+                 NETLIST=$(TOP_BUILD)/synth.v \
+                 TOP_ROUTING_LAYER=$(TOP_TOP_LAYER) \
+                 PARTITION_VIEWS=$(PARTITION_VIEWS) \
+                 FLOW_MODE=func
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# gmp_port is a black box in the top's netlist, but slang reads the whole
+# design, so every source file is an input.
+TOP_RTL          := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/gmp_ingress.json'))['files']))")
+TOP_SYNTH_INPUTS := designs/gmp_ingress.json $(TOP_RTL) flow/gmp_ingress/config.mk constraints/gmp_ingress/func.sdc
+
+$(TOP_BUILD)/synth.stamp: FORCE
+	$(call write_stamp,$(TOP_SYNTH_INPUTS),$(TOP_VT) $(TOP_DONT_USE))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(MAKE) -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/gmp_ingress/config.mk \
+	  PROJECT_ROOT=$(CURDIR) \
+	  WORK_HOME=$(TOP_ORFS) \
+	  NUM_CORES=$(THREADS) \
+	  ASAP7_USE_VT="$(TOP_VT)" \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  $(TOP_ORFS)/results/asap7/gmp_ingress/base/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1
+	cp $(TOP_ORFS)/results/asap7/gmp_ingress/base/1_2_yosys.v $@
+	python3 scripts/netlist_stats.py $@ --flop-limit 12000 | tee $(TOP_BUILD)/reports/1_synth.stats
+
+# ------------------------------------------------------------------------------
+# Stages in openroad
+# ------------------------------------------------------------------------------
+# top_stage: database, stage script, previous database, further inputs, settings
+define top_stage
+$(TOP_BUILD)/$(1).stamp: $(TOP_BUILD)/$(3) FORCE
+	$$(call write_stamp,$(TOP_BUILD)/$(3) flow/common/design.tcl flow/gmp_ingress/level.tcl $(2) $(4) $(TOP_SDC),$(TOP_VT) $(TOP_TOP_LAYER) $(5))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "gmp_ingress: $(1) ($(2)), log in $(TOP_BUILD)/logs/$(1).log"
+	@$(TOP_ENV) $(5) $(OPENROAD) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(1).summary
+endef
+
+TOP_SHIFT_AFTER_CTS := FLOW_MODE=shift INPUT_STAGE=4_2_cts_repair OUTPUT_STAGE=4_3_cts_shift
+TOP_SHIFT_AFTER_ECO := FLOW_MODE=shift INPUT_STAGE=5_3_eco OUTPUT_STAGE=5_4_eco_shift
+
+$(eval $(call top_stage,2_1_floorplan,flow/common/floorplan.tcl,synth.v,$(TOP_VIEWS) flow/common/scan_swap.tcl flow/gmp_ingress/floorplan.tcl flow/gmp_ingress/pins.tcl))
+$(eval $(call top_stage,2_2_pdn,flow/common/pdn.tcl,2_1_floorplan.odb,flow/gmp_ingress/pdn.tcl))
+$(eval $(call top_stage,3_place,flow/common/place.tcl,2_2_pdn.odb,flow/common/scan_stitch.tcl flow/gmp_ingress/pins.tcl))
+$(eval $(call top_stage,4_1_cts,flow/gmp_ingress/cts.tcl,3_place.odb,$(TOP_VIEWS)))
+$(eval $(call top_stage,4_2_cts_repair,flow/common/cts_repair.tcl,4_1_cts.odb,))
+$(eval $(call top_stage,4_3_cts_shift,flow/common/shift_hold.tcl,4_2_cts_repair.odb,,$(TOP_SHIFT_AFTER_CTS)))
+$(eval $(call top_stage,5_1_grt,flow/common/grt.tcl,4_3_cts_shift.odb,))
+$(eval $(call top_stage,5_2_route,flow/common/drt.tcl,5_1_grt.odb,))
+$(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,))
+$(eval $(call top_stage,5_4_eco_shift,flow/common/shift_hold.tcl,5_3_eco.odb,,$(TOP_SHIFT_AFTER_ECO)))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_4_eco_shift.odb,))
+
+# ------------------------------------------------------------------------------
+# Layout and picture
+# ------------------------------------------------------------------------------
+# The memories have no GDS in the kit and come in as empty cells. The
+# partition's GDS is merged as a whole.
+TOP_FINAL := $(TOP_BUILD)/final
+
+$(TOP_FINAL)/gmp_ingress.gds: $(TOP_BUILD)/6_final.odb $(BUILD)/gmp_port/final/gmp_port.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template      $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output        $(TOP_FINAL)/klayout.lyt \
+	  --lef-files     $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	                  $(foreach tag,$(TOP_VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+	                  $(PARTITION_VIEWS)/gmp_port.lef \
+	  --reference-dir $(TOP_FINAL)
+	klayout -zz \
+	  -rd design_name=gmp_ingress \
+	  -rd in_def=$(TOP_FINAL)/gmp_ingress.def \
+	  -rd in_files="$(foreach tag,$(TOP_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(BUILD)/gmp_port/final/gmp_port.gds" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(TOP_FINAL)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
+
+# The picture comes from the latest database, so it also serves before the
+# layout is routed. TOP_PICTURE_STAGE names another stage.
+TOP_PICTURE_STAGE ?= 6_final
+
+$(TOP_BUILD)/layout.png: $(TOP_BUILD)/$(TOP_PICTURE_STAGE).odb flow/gmp_ingress/picture.tcl
+	$(TOP_ENV) STAGE=$(TOP_PICTURE_STAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/gmp_ingress/picture.tcl \
+	  > $(TOP_BUILD)/logs/layout_png.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/layout_png.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# Both levels' final netlists and parasitics in sta, a session a corner.
+.PHONY: flat-timing
+flat-timing: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_BUILD)/reports \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# ------------------------------------------------------------------------------
+# Top targets
+# ------------------------------------------------------------------------------
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-grt top-route \
+        top-eco top-final top-gds top-picture top clean-top
+top-synth:     $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
+top-pdn:       $(TOP_BUILD)/2_2_pdn.odb
+top-place:     $(TOP_BUILD)/3_place.odb
+top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
+top-grt:       $(TOP_BUILD)/5_1_grt.odb
+top-route:     $(TOP_BUILD)/5_2_route.odb
+top-eco:       $(TOP_BUILD)/5_4_eco_shift.odb
+top-final:     $(TOP_BUILD)/6_final.odb
+top-gds:       $(TOP_FINAL)/gmp_ingress.gds
+top-picture:   $(TOP_BUILD)/layout.png
+top:           top-final top-gds top-picture
+
+clean-top:
+	rm -rf $(TOP_BUILD)

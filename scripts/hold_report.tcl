@@ -1,0 +1,54 @@
+# ==============================================================================
+# hold_report.tcl  Hold-buffer area and hold slack at typical
+# ==============================================================================
+
+set corners {slow typical fast}
+source $::env(COMMON_DIR)/design.tcl
+set stage $::env(STAGE)
+set limit $::env(HOLD_AREA_LIMIT)
+open_stage $stage
+load_parasitics $stage
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+# The resizer names every buffer of its hold repair hold<n>.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+set cell_area   0.0
+set hold_area   0.0
+set hold_count  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+
+puts [format "%-24s %s"          stage             $stage]
+puts [format "%-24s %10d"        hold_buffers      $hold_count]
+puts [format "%-24s %10.1f um2"  hold_buffer_area  $hold_area]
+puts [format "%-24s %10.1f um2"  cell_area         $cell_area]
+puts [format "%-24s %10.2f %%  (limit %s %%)" hold_buffer_share $share $limit]
+
+# ------------------------------------------------------------------------------
+# Hold slack at typical
+# ------------------------------------------------------------------------------
+set failed [expr {$share > $limit}]
+foreach corner $corners {
+  set slack [sta::worst_slack -corner $corner -min]
+  puts [format "%-24s %10.1f ps" hold_slack_${mode}_$corner $slack]
+  if {$slack < 0} {
+    set failed 1
+  }
+}
+if {$failed} {
+  error "hold_report: hold buffers over $limit % of cell area or hold missed"
+}
