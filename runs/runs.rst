@@ -1,0 +1,93 @@
+==========
+Run record
+==========
+
+Every run that decided something is listed below, failed ones too. Slack is
+in ps: setup at the slow corner (SS, 0.63 V, 100 C), hold at the fast corner
+(FF) in mode func unless the row says otherwise. Area is standard-cell area
+without fill. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 9 10 9 9 8 10 19
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - P1-place
+     - gmp_port
+     - 3_place
+     - +8.6
+     - 0
+     - +14.0 (SS)
+     - -
+     - -
+     - 6,538
+     - ``port_run1.rst``
+   * - P1-cts
+     - gmp_port
+     - 4_1_cts
+     - -114.0
+     - -26,899
+     - -251.3
+     - -
+     - -
+     - 7,201
+     - ``port_run1.rst``
+   * - P1-repair
+     - gmp_port
+     - 4_3_cts_shift
+     - +10.3
+     - 0
+     - +8.0
+     - -
+     - -
+     - 7,319
+     - ``port_run1.rst``
+   * - P1-grt
+     - gmp_port
+     - 5_1_grt
+     - +10.4
+     - 0
+     - +8.0
+     - 0
+     - -
+     - 7,330
+     - ``port_run1.rst``
+   * - T1-place
+     - gmp_ingress
+     - 3_place
+     - +9.9
+     - 0
+     - -6.4
+     - -
+     - -
+     - 7,402
+     - ``top_run1.rst``
+   * - T1-cts
+     - gmp_ingress
+     - 4_2_cts_repair
+     - -434.8
+     - -3,601
+     - +6.6
+     - -
+     - -
+     - 8,656
+     - ``top_run1.rst``
+   * - B1
+     - gmp_ingress
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_run1.rst``
