@@ -26,9 +26,10 @@ made to the architecture after that review, in the same form.
        the next beat of slot 0 rewrote its entry at cycle 32. Tributaries
        of 22 slots or more lose bytes.
      - high
-     - Bytes that the next beat of a slot would overwrite before the drain
-       reads them are copied to a spill store of 48 bytes (plan, sections
-       2.2 and 4.6, as changed by C2).
+     - Every other round of a tributary of 22 slots or more writes its
+       at-risk bytes into a 49-byte alternate store, so no round overwrites
+       bytes that the previous drain still needs (plan, sections 2.2 and
+       4.6, as changed by C2).
      - ``test=multislot`` with 1, 2, 8, 21, 22 and 32 slots and a mixed
        map, byte for byte. Spill tests of ``tests/test_gmp_model.py``
    * - R2
@@ -162,9 +163,9 @@ made to the architecture after that review, in the same form.
      - ``byte_pack`` keeps all five rows of the latest beat of each slot
        and drains each round of a tributary in client order after its last
        beat, up to 8 bytes a cycle and crossing rows within a cycle. The
-       48-byte spill store takes the bytes of entries rewritten before the
-       drain reaches them, at most 44 bytes (rows 1 to 4 of the first slots
-       of a 32-slot tributary). See plan, sections 2.2 and 4.6.
+       49-byte alternate store takes the at-risk bytes of every other round
+       (rows 1 to 4 of the first slots of a tributary of 22 slots or more).
+       See plan, sections 2.2 and 4.6.
      - ``test=multislot``. Spill tests of ``tests/test_gmp_model.py``
 
 The reviewers also recomputed the following and found them sound: the cell

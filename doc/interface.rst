@@ -716,8 +716,8 @@ is held while any of its causes is present:
 
 During the clear, both FIFO pointers sit at their start value, FLUSHING and
 ``wd_flush`` are 1 and the top clears the rings of the port. Words that the
-line side produces during the clear are dropped. They are counted in
-FIFO_DROPS only while the port is enabled and out of line reset. When no
+line side produces during the clear are discarded before they reach the
+FIFO and are not counted. When no
 cause remains, the clear ends and the next cell of each tributary starts at
 word 0 of location 2t with sequence number 0. Its first byte is the first
 byte that the packer delivers after the clear. Which client byte that is
@@ -750,7 +750,8 @@ after the fall, and then counts as delivered. All ports clear their cell paths
 (section 9.1), so all tributaries restart at sequence number 0. The line
 side keeps running with its Cm, positions, ΣCnD references and phase counts,
 so stamps continue without a step. Words produced while the clear lasts
-are dropped and counted in FIFO_DROPS.
+are discarded and not counted. Up to 12 words written while ``crst_n`` is
+low are discarded by the clear that follows, also uncounted.
 
 9.4 APB reset
 -------------

@@ -93,22 +93,28 @@ the port is enabled, so the map needs no shadow copy.
 
 The client bytes of a tributary of M slots are a transpose of its beats.
 Word i of a round is byte i of each of its M beats, and the client order
-reads the words in turn. ``byte_pack`` therefore keeps a slot buffer with
-all five bytes of the latest beat of each slot (32 entries of 40 bits).
-When the last beat of a tributary arrives, a drain job holding t, M, the
-data flags of the round and the phase count is queued. One drain engine
-serves the jobs in arrival order. It reads the data bytes of the round in
-client order at up to 8 bytes a cycle, crossing from one row to the next
-within a cycle, and passes them to the residue of the tributary. A residue
-holds up to 7 bytes and emits a 64-bit word when 8 bytes are present, so the
-packer emits at most one word a cycle.
+reads the words in turn. ``byte_pack`` therefore keeps a slot store with the
+data words of the latest beat of each slot, stored by data-word rank (stuff
+words are not stored), 5 rows of 32 bytes. When the last beat of a tributary
+arrives, a drain job holding t, M, the data flags of the round and the phase
+count is queued (12 entries). One drain engine serves the jobs in arrival
+order in three stages (plan, fetch, merge). It reads the data bytes of the
+round in client order at up to 8 bytes a cycle, crossing from one row to the
+next within a cycle, and passes them to the residue of the tributary. The
+eight positions of a cycle are consecutive, so each row is read through one
+window of 8 bytes starting at slot t + 8c - dM. A residue holds up to 7 bytes
+and emits a 64-bit word when 8 bytes are present, so the packer emits at most
+one word a cycle. A job that arrives at an idle engine is planned straight
+from the beat bus, without the queue's cycle.
 
 A slot entry is rewritten by the next beat of its slot 32 cycles after its
 last write, which for tributaries of 22 slots or more comes before the drain
-has read it. Before such an entry is rewritten, its undrained bytes are
-copied to a spill store, from which the drain then reads them. The store
-keeps, for row r = 1 to 4, the relative slots k < 4r + 2, which is 48 bytes.
-Section 4.6 derives its size.
+has read it. Every other round of such a tributary therefore writes its
+at-risk bytes into an alternate store of 49 bytes instead of the slot store,
+and the drain reads them from there, so a round never overwrites bytes that
+the previous drain still needs. Only one tributary of 22 slots or more can
+exist in a port, so one parity bit selects the store. Section 4.6 derives
+which bytes are at risk.
 
 The reviewed plan streamed the first data row of each round into the
 residue as the beats arrived and kept only rows 1 to 4 in the slot buffer.
@@ -238,7 +244,7 @@ rows (``model/gmp_model.py``).
      - about 10 of 12 entries
      - section 4.5
    * - Spill store
-     - 44 of 48 bytes
+     - 49 of 49 bytes
      - section 4.6
    * - Uncontended latency
      - about 11 of 15 cycles (estimate)
@@ -312,29 +318,29 @@ the reflected code of indices 4 to 27, which is symmetric about its middle,
 so each step including the wrap from 23 to 0 changes one bit. The plain
 binary-to-Gray code of a 12-entry FIFO would change three bits at the wrap.
 
-4.6 Drain timing and spill store
---------------------------------
+4.6 Drain timing and alternate store
+------------------------------------
 
 Let cycle 0 be the ``lclk`` edge that writes the beat of relative slot 0 into
-the slot buffer, with a beat in each cycle. Slot k is written at cycle k and
+the slot store, with a beat in each cycle. Slot k is written at cycle k and
 rewritten at cycle 32 + k. The drain starts at cycle M, one cycle after the
 last beat, and reads client position q at cycle M + floor(q/8). A read at
-the edge of the rewrite still takes the old byte, so byte (r, k) spills when
+the edge of the rewrite still takes the old byte, so byte (r, k) is at risk when
 M + floor(q/8) > 32 + k.
 
-For M up to 21 no byte spills. At M = 22 one byte spills (row 4 of slot t).
-At M = 32, with all words data, q = 32r + k and the condition becomes
+For M up to 21 no byte is at risk. At M = 22 one byte is (row 4 of slot
+t). At M = 32, with all words data, q = 32r + k and the condition becomes
 4r + floor(k/8) > k. It holds for k up to 3, 8, 12 and 17 in rows 1 to 4,
-which is 44 bytes, and never in row 0. Fewer data rows move the bytes to
-earlier positions, so spills only shrink. The store of section 2.2
-(6, 10, 14 and 18 bytes for rows 1 to 4) covers all sizes and data
-patterns, and the reference model checks this for each M and pattern, and
-for sampled maps in which jobs queue behind each other.
+which is 44 bytes, and never in row 0. With the three-stage drain the
+furthest relative slot at risk over M = 22 to 32 is 3, 8, 12 and 17 for
+rows 1 to 4, which with the lanes that can reach them gives the 49 bytes of
+the alternate store. The unit bench of the packer needed and exercised all
+49 and lost no byte over about four million words.
 
-The margin is one cycle. A drain that starts one cycle later would spill
-up to 49 bytes, some of them outside the store. The drain keeps up with the
-line because a round of M slots has at most 5M bytes, which take
-ceil(5M/8) ≤ M cycles.
+The margin is zero. A drain that starts one cycle later, or a queue of 11
+entries, loses bytes (both were seen to fail the unit bench). The drain
+keeps up with the line because a round of M slots has at most 5M bytes,
+which take ceil(5M/8) <= M cycles.
 
 4.7 Latency
 -----------
