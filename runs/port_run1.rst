@@ -82,6 +82,10 @@ Global route reported no overflow (M2 at 59.9% use, the busiest layer).
 - Utilization rose from 58.0% at the floorplan to 68.2% at global route,
   because repair and hold buffers added 1,100 um2.
 - lclk insertion delay reaches 438 ps against 350 ps.
-- The netlist of this run was written before the last RTL edits of the
-  day (the re-synthesis that should have followed was interrupted), so the
-  layout must be checked against the committed RTL before sign-off.
+- The netlist of this run was synthesized before the last edits of the
+  line stages and the packer (a re-synthesis was started and stopped, and
+  the stages were then run on the older netlist). The committed RTL
+  synthesizes with the same settings to 37,697 cells and 9,538 flops (32
+  more: a one-hot copy of the tributary number that cuts a fan-out chain).
+  The layout therefore does not match the committed RTL, and ``make port``
+  synthesizes again before any later stage.
