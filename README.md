@@ -20,7 +20,9 @@ before routing.
 
 The design is **not signed off**. No whole `signoff run` has been made at either level.
 The RTL, the testbench and the partition's flow through global route are in place; the
-partition's detailed route and the top's routing are open.
+partition's detailed route and the top's routing are open. The partition run P1 was made
+on a netlist synthesized before the last RTL edits, so its layout does not match the
+committed RTL (`runs/port_run1.rst`); `make port` synthesizes again.
 
 The table below gives each target of the specification against the measured result,
 with the run and commit that produced it. Slack is in ps.
@@ -40,7 +42,7 @@ with the run and commit that produced it. Slack is in ps.
 | SLVT share, partition | at most 35 % | 15.6 % (synthesis) | P1, 88d09a2 |
 | Utilization, partition | 58 % | 58.0 % floorplan, 68.2 % global route | P1, 88d09a2 |
 | Utilization, top (east of partitions) | 52 % | 51.9 % floorplan | T1, 88d09a2 |
-| Partition flops | at most 8,000 (4 chains of 2,000) | 9,506 | P1, 88d09a2 |
+| Partition flops | at most 8,000 (4 chains of 2,000) | 9,506 in P1; 9,538 from the committed RTL | P1, 88d09a2; synthesis of a738cf0 |
 | Longest scan chain, partition | at most 2,000 | 2,377 | P1, 88d09a2 |
 | Top flops | at most 12,000 | 11,153 | T1, 88d09a2 |
 | lclk insertion delay | at most 350 ps | 438 ps (latest sink, SS) | P1, 88d09a2 |
