@@ -61,6 +61,16 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 7,330
      - ``port_run1.rst``
+   * - P2-place
+     - gmp_port
+     - 3_place
+     - +10.2
+     - 0
+     - +14.0 (SS)
+     - -
+     - -
+     - 6,463
+     - ``port_run2.rst``
    * - T1-place
      - gmp_ingress
      - 3_place
