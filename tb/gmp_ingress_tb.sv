@@ -945,6 +945,12 @@ module gmp_ingress_tb;
       report_error("pready is low outside reset");
     if (apb_monitor_on && prst_low_edges >= 3 && pready !== 1'b0)
       report_error("pready is high in reset");
+
+    // No access can be refused in reset, so pslverr stays low there while
+    // the bus is idle. It is checked from the fifth edge, once the reset
+    // has loaded the registered error flag.
+    if (apb_monitor_on && prst_low_edges >= 5 && !psel && pslverr !== 1'b0)
+      report_error("pslverr is high in reset with no access");
   end
 
   // One block drives the bus and checks each access, so that every call site
@@ -1384,11 +1390,19 @@ module gmp_ingress_tb;
   // Test: multislot
   // ==========================================================================
 
+  // Tributary of each port that completes a cell in every round
+  int multislot_cnd_trib [PORTS] = '{0, 3, 0, 15, 8, 6, 16, 20};
+
+  task automatic queue_multislot_cnd(input int base);
+    for (int p = 0; p < port_count; p++)
+      queue_cnd(p, multislot_cnd_trib[p], base + 37 * p, JC_GOOD);
+  endtask
+
   task automatic run_multislot();
     plan_map(0, '1, '0);
     plan_map(1, 32'h01FF_FFF8, '0);
-    plan_map(2, '1, 32'h0020_0000);
-    plan_map(3, '1, 32'h0101_0101);
+    plan_map(2, '1, 32'h1000_0000);
+    plan_map(3, '1, 32'h0000_9449);
     plan_map(4, '1, 32'h0000_0155);
     plan_map(5, '1, 32'h0000_003F);
     plan_map(6, 32'hFFFF_FBFF, 32'h0001_0018);
@@ -1398,22 +1412,30 @@ module gmp_ingress_tb;
     plan_cm[0][0]  = GMP_P;
     plan_cm[1][3]  = 15000;
     plan_cm[2][0]  = GMP_P - 1;
-    plan_cm[2][21] = 9000;
-    plan_cm[3][0]  = NOMINAL_CM;
-    plan_cm[3][8]  = GMP_P;
-    plan_cm[3][16] = 12000;
-    plan_cm[3][24] = 7001;
+    plan_cm[2][28] = 9000;
+    plan_random_cm(3, 9500, 12500);
+    plan_cm[3][15] = GMP_P;
     plan_random_cm(4, 9000, GMP_P);
     plan_random_cm(5, 13000, GMP_P);
     plan_random_cm(6, 6000, GMP_P);
+    plan_cm[6][16] = GMP_P;
     plan_random_cm(7, 6000, GMP_P);
+    plan_cm[7][20] = GMP_P;
 
     for (int p = 0; p < port_count; p++) begin
       idle_percent[p] = 10;
       line_junk[p]    = 1'b1;
     end
-    start_traffic('1);
-    wait_rounds(5, 14);
+
+    // Reference sums, then two changes that take effect in round 0
+    begin_traffic('1);
+    queue_multislot_cnd(100);
+    finish_traffic('1);
+    queue_multislot_cnd(140);
+    finish_traffic('1);
+    queue_multislot_cnd(90);
+    finish_traffic('1);
+    wait_rounds(5, 6);
   endtask
 
   // ==========================================================================
@@ -1578,7 +1600,7 @@ module gmp_ingress_tb;
       case (p % 4)
         0:       plan_map(p, '1, 32'h0000_000F);
         1:       plan_map(p, '1, 32'h0101_0101);
-        2:       plan_map(p, '1, 32'h0001_0001);
+        2:       plan_map(p, '1, 32'h4000_0000);
         default: plan_map(p, '1, '0);
       endcase
       idle_percent[p] = 5;
@@ -1592,7 +1614,14 @@ module gmp_ingress_tb;
     gap_max_cycles    = 30;
     open_windows('1, 1'b1, 1'b0);
     start_traffic('1);
-    wait_rounds(0, 14);
+    wait_rounds(0, 3);
+
+    // A long stall leaves several cells of every tributary pending, so both
+    // halves of a stamp entry are written while the first waits
+    ready_mode = READY_LOW;
+    wait_cclk(160);
+    ready_mode = READY_RANDOM;
+    wait_rounds(0, 6);
   endtask
 
   // ==========================================================================
@@ -1816,7 +1845,7 @@ module gmp_ingress_tb;
 
   task automatic plan_reset_traffic();
     plan_map(0, '1, 32'h0000_000F);
-    plan_map(1, '1, 32'h1000_1000);
+    plan_map(1, '1, 32'h1000_1002);
     plan_map(2, 32'hFFFF_FBFF, 32'h0000_0018);
     plan_map(3, '1, '0);
     plan_map(4, '1, 32'h0101_0101);
