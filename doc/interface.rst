@@ -544,7 +544,8 @@ completes in the first cycle after the reset has ended. Read data and ``pslverr`
 registered in the setup phase (``psel`` = 1, ``penable`` = 0) and presented
 in the access phase. A write takes effect at the edge that ends the access
 phase (``psel``, ``penable`` and ``pwrite`` all 1). ``prdata`` is meaningful
-only in the access phase of a read.
+only in the access phase of a read. ``pslverr`` is 0 while the APB logic is
+in reset and no access is in progress.
 
 ``pslverr`` is 1 for an address without a register, a write to a read-only
 register, and a write to SLOT_ACTIVE or SLOT_FIRST while CTRL.ENABLE = 1 or
