@@ -42,3 +42,24 @@ words, so it depends on that bound being a true lower bound. A 32-slot
 tributary at a low Cm gave 26 to 34 cycles in an earlier version of the
 latency run, because the partition holds words 1 to 4 until the
 tributary's last slot; that case is not in the committed run.
+
+Mutants
+=======
+
+The first mutant check (CI run from a clean clone of 88d09a2) caught 22 of
+30 mutants over all modules, against 26 needed, and passed the control
+draw. The survivors sat in single copies of the partition or slice, on
+ports whose runs used only small maps or no SigmaCnD change. The runs were
+extended so that every port sees a large tributary, short drain jobs and
+SigmaCnD changes, with a long stall under backpressure, and pslverr is now
+checked in pclk reset. The second check (b7b159c)::
+
+    26 of 30 caught (all), 17 of 20 (control)
+
+Four survivors remain in the full draw. Port 2's lclk mux inverted runs
+that port on the falling edge, which the specification cannot see (only a
+lower bound on transit is given). A stamp-entry mask stuck at 1 in slice 6
+needs a ring that wraps while its other half waits; that case was not
+built. Two byte_pack conditions (a relative-slot bit and a data-row
+compare) were not reached, and whether they can show at the ports for a
+legal map is not proven.

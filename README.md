@@ -32,6 +32,7 @@ with the run and commit that produced it. Slack is in ps.
 | Cell bus load, 256 ODU0 | at least 70.5 % | 71.09 % | bench, e120de1 |
 | Uncontended latency | at most 15 cclk cycles | 14 | bench, e120de1 |
 | Testbench runs on RTL | all pass | 11 of 11 (24 of 24 items) | bench, e120de1 |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | mutants, b7b159c |
 | Setup at SS, partition, func | 0 or more | +10.4 (global route) | P1, 88d09a2 |
 | Hold at FF / TT / SS, partition, func | 0 or more | +8.0 / +15.1 / +26.2 (global route) | P1, 88d09a2 |
 | Hold at FF / SS, partition, shift | 0 or more | +8.0 / +32.9 (clock tree) | P1, 88d09a2 |
