@@ -8,8 +8,8 @@ source $::env(COMMON_DIR)/design.tcl
 open_stage 4_1_cts
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -verbose
-repair_hold 80
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization -verbose
+repair_hold $max_utilization
 detailed_placement
 check_placement -verbose
 

@@ -24,10 +24,19 @@ foreach tag $vt_tags {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
+# A level with macros or hardened blocks names their LEFs and, for each kit
+# corner, their Liberty files in its own level.tcl, which may also set the
+# repair limit below.
+set macro_lefs    {}
+set macro_liberty {}
+if {[file exists $level_dir/level.tcl]} {
+  source $level_dir/level.tcl
+}
+
 # The file names follow the platform's own lists, whose release dates differ
 # by cell group.
 proc corner_liberty {corner} {
-  global platform
+  global platform macro_liberty
   set files {}
   foreach vt $::env(ASAP7_USE_VT) {
     foreach pattern {
@@ -39,6 +48,9 @@ proc corner_liberty {corner} {
     } {
       lappend files $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
     }
+  }
+  if {[dict exists $macro_liberty $corner]} {
+    lappend files {*}[dict get $macro_liberty $corner]
   }
   return $files
 }
@@ -71,6 +83,12 @@ foreach corner $corners {
 # the block alone, so hold is repaired with 8 ps to spare.
 set setup_margin 10
 set hold_margin  8
+
+# Repair stops at this share of the core, and five points higher once the
+# layout is routed. Hardened blocks count in it.
+if {![info exists max_utilization]} {
+  set max_utilization 80
+}
 
 # ------------------------------------------------------------------------------
 # Cell choices

@@ -12,9 +12,11 @@ detailed_route \
   -save_guide_updates \
   -verbose              1
 
+# A database with violations is kept under its own name for diagnosis.
 set violations [detailed_route_num_drvs]
 puts "drt: $violations violations left"
 if {$violations > 0} {
+  write_db $build_dir/5_2_route_violations.odb
   error "drt: the routed design has $violations violations"
 }
 save_stage 5_2_route

@@ -13,8 +13,8 @@ puts "eco: routed setup slack $setup_slack ps, hold slack $hold_slack ps"
 
 if {$setup_slack < 0 || $hold_slack < 0} {
   begin_routed_change
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 85 -verbose
-  repair_hold 85
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization [expr {$max_utilization + 5}] -verbose
+  repair_hold [expr {$max_utilization + 5}]
   detailed_placement
   end_routed_change 5_3_eco
 }

@@ -9,7 +9,7 @@ set ::stage_start [clock seconds]
 # Netlist
 # ------------------------------------------------------------------------------
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_verilog $::env(NETLIST)

@@ -9,7 +9,15 @@ open_stage 4_3_cts_shift
 # Routing layers
 # ------------------------------------------------------------------------------
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+
+# With a flat 0.25 the global router filled M2 to 60% and left M5 at 4%, and
+# the detailed router still had 17,000 violations after its first pass, most
+# of them end-of-line and shorts on M2. Reserving more of M2 and M3 moves the
+# longer wires up.
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.15
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -25,8 +33,8 @@ global_route \
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80 -verbose
-repair_hold 80
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization -verbose
+repair_hold $max_utilization
 
 global_route -start_incremental
 detailed_placement

@@ -49,7 +49,7 @@ check_placement -verbose
 # Setup repair before the tree
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 

@@ -3,7 +3,20 @@
 # ==============================================================================
 
 set block       [ord::get_db_block]
-set chain_count [llength [get_ports scan_in*]]
+# Chains start at the scan inputs that nothing reads yet. At a top the other
+# scan ports belong to the hardened blocks' own chains.
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    lappend chain_ports $index
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+set chain_count [llength $chain_ports]
 set column      [expr {5.0 * [$block getDbUnitsPerMicron]}]
 set lockup_cell [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 
@@ -96,10 +109,11 @@ proc output_net {iterm name} {
 set description {}
 set lockups     0
 for {set i 0} {$i < $chain_count} {incr i} {
-  set previous_net  [[$block findBTerm "scan_in\[$i\]"] getNet]
+  set port_index   [lindex $chain_ports $i]
+  set previous_net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
   if {$previous_net eq "NULL"} {
-    set previous_net [odb::dbNet_create $block scan_in_$i]
-    [$block findBTerm "scan_in\[$i\]"] connect $previous_net
+    set previous_net [odb::dbNet_create $block scan_in_$port_index]
+    [$block findBTerm "scan_in\[$port_index\]"] connect $previous_net
   }
   set previous_root ""
   set previous_inst ""
@@ -133,7 +147,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
   # The RTL ties scan_out low. The port moves to the last flop's output, and
   # the tie cells and buffers left driving nothing are removed.
-  set port     [$block findBTerm "scan_out\[$i\]"]
+  set port     [$block findBTerm "scan_out\[$port_index\]"]
   set tied_net [$port getNet]
   $port disconnect
   $port connect $previous_net
@@ -162,8 +176,8 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set tied_net $input_net
   }
 
-  lappend description [list $i $position $elements]
-  puts "scan_stitch: chain $i has $position flops"
+  lappend description [list $port_index $position $elements]
+  puts "scan_stitch: chain $port_index has $position flops"
 }
 puts "scan_stitch: $flop_count flops in $chain_count chains, $lockups lockup latches"
 

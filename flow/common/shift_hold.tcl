@@ -43,7 +43,7 @@ if {$hold_slack < 0} {
   if {$routed} {
     begin_routed_change
   }
-  repair_hold 85
+  repair_hold [expr {$max_utilization + 5}]
   detailed_placement
   check_placement -verbose
   if {$routed} {
