@@ -211,5 +211,14 @@ The limits that integration must plan around are the following.
 * The ASAP7 SRAM views are abstract and typical only, so the memory timing
   and the IR drop of the memories are estimates. A chip that uses real
   memories must rerun the memory paths with their views.
+* The APB port holds ``pready`` at 0 while its logic is in reset, so an
+  access started during a ``prst_n`` reset completes only after it.
+* At the partition boundary, the line and APB inputs need a hold time equal
+  to the partition's internal clock latency, which the top's budget does
+  not give yet. Until the two levels' budgets agree, the hand-off views
+  must not be used for chip timing.
+* The partition has more flops (about 9,500) than its four scan chains of
+  2,000 allow, so its chains are about 2,400 long. The tester's shift time
+  grows accordingly.
 * The sign-off state of each level is given in the README and under
   ``runs/``.
