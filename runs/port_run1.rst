@@ -75,7 +75,25 @@ The table below compares the stages.
 
 Global route reported no overflow (M2 at 59.9% use, the busiest layer).
 
-3 Open after this run
+3 Detailed route
+================
+
+Detailed routing started from the global-route database with 6 threads on
+a machine shared with other runs. Its first iteration took about 110
+minutes and ended with many violations::
+
+    Completing 100% with 12048 violations.
+    [INFO DRT-0199]   Number of violations = 17417.
+    [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was stopped in its first optimization iteration when the working
+session ended, so no routed database, GDS or final view exists. The
+violations were not broken down by rule or layer. Global route had shown
+no overflow, so the violation count after the first pass is the first
+figure to explain in the next run (pin access at 68% utilization is one
+candidate, not yet checked).
+
+4 Open after this run
 =====================
 
 - The flop count and chain length miss their targets (9,506 and 2,377).

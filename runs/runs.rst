@@ -61,6 +61,16 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 7,330
      - ``port_run1.rst``
+   * - P1-drt
+     - gmp_port
+     - 5_2_route, first iteration, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 17,417
+     - 7,330
+     - ``port_run1.rst``
    * - P2-place
      - gmp_port
      - 3_place
