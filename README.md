@@ -19,8 +19,9 @@ before routing.
 ## Status
 
 The design is **not signed off**. No whole `signoff run` has been made at either level.
-The RTL, the testbench and the partition's flow through global route are in place; the
-partition's detailed route and the top's routing are open. The partition run P1 was made
+The RTL, the testbench and the partition's flow through global route are in place. The
+partition's detailed route was stopped in its first optimization iteration with 17,417
+violations, and the top has not been routed. The partition run P1 was made
 on a netlist synthesized before the last RTL edits, so its layout does not match the
 committed RTL (`runs/port_run1.rst`); `make port` synthesizes again.
 
@@ -49,6 +50,7 @@ with the run and commit that produced it. Slack is in ps.
 | lclk insertion delay | at most 350 ps | 438 ps (latest sink, SS) | P1, 88d09a2 |
 | cclk through the hierarchy | skew at most 100 ps | partition flops within 27 ps of the top's (SS) | T1, 88d09a2 |
 | Static IR drop | 1 % partition, 2 % top | not run | |
+| Detailed route, partition | no violation | 17,417 after the first iteration, stopped | P1, 88d09a2 |
 | DRC, LVS, antenna | clean | not run | |
 
 Figures of the top rest on an earlier timing view of the partition and are estimates.
