@@ -14,7 +14,8 @@ and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 ![Top after clock tree synthesis: partitions in the west column, banks and stamp RAMs to the east](runs/gmp_ingress_cts.png)
 
 The picture is the top's database after clock tree repair (run T1 in `runs/runs.rst`),
-before routing.
+before routing. Run P1 used the flow as committed in 88d09a2 on a netlist synthesized
+from the RTL of a few minutes earlier; P2 is the CI sequence on a clean clone of 88d09a2.
 
 ## Status
 
@@ -34,7 +35,7 @@ with the run and commit that produced it. Slack is in ps.
 | Uncontended latency | at most 15 cclk cycles | 14 | bench, e120de1 |
 | Testbench runs on RTL | all pass | 11 of 11 (24 of 24 items) | bench, e120de1 |
 | Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | mutants, b7b159c |
-| Setup at SS, partition, func | 0 or more | +10.4 (global route) | P1, 88d09a2 |
+| Setup at SS, partition, func | 0 or more | +10.4 (global route); +10.2 placed from the committed RTL | P1; P2, 88d09a2 |
 | Hold at FF / TT / SS, partition, func | 0 or more | +8.0 / +15.1 / +26.2 (global route) | P1, 88d09a2 |
 | Hold at FF / SS, partition, shift | 0 or more | +8.0 / +32.9 (clock tree) | P1, 88d09a2 |
 | Setup at SS, top, func | 0 or more | -434.8 (clock tree, estimate) | T1, 88d09a2 |
@@ -45,9 +46,10 @@ with the run and commit that produced it. Slack is in ps.
 | Utilization, partition | 58 % | 58.0 % floorplan, 68.2 % global route | P1, 88d09a2 |
 | Utilization, top (east of partitions) | 52 % | 51.9 % floorplan | T1, 88d09a2 |
 | Partition flops | at most 8,000 (4 chains of 2,000) | 9,506 in P1; 9,538 from the committed RTL | P1, 88d09a2; synthesis of a738cf0 |
-| Longest scan chain, partition | at most 2,000 | 2,377 | P1, 88d09a2 |
+| Longest scan chain, partition | at most 2,000 | 2,377 in P1; 2,385 from the committed RTL | P1; P2, 88d09a2 |
 | Top flops | at most 12,000 | 11,153 | T1, 88d09a2 |
 | lclk insertion delay | at most 350 ps | 438 ps (latest sink, SS) | P1, 88d09a2 |
+| lclk skew per domain | at most 80 ps | not measured by the project's script yet | |
 | cclk through the hierarchy | skew at most 100 ps | partition flops within 27 ps of the top's (SS) | T1, 88d09a2 |
 | Static IR drop | 1 % partition, 2 % top | not run | |
 | Detailed route, partition | no violation | 17,417 after the first iteration, stopped | P1, 88d09a2 |
