@@ -30,3 +30,16 @@ failed the mutant check (22 of 30 caught, 26 needed), now also listed, and
 passed the model tests, the bench (24 of 24 items), the partition's design
 check and the early checks of both levels. The whole sequence took about
 45 minutes on a loaded machine.
+
+After the check and the bench were changed, the CI sequence was run again
+from a clean clone of caee9b7 with an empty HOME. It printed::
+
+    PASS model_tests (3 s)
+    PASS bench_top (664 s)
+    PASS design_port (14 s)
+    PASS place_port (757 s)
+    PASS early_port (106 s)
+    PASS early_top (311 s)
+    ci: 6 passed, 0 failed
+
+The mutant check in bench_top caught 26 of 30 and 17 of 20.

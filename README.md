@@ -80,7 +80,9 @@ pytest.
 | `make signoff` | Both levels, then `signoff run` on each and the project's own measurements |
 | `make bench` | The testbench on the RTL through `signoff` |
 
-The test command is `make ci`.
+The test command is `make ci`. From a clean clone of caee9b7 with an empty HOME it
+printed `ci: 6 passed, 0 failed` in 31 minutes (mutants 26 of 30, the partition placed
+with the chain-length miss open as listed).
 
 ## Layout of the repository
 
