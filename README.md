@@ -48,8 +48,9 @@ with the run and commit that produced it. Slack is in ps.
 | Partition flops | at most 8,000 (4 chains of 2,000) | 9,506 in P1; 9,538 from the committed RTL | P1, 88d09a2; synthesis of a738cf0 |
 | Longest scan chain, partition | at most 2,000 | 2,377 in P1; 2,385 from the committed RTL | P1; P2, 88d09a2 |
 | Top flops | at most 12,000 | 11,153 | T1, 88d09a2 |
-| lclk insertion delay | at most 350 ps | 438 ps (latest sink, SS) | P1, 88d09a2 |
-| lclk skew per domain | at most 80 ps | not measured by the project's script yet | |
+| lclk insertion delay | at most 350 ps | 351 to 469 ps (SS), 193 to 259 ps (FF) | P1 global route, clock_report.tcl |
+| lclk skew per domain | at most 80 ps | 118 ps (SS), 84 ps (TT), 66 ps (FF) | P1 global route, clock_report.tcl |
+| cclk, pclk inside the partition | 595 ps, 100 ps skew | 171 / 151 ps latest, 30 / 24 ps skew (SS) | P1 global route, clock_report.tcl |
 | cclk through the hierarchy | skew at most 100 ps | partition flops within 27 ps of the top's (SS) | T1, 88d09a2 |
 | Static IR drop | 1 % partition, 2 % top | not run | |
 | Detailed route, partition | no violation | 17,417 after the first iteration, stopped | P1, 88d09a2 |
