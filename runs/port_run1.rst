@@ -99,7 +99,13 @@ candidate, not yet checked).
 - The flop count and chain length miss their targets (9,506 and 2,377).
 - Utilization rose from 58.0% at the floorplan to 68.2% at global route,
   because repair and hold buffers added 1,100 um2.
-- lclk insertion delay reaches 438 ps against 350 ps.
+- lclk misses its clock targets. The project's clock report on the
+  global-route database gave::
+
+      clock  corner     early ps    late ps  spread ps
+      lclk   slow          350.8      468.7      117.8
+      cclk   slow          141.4      170.8       29.5
+      pclk   slow          126.7      151.1       24.4
 - The netlist of this run was synthesized before the last edits of the
   line stages and the packer (a re-synthesis was started and stopped, and
   the stages were then run on the older netlist). The committed RTL
