@@ -86,8 +86,11 @@ minutes and ended with many violations::
     [INFO DRT-0199]   Number of violations = 17417.
     [INFO DRT-0195] Start 1st optimization iteration.
 
-The run was stopped in its first optimization iteration when the working
-session ended, so no routed database, GDS or final view exists. The
+A second attempt reserved more of the lower layers in global route (M2
+0.60, M3 0.45, M4 0.20, 0.15 above, as now committed in grt.tcl), because
+the first had filled M2 to 60% and left M5 at 4%. Its first pass took 63
+minutes and ended with 13,438 violations. That run was stopped early in its
+second pass when the working session ended, so no routed database, GDS or final view exists. The
 violations were not broken down by rule or layer. Global route had shown
 no overflow, so the violation count after the first pass is the first
 figure to explain in the next run (pin access at 68% utilization is one

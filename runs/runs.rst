@@ -63,12 +63,12 @@ without fill. A dash means the stage did not produce the figure.
      - ``port_run1.rst``
    * - P1-drt
      - gmp_port
-     - 5_2_route, first iteration, stopped
+     - 5_2_route, second pass, stopped
      - -
      - -
      - -
      - 0
-     - 17,417
+     - 13,438 (17,417 with stock layer reserves)
      - 7,330
      - ``port_run1.rst``
    * - P2-place

@@ -21,8 +21,8 @@ from the RTL of a few minutes earlier; P2 is the CI sequence on a clean clone of
 
 The design is **not signed off**. No whole `signoff run` has been made at either level.
 The RTL, the testbench and the partition's flow through global route are in place. The
-partition's detailed route was stopped in its first optimization iteration with 17,417
-violations, and the top has not been routed. The partition run P1 was made
+partition's detailed route was stopped in its second pass with 13,438 violations left
+after the first, and the top has not been routed. The partition run P1 was made
 on a netlist synthesized before the last RTL edits, so its layout does not match the
 committed RTL (`runs/port_run1.rst`); `make port` synthesizes again.
 
@@ -53,7 +53,7 @@ with the run and commit that produced it. Slack is in ps.
 | cclk, pclk inside the partition | 595 ps, 100 ps skew | 171 / 151 ps latest, 30 / 24 ps skew (SS) | P1 global route, clock_report.tcl |
 | cclk through the hierarchy | skew at most 100 ps | partition flops within 27 ps of the top's (SS) | T1, 88d09a2 |
 | Static IR drop | 1 % partition, 2 % top | not run | |
-| Detailed route, partition | no violation | 17,417 after the first iteration, stopped | P1, 88d09a2 |
+| Detailed route, partition | no violation | 13,438 after the first pass, stopped | P1, 88d09a2 |
 | DRC, LVS, antenna | clean | not run | |
 
 Figures of the top rest on an earlier timing view of the partition and are estimates.
