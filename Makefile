@@ -9,7 +9,7 @@ SHELL        := /bin/bash
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-THREADS      := 6
+THREADS      ?= 8
 BUILD        := $(CURDIR)/build
 OPENROAD     := openroad -no_init -exit
 

@@ -6,7 +6,7 @@
 # Targets
 # ------------------------------------------------------------------------------
 set utilization_target    58.0
-set utilization_tolerance  4.0
+set utilization_floor     48.0
 set aspect_range           {3.0 5.0}
 set west_patterns          {lclk lrst_n line_*}
 set chain_count            4
@@ -63,9 +63,11 @@ set aspect      [expr {double([$die dx]) / [$die dy]}]
 puts [format "check_targets: utilization %.2f %% (target %.0f), outline %.3f x %.3f um, aspect %.2f" \
   $utilization $utilization_target [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $aspect]
 
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fail [format "utilization %.2f %% is not within %.0f points of %.0f %%" \
-    $utilization $utilization_tolerance $utilization_target]
+# Placed cells must leave the tree and repair buffers room below the final
+# target, yet fill the core enough that the outline is not oversized.
+if {$utilization > $utilization_target || $utilization < $utilization_floor} {
+  fail [format "utilization %.2f %% is outside %.0f to %.0f %%" \
+    $utilization $utilization_floor $utilization_target]
 }
 lassign $aspect_range aspect_low aspect_high
 if {$aspect < $aspect_low || $aspect > $aspect_high} {

@@ -28,7 +28,7 @@ check() {
 # Model, RTL and bench
 # ------------------------------------------------------------------------------
 check model_tests   python3 -m pytest -q tests
-check bench_top     signoff run signoff/gmp_ingress.toml --only lock,design,bench,mutants --out "$out/gmp_ingress"
+check bench_top     signoff run signoff/gmp_ingress.toml --only lock,design,bench,coverage,mutants --out "$out/gmp_ingress"
 check design_port   signoff run signoff/gmp_port.toml --only lock,design --out "$out/gmp_port"
 
 # ------------------------------------------------------------------------------

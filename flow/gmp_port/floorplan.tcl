@@ -6,6 +6,7 @@
 # times as wide as tall. The die snaps to 2.16 um in height (eight rows, a
 # multiple of the M4 pitch) and 0.432 um in width (eight sites).
 set target_utilization 0.58
+set growth             1.15
 set aspect_ratio       3.75
 set margin_x           1.08
 set margin_y           0.54
@@ -20,7 +21,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set core_area   [expr {$cell_area / $target_utilization}]
+# The clock tree, timing repair and hold buffers added 17% to the synthesized
+# area in the first full run, which left 68% at global route and a detailed
+# route that did not converge. The core is sized for the final area.
+set core_area   [expr {$cell_area * $growth / $target_utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set die_height  [expr {ceil(($core_height + 2 * $margin_y) / $height_step) * $height_step}]
 set core_height [expr {$die_height - 2 * $margin_y}]
