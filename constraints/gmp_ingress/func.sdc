@@ -94,10 +94,11 @@ set_max_delay -ignore_clock_latency -from [get_ports prst_n] 4000.0
 set_false_path -hold -from [get_ports {lrst*_n crst_n prst_n}]
 
 # The scan ports only meet scan-mux inputs that scan_en = 0 leaves unselected,
-# so they carry nothing here. A bound of one line period keeps the chain ends
-# timed without a functional budget.
-set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 929.8
-set_max_delay -ignore_clock_latency -to   [get_ports scan_out*] 929.8
+# so they carry nothing here. The bound is the 6 ns that shift mode leaves the
+# chain ends inside the tclk period, because a chain end in a partition also
+# crosses the die to the north edge and a line period is too short for that.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 6000.0
+set_max_delay -ignore_clock_latency -to   [get_ports scan_out*] 6000.0
 set_false_path -hold -from [get_ports scan_in*]
 set_false_path -hold -to   [get_ports scan_out*]
 
