@@ -128,6 +128,23 @@ $(PORT_FINAL)/gmp_port_%.lib: $(PORT_BUILD)/views.stamp
 	$(PORT_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl > $(PORT_BUILD)/logs/6_views_$*.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*.log; exit 1; }
 
+# Views from the globally routed partition, so that the top can start before
+# the partition is routed: make top PARTITION_VIEWS=build/gmp_port/early
+PORT_EARLY := $(PORT_BUILD)/early
+PORT_EARLY_VIEWS := $(foreach corner,$(PORT_CORNERS),$(PORT_EARLY)/gmp_port_$(corner).lib)
+
+$(PORT_BUILD)/early.stamp: $(PORT_BUILD)/5_1_grt.odb FORCE
+	$(call write_stamp,$(PORT_BUILD)/5_1_grt.odb flow/common/design.tcl flow/common/early_views.tcl $(PORT_SDC),$(PORT_VT))
+
+$(PORT_EARLY)/gmp_port_%.lib: $(PORT_BUILD)/early.stamp
+	$(PORT_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/early_views.tcl > $(PORT_BUILD)/logs/5_1_early_views_$*.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/5_1_early_views_$*.log; exit 1; }
+
+$(PORT_EARLY)/gmp_port.lef: $(PORT_EARLY)/gmp_port_slow.lib
+
+.PHONY: port-early-views
+port-early-views: $(PORT_EARLY_VIEWS) $(PORT_EARLY)/gmp_port.lef
+
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written beside the DEF, or the GDS loses its vias with only a warning.
 $(PORT_FINAL)/gmp_port.gds: $(PORT_BUILD)/6_final.odb
