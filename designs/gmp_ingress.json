@@ -154,7 +154,8 @@
       "+test=apb",
       "+test=reset_line",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=workload_skew"
     ]
   },
   "spec": "doc/interface.rst",

@@ -17,6 +17,8 @@ CELL_WORDS            = 7
 CELL_PAYLOAD_BYTES    = CELL_WORDS * WORD_BYTES
 ROUNDS_PER_MULTIFRAME = 3047
 SEQ_MODULUS           = 128
+SEQ_FIRST             = 0
+SEQ_LAST              = 127
 PHASE_MODULUS         = 1 << 16
 COUNTER_MAX           = 0xFFFF
 FIFO_DEPTH            = 12
@@ -177,6 +179,7 @@ class PortModel:
         self.phase = {t: 0 for t in tribs}
         self.reference = {t: None for t in tribs}
         self.delta = {t: 0 for t in tribs}
+        self.armed = {t: 0 for t in tribs}
         self.round_beats = {t: [] for t in tribs}
         self.residue = {t: [] for t in tribs}
         self.word_index = {t: 0 for t in tribs}
@@ -187,10 +190,19 @@ class PortModel:
         self.cells = {t: [] for t in tribs}
 
     # --------------------------------------------------------------------------
-    # One beat
+    # One lclk cycle: a beat, a JC byte, both or neither
     # --------------------------------------------------------------------------
 
-    def beat(self, slot, data, mfs=False, jc=None):
+    # The JC byte of a cycle counts after the cycle's beat. The framer puts no
+    # JC byte beside a line_mfs beat, so this order matters to no stream that
+    # keeps to the interface rules.
+    def cycle(self, slot=None, data=None, mfs=False, jc=None):
+        if slot is not None:
+            self.beat(slot, data, mfs)
+        if jc is not None:
+            self.sideband(*jc)
+
+    def beat(self, slot, data, mfs=False):
         if slot != self.expected_slot:
             raise ValueError(f"slot {slot} out of cyclic order, expected {self.expected_slot}")
         self.expected_slot = (slot + 1) % SLOTS
@@ -201,12 +213,13 @@ class PortModel:
         trib = self.owner.get(slot)
         if trib is not None:
             self.tributary_beat(trib, slot - trib, beat_bytes(data))
-            if jc is not None and slot == trib + self.sizes[trib] - 1:
-                self.jc_byte(trib, slot, *jc)
 
         if slot == SLOTS - 1:
             self.pos += 1
 
+    # A SigmaCnD change collected in one multiframe is armed at the next
+    # line_mfs, so bytes that arrive ahead of a tributary's first beat of
+    # round 0 still wait a whole multiframe.
     def start_multiframe(self):
         self.pos = 0
         self.jc_held.pop(1, None)
@@ -215,6 +228,9 @@ class PortModel:
             if cm is not None:
                 self.cm[trib] = cm
                 self.cm_next[trib] = None
+        for trib in self.armed:
+            self.armed[trib] = (self.armed[trib] + self.delta[trib]) % 1024
+            self.delta[trib] = 0
 
     def tributary_beat(self, trib, k, values):
         size = self.sizes[trib]
@@ -223,8 +239,8 @@ class PortModel:
         if k == 0:
             self.round_beats[trib] = []
             if self.pos == 0:
-                self.phase[trib] = (self.phase[trib] + self.delta[trib]) % PHASE_MODULUS
-                self.delta[trib] = 0
+                self.phase[trib] = (self.phase[trib] + self.armed[trib]) % PHASE_MODULUS
+                self.armed[trib] = 0
 
         self.phase[trib] = (self.phase[trib] + bin(flags).count("1")) % PHASE_MODULUS
         self.round_beats[trib].append(values)
@@ -272,13 +288,16 @@ class PortModel:
         self.open_cell[trib] = None
         self.word_index[trib] = 0
         self.location[trib] = 2 * trib if wrap else location + 1
-        self.seq[trib] = (seq + 1) % SEQ_MODULUS
+        self.seq[trib] = next_sequence(seq)
 
     # --------------------------------------------------------------------------
     # JC sideband
     # --------------------------------------------------------------------------
 
-    def jc_byte(self, trib, slot, index, value):
+    def sideband(self, slot, index, value):
+        trib = self.owner.get(slot)
+        if trib is None or slot != trib + self.sizes[trib] - 1:
+            return
         held = self.jc_held
         if index in (1, 2, 4):
             held[index] = (slot, value)
@@ -307,10 +326,16 @@ class PortModel:
         self.reference[trib] = d
 
 
-def run_port(beats, slot_active, slot_first):
+def next_sequence(seq):
+    return SEQ_FIRST + 1 if seq == SEQ_LAST else seq + 1
+
+
+# Each cycle is (slot, data, mfs, jc): slot None for a cycle without a beat,
+# jc None or (slot, index, value) with the slot of line_jc_slot.
+def run_port(cycles, slot_active, slot_first):
     port = PortModel(slot_active, slot_first)
-    for slot, data, mfs, jc in beats:
-        port.beat(slot, data, mfs, jc)
+    for slot, data, mfs, jc in cycles:
+        port.cycle(slot, data, mfs, jc)
     return port
 
 # ==============================================================================

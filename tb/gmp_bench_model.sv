@@ -52,9 +52,6 @@ package gmp_bench_model;
     logic [4:0]  slot;
     logic [39:0] data;
     logic        mfs;
-    logic        jc_valid;
-    logic [2:0]  jc_index;
-    logic [7:0]  jc;
   } beat_t;
 
   typedef struct {
@@ -155,6 +152,15 @@ package gmp_bench_model;
     logic [4:0] crc;
     crc = cnd_crc5(sum);
     return {sum[9:5], crc[4:2], sum[4:0], crc[1:0], 1'b0};
+  endfunction
+
+  // ==========================================================================
+  // Sequence numbers
+  // ==========================================================================
+
+  // 0 marks the first cell after a clear, so the count wraps from 127 to 1
+  function automatic logic [6:0] next_sequence(input logic [6:0] seq);
+    return (seq == 7'd127) ? 7'd1 : seq + 7'd1;
   endfunction
 
   // ==========================================================================

@@ -19,6 +19,7 @@ module gmp_ingress_tb;
   logic [39:0]  line_data     [PORTS] = '{default: '0};
   logic         line_mfs      [PORTS] = '{default: 1'b0};
   logic         line_jc_valid [PORTS] = '{default: 1'b0};
+  logic [4:0]   line_jc_slot  [PORTS] = '{default: '0};
   logic [2:0]   line_jc_index [PORTS] = '{default: '0};
   logic [7:0]   line_jc       [PORTS] = '{default: '0};
 
@@ -58,6 +59,7 @@ module gmp_ingress_tb;
     .line``p``_data     (line_data[p]),     \
     .line``p``_mfs      (line_mfs[p]),      \
     .line``p``_jc_valid (line_jc_valid[p]), \
+    .line``p``_jc_slot  (line_jc_slot[p]),  \
     .line``p``_jc_index (line_jc_index[p]), \
     .line``p``_jc       (line_jc[p]),
 
@@ -109,6 +111,7 @@ module gmp_ingress_tb;
   int               error_count     = 0;
   int               max_errors      = 3;
   logic [PORTS-1:0] fifo_drop_ports = '0;
+  logic [PORTS-1:0] restart_ports   = '0;
 
   // Loop bounds are variables: the simulator unrolls constant-bound loops,
   // and unrolled loops around timing controls grow the model beyond reason.
@@ -158,7 +161,7 @@ module gmp_ingress_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", cclk_period_ns))
       cclk_half_ns = cclk_period_ns / 2.0;
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "workload_skew")
       watchdog_ns = 12000.0;
     own_lclk = test_name == "latency";
     own_pclk = test_name == "latency";
@@ -222,12 +225,34 @@ module gmp_ingress_tb;
   int        framer_slot    [PORTS] = '{default: 0};
   int        round_count    [PORTS] = '{default: 0};
   int        mfs_round      [PORTS] = '{default: -1};
+  int        mfs_sent_round [PORTS] = '{default: -1};
   int        idle_percent   [PORTS] = '{default: 0};
   logic      line_junk      [PORTS] = '{default: 1'b0};
+  logic      jc_late        [PORTS] = '{default: 1'b0};
   jc_byte_t  jc_queue       [PORTS][$];
 
   beat_t     sent_beat      [PORTS];
   logic      sent_pending   [PORTS] = '{default: 1'b0};
+  jc_byte_t  sent_jc        [PORTS];
+  logic      sent_jc_valid  [PORTS] = '{default: 1'b0};
+
+  int        jc_in_idle     = 0;
+  int        jc_beside      = 0;
+  int        jc_on_own_beat = 0;
+  int        jc_before_mfs  = 0;
+
+  // A queued JC byte takes an idle cycle of its own in one case out of five,
+  // and otherwise goes with whatever beat the cycle carries. It never shares
+  // the cycle of a line_mfs beat, which would leave its multiframe open.
+  localparam int JC_IDLE_PERCENT = 20;
+
+  // With jc_late set, the last queued byte waits for the cycle just before
+  // the planned line_mfs beat.
+  function automatic logic jc_allowed(input int p, input beat_t beat);
+    if (!jc_late[p] || jc_queue[p].size() > 1)
+      return 1'b1;
+    return beat.valid && beat.slot == 5'd31 && mfs_round[p] >= 0 && round_count[p] >= mfs_round[p];
+  endfunction
 
   // Every input of the design is driven from an edge-triggered block, never
   // from a suspended process: the simulator would otherwise evaluate the
@@ -235,40 +260,36 @@ module gmp_ingress_tb;
   task automatic framer_step(input int p);
     beat_t    beat;
     jc_byte_t jc;
+    logic     jc_due;
+    logic     jc_idle;
+    logic     jc_send;
+    logic     jc_junk;
 
-    // Beat registered at this edge
+    // Cycle registered at this edge
     if (sent_pending[p])
       model_beat(p, sent_beat[p], $realtime);
-    sent_pending[p] = 1'b0;
+    if (sent_jc_valid[p] && line_on[p])
+      model_jc(p, sent_jc[p].slot, sent_jc[p].index, sent_jc[p].value);
+    sent_pending[p]  = 1'b0;
+    sent_jc_valid[p] = 1'b0;
 
     // Next beat
     if (framer_slot[p] == 0)
       framer_running[p] = framer_run[p];
-    beat.valid    = framer_running[p] && ($urandom_range(99) >= idle_percent[p]);
-    beat.slot     = beat.valid ? 5'(framer_slot[p]) : 5'($urandom);
-    beat.data     = {$urandom, 8'($urandom)};
-    beat.mfs      = 1'b0;
-    beat.jc_valid = 1'b0;
-    beat.jc_index = 3'd0;
-    beat.jc       = 8'h00;
+    jc_due  = framer_running[p] && jc_queue[p].size() > 0;
+    jc_idle = jc_due && !jc_late[p] && $urandom_range(99) < JC_IDLE_PERCENT;
+    beat.valid = framer_running[p] && !jc_idle && ($urandom_range(99) >= idle_percent[p]);
+    beat.slot  = beat.valid ? 5'(framer_slot[p]) : 5'($urandom);
+    beat.data  = {$urandom, 8'($urandom)};
+    beat.mfs   = 1'b0;
 
     if (beat.valid) begin
       if (framer_slot[p] == 0 && mfs_round[p] >= 0 && round_count[p] >= mfs_round[p]) begin
         beat.mfs = 1'b1;
         mfs_round[p] = -1;
+        mfs_sent_round[p] = round_count[p];
       end else if (line_junk[p] && framer_slot[p] != 0) begin
         beat.mfs = ($urandom_range(7) == 0);
-      end
-
-      if (jc_queue[p].size() > 0 && jc_queue[p][0].slot == framer_slot[p]) begin
-        jc = jc_queue[p].pop_front();
-        beat.jc_valid = 1'b1;
-        beat.jc_index = jc.index;
-        beat.jc       = jc.value;
-      end else if (line_junk[p] && $urandom_range(15) == 0) begin
-        beat.jc_valid = 1'b1;
-        beat.jc_index = $urandom_range(1) ? 3'd0 : 3'd7;
-        beat.jc       = 8'($urandom);
       end
 
       framer_slot[p] = (framer_slot[p] + 1) % SLOTS;
@@ -277,10 +298,36 @@ module gmp_ingress_tb;
       sent_beat[p]    = beat;
       sent_pending[p] = 1'b1;
     end else if (line_junk[p]) begin
-      beat.mfs      = 1'($urandom);
-      beat.jc_valid = 1'($urandom);
-      beat.jc_index = 3'($urandom);
-      beat.jc       = 8'($urandom);
+      beat.mfs = 1'($urandom);
+    end
+
+    // JC byte of the cycle, never in round 0, where every tributary's first
+    // beat of the multiframe comes
+    jc_send = jc_due && !(beat.valid && beat.slot == 5'd0 && beat.mfs) && jc_allowed(p, beat) &&
+              !(mfs_sent_round[p] >= 0 && round_count[p] == mfs_sent_round[p]) &&
+              (jc_idle || jc_late[p] || $urandom_range(1) == 0);
+    jc_junk = 1'b0;
+    if (jc_send) begin
+      jc = jc_queue[p].pop_front();
+      if (!beat.valid)
+        jc_in_idle++;
+      else if (beat.slot == 5'(jc.slot))
+        jc_on_own_beat++;
+      else
+        jc_beside++;
+      if (jc_late[p] && jc_queue[p].size() == 0)
+        jc_before_mfs++;
+    end else begin
+      // Junk of the reserved and ignored numbers 0, 6 and 7 only, because any
+      // other number counts on the slot that line_jc_slot names
+      jc.slot  = int'($urandom_range(SLOTS - 1));
+      jc.index = (line_junk[p] && $urandom_range(1)) ? 3'd6 + 3'($urandom_range(1)) : 3'd0;
+      jc.value = 8'($urandom);
+      jc_junk  = line_junk[p] && $urandom_range(7) == 0;
+    end
+    if (jc_send || jc_junk) begin
+      sent_jc[p]       = jc;
+      sent_jc_valid[p] = 1'b1;
     end
 
     // Drive
@@ -288,9 +335,10 @@ module gmp_ingress_tb;
     line_slot[p]     <= beat.slot;
     line_data[p]     <= beat.data;
     line_mfs[p]      <= beat.mfs;
-    line_jc_valid[p] <= beat.jc_valid;
-    line_jc_index[p] <= beat.jc_index;
-    line_jc[p]       <= beat.jc;
+    line_jc_valid[p] <= jc_send || jc_junk;
+    line_jc_slot[p]  <= 5'(jc.slot);
+    line_jc_index[p] <= jc.index;
+    line_jc[p]       <= jc.value;
   endtask
 
   for (genvar p = 0; p < PORTS; p++) begin : g_framer
@@ -319,6 +367,7 @@ module gmp_ingress_tb;
   logic         sum_ref_valid  [PORTS][SLOTS];
   logic [9:0]   sum_ref        [PORTS][SLOTS];
   logic [9:0]   phase_pending  [PORTS][SLOTS];
+  logic [9:0]   phase_armed    [PORTS][SLOTS];
   logic [15:0]  phase_round    [PORTS][SLOTS];
   logic [15:0]  phase          [PORTS][SLOTS];
   logic [39:0]  round_data     [PORTS][SLOTS];
@@ -330,6 +379,7 @@ module gmp_ingress_tb;
   logic         carry_ring     [PORTS][SLOTS];
   logic         carry_fifo     [PORTS][SLOTS];
   logic         ring_window    [PORTS];
+  logic         retiring       [PORTS];
   logic         fifo_window    [PORTS];
   cell_t        expected       [PORTS][SLOTS][$];
   int           expect_cm_errors  [PORTS];
@@ -341,6 +391,7 @@ module gmp_ingress_tb;
       line_on[p]           = 1'b0;
       epoch[p]             = 0;
       ring_window[p]       = 1'b0;
+      retiring[p]          = 1'b0;
       fifo_window[p]       = 1'b0;
       expect_cm_errors[p]  = 0;
       expect_cnd_errors[p] = 0;
@@ -407,6 +458,7 @@ module gmp_ingress_tb;
       sum_ref_valid[p][t] = 1'b0;
       sum_ref[p][t]       = '0;
       phase_pending[p][t] = '0;
+      phase_armed[p][t]   = '0;
       phase_round[p][t]   = '0;
       phase[p][t]         = '0;
     end
@@ -429,16 +481,13 @@ module gmp_ingress_tb;
       if (s == t) begin
         phase_round[p][t] = '0;
         if (pos[p] == 0) begin
-          phase_round[p][t]   = 16'(phase_pending[p][t]);
-          phase_pending[p][t] = '0;
+          phase_round[p][t] = 16'(phase_armed[p][t]);
+          phase_armed[p][t] = '0;
         end
       end
       round_data[p][s] = beat.data;
       round_time[p][s] = time_ns;
     end
-
-    if (beat.jc_valid)
-      model_jc(p, s, beat.jc_index, beat.jc);
 
     if (t >= 0 && s == last_slot(p, t))
       model_round(p, t);
@@ -447,11 +496,16 @@ module gmp_ingress_tb;
       pos[p]++;
   endtask
 
+  // A SigmaCnD change waits for the multiframe after the one whose JC bytes
+  // carried it, also when those bytes came ahead of the tributary's first
+  // beat of round 0.
   task automatic start_multiframe(input int p);
     pos[p]      = 0;
     jc1_slot[p] = -1;
     jc2_slot[p] = -1;
     for (int t = 0; t < slot_count; t++) begin
+      phase_armed[p][t]   = phase_armed[p][t] + phase_pending[p][t];
+      phase_pending[p][t] = '0;
       if (cm_next_valid[p][t]) begin
         cm_now[p][t]        = cm_next[p][t];
         cm_next_valid[p][t] = 1'b0;
@@ -559,7 +613,7 @@ module gmp_ingress_tb;
     entry.first_time_ns      = 0.0;
     cell_index[p][t]++;
     ring_step[p][t]++;
-    seq_next[p][t]++;
+    seq_next[p][t] = int'(next_sequence(7'(seq_next[p][t])));
 
     // The last word of a cell leaves no earlier than the transit bound of any
     // earlier word plus one cclk period per word after it, because the words
@@ -583,7 +637,7 @@ module gmp_ingress_tb;
     entry.ring_gap   = ring_window[p] || carry_ring[p][t];
     entry.corrupt_ok = fifo_window[p] || carry_fifo[p][t];
     entry.gap_ok     = entry.ring_gap || entry.corrupt_ok;
-    entry.lost_ok    = 1'b0;
+    entry.lost_ok    = retiring[p];
     carry_ring[p][t] = 1'b0;
     carry_fifo[p][t] = 1'b0;
 
@@ -630,6 +684,23 @@ module gmp_ingress_tb;
     end
   endtask
 
+  // Disable in mid-traffic. The line side stops a few cycles after the
+  // disabling write or pclk reset, at a moment the bench does not know, so
+  // the model runs on and every cell it completes until LINE_ENABLED reads 0
+  // may or may not appear.
+  task automatic retire_port(input int p);
+    retiring[p] = 1'b1;
+    for (int t = 0; t < slot_count; t++)
+      foreach (expected[p][t][i])
+        expected[p][t][i].lost_ok = 1'b1;
+  endtask
+
+  task automatic port_stopped(input int p);
+    line_on[p]  = 1'b0;
+    retiring[p] = 1'b0;
+    clear_line_state(p);
+  endtask
+
   // ==========================================================================
   // Cell monitor and checker
   // ==========================================================================
@@ -657,6 +728,13 @@ module gmp_ingress_tb;
   int           transfers          = 0;
   int           ring_skips         [PORTS];
   int           accepted_cells     [PORTS][SLOTS];
+  int           last_seq           [PORTS][SLOTS];
+  int           last_seq_epoch     [PORTS][SLOTS];
+  int           last_index         [PORTS][SLOTS];
+  logic [63:0]  accepted_mask      [PORTS][SLOTS];
+  cell_t        skipped            [PORTS][SLOTS][$];
+  int           restart_epoch      [PORTS][SLOTS];
+  int           seq_wraps          [PORTS][SLOTS];
   int           latest_epoch       [PORTS];
   real          location_free_ns   [PORTS][64];
   int           location_epoch     [PORTS][64];
@@ -678,8 +756,15 @@ module gmp_ingress_tb;
     for (int p = 0; p < port_count; p++) begin
       ring_skips[p]   = 0;
       latest_epoch[p] = 0;
-      for (int t = 0; t < slot_count; t++)
+      for (int t = 0; t < slot_count; t++) begin
         accepted_cells[p][t] = 0;
+        last_seq[p][t]       = 0;
+        last_seq_epoch[p][t] = -1;
+        last_index[p][t]     = -1;
+        accepted_mask[p][t]  = '0;
+        restart_epoch[p][t]  = -1;
+        seq_wraps[p][t]      = 0;
+      end
       for (int l = 0; l < 2 * slot_count; l++) begin
         location_free_ns[p][l] = 0.0;
         location_epoch[p][l]   = -1;
@@ -787,6 +872,9 @@ module gmp_ingress_tb;
       return;
     end
     ring_skips[p]++;
+    skipped[p][entry.trib].push_back(entry);
+    if (skipped[p][entry.trib].size() > 16)
+      void'(skipped[p][entry.trib].pop_front());
     if (entry.ring_gap && !entry.corrupt_ok) begin
       if (location_epoch[p][entry.location] != entry.epoch ||
           location_free_ns[p][entry.location] < entry.first_time_ns)
@@ -794,6 +882,28 @@ module gmp_ingress_tb;
                                cell_name(p, entry), entry.location));
     end
   endtask
+
+  function automatic logic same_cell(input cell_t entry, input logic [6:0] seq,
+                                     input logic [15:0] stamp, input logic [511:0] data);
+    return entry.seq == seq && entry.stamp == stamp &&
+           (entry.corrupt_ok || entry.payload == data[447:0]);
+  endfunction
+
+  function automatic logic queued(input int p, input int t, input logic [6:0] seq,
+                                  input logic [15:0] stamp, input logic [511:0] data);
+    foreach (expected[p][t][i])
+      if (same_cell(expected[p][t][i], seq, stamp, data))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic passed_over(input int p, input int t, input logic [6:0] seq,
+                                       input logic [15:0] stamp, input logic [511:0] data);
+    foreach (skipped[p][t][i])
+      if (same_cell(skipped[p][t][i], seq, stamp, data))
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic report_mismatch(input int p, input cell_t entry, input logic [511:0] data);
     string differ;
@@ -808,8 +918,8 @@ module gmp_ingress_tb;
                                       entry.payload[447 - 8 * i -: 8], data[447 - 8 * i -: 8])};
       end
     end
-    report_error($sformatf({"%s: expected seq %0d stamp %04h, seen seq %0d stamp %04h, ",
-                            "%0d payload bytes differ (expected/seen)%s"},
+    // One literal format string: the simulator takes a concatenated one for a number.
+    report_error($sformatf("%s: expected seq %0d stamp %04h, seen seq %0d stamp %04h, %0d payload bytes differ (expected/seen)%s",
                            cell_name(p, entry), entry.seq, entry.stamp, data[502:496], data[495:480],
                            count, differ));
   endtask
@@ -840,6 +950,13 @@ module gmp_ingress_tb;
       return;
     end
 
+    // A cell that the queue passed over as missing left after a later cell
+    if (!queued(p, t, seq, stamp, data) && passed_over(p, t, seq, stamp, data)) begin
+      report_error($sformatf("port %0d trib %0d seq %0d left after a later cell of its tributary",
+                             p, t, seq));
+      return;
+    end
+
     // Match against the tributary's queue
     forever begin
       if (expected[p][t].size() == 0) begin
@@ -848,8 +965,7 @@ module gmp_ingress_tb;
         return;
       end
       entry = expected[p][t][0];
-      if (entry.seq == seq && entry.stamp == stamp &&
-          (entry.corrupt_ok || entry.payload == data[447:0]))
+      if (same_cell(entry, seq, stamp, data))
         break;
       if (!(entry.gap_ok || entry.lost_ok)) begin
         report_mismatch(p, entry, data);
@@ -868,6 +984,18 @@ module gmp_ingress_tb;
     if (entry.epoch > latest_epoch[p])
       latest_epoch[p] = entry.epoch;
     accepted_cells[p][t]++;
+
+    // Restarts, wraps and the cells seen of each tributary
+    if (entry.index == 0)
+      restart_epoch[p][t] = entry.epoch;
+    if (last_seq_epoch[p][t] == entry.epoch && last_seq[p][t] == 127 && seq == 7'd1)
+      seq_wraps[p][t]++;
+    last_seq[p][t]       = int'(seq);
+    last_seq_epoch[p][t] = entry.epoch;
+    last_index[p][t]     = entry.index;
+    if (entry.index < 64)
+      accepted_mask[p][t][entry.index] = 1'b1;
+
     location_free_ns[p][entry.location] = $realtime;
     location_epoch[p][entry.location]   = entry.epoch;
 
@@ -916,6 +1044,27 @@ module gmp_ingress_tb;
             report_error($sformatf("%s never left the block", cell_name(p, entry)));
         end
       end
+    end
+  endtask
+
+  // Every tributary that completed a cell since its port's last clear must
+  // have shown that cell with sequence 0.
+  task automatic check_restarts(input logic [PORTS-1:0] ports);
+    int checked;
+    for (int p = 0; p < port_count; p++) begin
+      if (!ports[p])
+        continue;
+      checked = 0;
+      for (int t = 0; t < slot_count; t++) begin
+        if (trib_size[p][t] == 0 || cell_index[p][t] == 0)
+          continue;
+        checked++;
+        if (restart_epoch[p][t] != epoch[p])
+          report_error($sformatf("port %0d trib %0d: no cell of sequence 0 since the clear of epoch %0d",
+                                 p, t, epoch[p]));
+      end
+      if (checked == 0)
+        report_error($sformatf("port %0d: no tributary completed a cell since its last clear", p));
     end
   endtask
 
@@ -1195,6 +1344,11 @@ module gmp_ingress_tb;
       @(posedge cclk);
   endtask
 
+  task automatic wait_model_cells(input int p, input int t, input int count);
+    while (cell_index[p][t] < count)
+      @(posedge cclk);
+  endtask
+
   task automatic stop_framers(input logic [PORTS-1:0] ports);
     for (int p = 0; p < port_count; p++)
       if (ports[p])
@@ -1344,6 +1498,93 @@ module gmp_ingress_tb;
   endtask
 
   // ==========================================================================
+  // Test: workload_skew
+  // ==========================================================================
+
+  // The odd tributaries of one port run a larger Cm for one short multiframe,
+  // which leaves them exactly one word ahead of the even ones with the same
+  // residue. Every tributary then completes its words in the same rounds as
+  // before, but a word of an odd tributary now has the opposite word-index
+  // parity of its even neighbour's, so the words of a round no longer
+  // alternate between the banks under a fixed bank rule.
+  localparam int SKEW_PORT  = 6;
+  localparam int SKEW_BYTES = 8;
+
+  int skew_rounds      = 24;
+  int skew_data_rounds = 100;
+
+  function automatic int data_bytes_of_rounds(input int rounds, input int cm);
+    int count;
+    count = 0;
+    for (int pos = 0; pos < rounds; pos++)
+      for (int i = 0; i < 5; i++)
+        count += int'(gmp_data_word(pos, i, cm));
+    return count;
+  endfunction
+
+  function automatic int client_bytes(input int p, input int t);
+    return CELL_BYTES * cell_index[p][t] + stream[p][t].size();
+  endfunction
+
+  task automatic run_workload_skew();
+    int base_cm;
+    int base_bytes;
+    int extra_cm;
+    int skew_start;
+    int lead;
+
+    // Cm step that gives exactly one word in the skew multiframe
+    base_cm    = NOMINAL_CM;
+    base_bytes = data_bytes_of_rounds(skew_rounds, base_cm);
+    extra_cm   = 0;
+    for (int d = 1; d <= GMP_P - base_cm && extra_cm == 0; d++)
+      if (data_bytes_of_rounds(skew_rounds, base_cm + d) == base_bytes + SKEW_BYTES)
+        extra_cm = d;
+    if (extra_cm == 0)
+      report_error($sformatf("no Cm step gives %0d bytes in %0d rounds", SKEW_BYTES, skew_rounds));
+
+    plan_map(SKEW_PORT, '1, '1);
+    configure_ports(port_bit(SKEW_PORT));
+    for (int t = 0; t < slot_count; t++)
+      plan_cm[SKEW_PORT][t] = base_cm + (t % 2 == 1 ? extra_cm : 0);
+
+    // Skew multiframe, with the odd tributaries' Cm set back during it
+    start_traffic(port_bit(SKEW_PORT));
+    skew_start = mfs_sent_round[SKEW_PORT];
+    mfs_round[SKEW_PORT] = skew_start + skew_rounds;
+    for (int t = 1; t < slot_count; t += 2)
+      queue_cm(SKEW_PORT, t, base_cm, JC_GOOD);
+    wait_jc_sent(port_bit(SKEW_PORT));
+    if (mfs_round[SKEW_PORT] < 0)
+      report_error("the skew multiframe ended before its JC bytes were sent");
+    while (mfs_round[SKEW_PORT] >= 0)
+      @(posedge lclk[SKEW_PORT]);
+    if (mfs_sent_round[SKEW_PORT] != skew_start + skew_rounds)
+      report_error($sformatf("the skew multiframe lasted %0d rounds, planned %0d",
+                             mfs_sent_round[SKEW_PORT] - skew_start, skew_rounds));
+
+    // Skewed traffic at the line rate
+    use_own_line_clocks();
+    latency_on = 1'b1;
+    wait_rounds(SKEW_PORT, skew_data_rounds);
+    stop_framers(port_bit(SKEW_PORT));
+
+    // The model must show the planned lead on every odd tributary
+    for (int t = 1; t < slot_count; t += 2) begin
+      lead = client_bytes(SKEW_PORT, t) - client_bytes(SKEW_PORT, t - 1);
+      if (lead != SKEW_BYTES)
+        report_error($sformatf("tributary %0d leads tributary %0d by %0d bytes, planned %0d",
+                               t, t - 1, lead, SKEW_BYTES));
+    end
+    drain(port_bit(SKEW_PORT));
+
+    $display("workload_skew: Cm %0d, odd tributaries %0d for %0d rounds, %0d cells per tributary",
+             base_cm, base_cm + extra_cm, skew_rounds, accepted_cells[SKEW_PORT][0]);
+    $display("workload_skew: worst ring wait %0d cclk cycles after the partition transit bound",
+             worst_contended);
+  endtask
+
+  // ==========================================================================
   // Test: latency
   // ==========================================================================
 
@@ -1436,6 +1677,14 @@ module gmp_ingress_tb;
     queue_multislot_cnd(90);
     finish_traffic('1);
     wait_rounds(5, 6);
+
+    // Port 0 alone until its 32-slot tributary passes sequence 127 to 1
+    stop_framers(8'hFE);
+    for (int r = 0; r < 80 && seq_wraps[0][0] == 0; r++)
+      wait_rounds(0, 1);
+    if (seq_wraps[0][0] == 0)
+      report_error($sformatf("port 0 trib 0 did not pass sequence 127 to 1 in %0d cells",
+                             accepted_cells[0][0]));
   endtask
 
   // ==========================================================================
@@ -1504,8 +1753,7 @@ module gmp_ingress_tb;
     if (expect_cm_errors[0] != 2 || expect_cm_errors[1] != 1 || expect_cm_errors[2] != 1 ||
         expect_cm_errors[3] != 1 || expect_cnd_errors[0] != 0 || expect_cnd_errors[1] != 1 ||
         expect_cnd_errors[2] != 1 || expect_cnd_errors[3] != 1)
-      report_error($sformatf({"the model's JC error counts %0d %0d %0d %0d / %0d %0d %0d %0d ",
-                              "differ from the planned ones"},
+      report_error($sformatf("the model's JC error counts %0d %0d %0d %0d / %0d %0d %0d %0d differ from the planned ones",
                              expect_cm_errors[0], expect_cm_errors[1], expect_cm_errors[2],
                              expect_cm_errors[3], expect_cnd_errors[0], expect_cnd_errors[1],
                              expect_cnd_errors[2], expect_cnd_errors[3]));
@@ -1578,14 +1826,23 @@ module gmp_ingress_tb;
     wait_multiframe_round(2, 9);
     send_mfs(8'h24);
 
-    // Multiframe 3: trib 1 still counts from its first sum
+    // Multiframe 3: trib 1 still counts from its first sum. The last JC5 of
+    // port 2 and the last JC3 of port 5 come in the cycle before the next
+    // line_mfs beat, which still puts them in force there.
+    jc_late[2] = 1'b1;
+    jc_late[5] = 1'b1;
     queue_cnd(2, 1, 542, JC_GOOD);
     queue_cnd(2, 16, 31, JC_GOOD);
     queue_cnd(5, 16, 1000, JC_GOOD);
     queue_cm(5, 16, 14200, JC_GOOD);
-    wait_jc_sent(8'h24);
+    while (jc_queue[2].size() > 1 || jc_queue[5].size() > 1)
+      @(posedge lclk[2]);
     wait_multiframe_round(2, 9);
     send_mfs(8'h24);
+    jc_late[2] = 1'b0;
+    jc_late[5] = 1'b0;
+    if (jc_before_mfs != 2)
+      report_error($sformatf("%0d of 2 late JC bytes came just before line_mfs", jc_before_mfs));
 
     // Multiframe 4
     wait_rounds(2, 5);
@@ -1633,7 +1890,7 @@ module gmp_ingress_tb;
     logic [31:0] fifo_drops;
 
     // Ring overflow on ports 0 and 3
-    plan_map(0, '1, 32'h0000_0055);
+    plan_map(0, 32'h0000_00FF, 32'h0000_0075);
     plan_map(3, '1, '0);
     plan_map(4, '1, 32'h0101_0101);
     configure_ports(8'h19);
@@ -1650,11 +1907,28 @@ module gmp_ingress_tb;
     send_mfs(8'h09);
     wait_rounds(0, 2);
 
+    // Stall until the ODU0 on slot 4 of port 0 starts its third cell while
+    // its two ring cells are pending, let those two out, then stall until its
+    // next two cells are pending together. The first release comes as soon
+    // as the third cell's word 0 has reached the slice, so that the fourth
+    // cell finds its location free.
     open_windows(8'h09, 1'b1, 1'b0);
     ready_mode = READY_LOW;
-    wait_rounds(0, 28);
+    while (cell_index[0][4] < 2 || stream[0][4].size() < 8)
+      @(posedge cclk);
+    wait_cclk(20);
+    ready_mode = READY_ALWAYS;
+    wait_cells(0, 4, 2);
+    ready_mode = READY_LOW;
+    wait_model_cells(0, 4, 5);
+    wait_cclk(20);
+    ready_mode = READY_ALWAYS;
+    wait_model_cells(0, 4, 8);
     drain(8'h09);
     close_windows(8'h09);
+    if (accepted_mask[0][4][4:0] != 5'b11011 || last_index[0][4] < 5)
+      report_error($sformatf("port 0 trib 4: cells %b left of cells 7 to 0, expected all but cell 2 of the first five and a later one",
+                             accepted_mask[0][4][7:0]));
     for (int p = 0; p < 4; p += 3) begin
       apb_read(ring_drops_address(p), value);
       if (value == 0)
@@ -1791,6 +2065,9 @@ module gmp_ingress_tb;
       plan_cm[p][0] = NOMINAL_CM;
       line_junk[p]  = 1'b1;
     end
+    plan_map(2, '1, 32'h0101_0111);
+    plan_map(7, '1, 32'h0101_0105);
+    plan_cm[2][4] = 14500;
     configure_ports('1);
     for (int p = 0; p < port_count; p++)
       expect_register(port_address(p, REG_CTRL), 32'h1);
@@ -1837,6 +2114,49 @@ module gmp_ingress_tb;
     configure_ports(port_bit(5));
     expect_register(port_address(5, REG_CM_ERRORS), 32'h0);
     expect_register(port_address(5, REG_CND_ERRORS), 32'h0);
+
+    // Port 2 disabled in mid-traffic, then four ODU0s where its four-slot
+    // tributary 4 held a partial cell and residue bytes, enabled at once
+    wait_partial_cell(2, 4);
+    apb_write(port_address(2, REG_CTRL), 32'h0, 1'b0);
+    retire_port(2);
+    wait_status(2, STATUS_FLUSHING);
+    port_stopped(2);
+    plan_map(2, '1, 32'h0101_01F1);
+    for (int t = 4; t < 8; t++)
+      plan_cm[2][t] = 13800 + 100 * t;
+    configure_ports(port_bit(2));
+    start_traffic(port_bit(2));
+    wait_rounds(2, 30);
+
+    // Port 7 disabled and enabled again by back-to-back writes in mid-traffic.
+    // The line side must still go through the whole clear, so it restarts
+    // with Cm 0 and the next cells start from sequence 0.
+    wait_partial_cell(7, 0);
+    apb_write(port_address(7, REG_CTRL), 32'h0, 1'b0);
+    apb_write(port_address(7, REG_CTRL), 32'h1, 1'b0);
+    retire_port(7);
+    wait_cclk(100);
+    port_stopped(7);
+    wait_status(7, STATUS_ENABLED);
+    line_on[7] = 1'b1;
+    start_traffic(port_bit(7));
+    wait_rounds(7, 12);
+    restart_ports = port_bit(2) | port_bit(7);
+  endtask
+
+  // Waits until the model's tributary has sent at least one word of an
+  // unfinished cell and holds residue bytes, just after the round that
+  // updated it, so that the state holds for most of a round.
+  task automatic wait_partial_cell(input int p, input int t);
+    int bytes;
+    for (int i = 0; i < 64 * SLOTS; i++) begin
+      @(posedge lclk[p]);
+      bytes = stream[p][t].size();
+      if (framer_slot[p] == (last_slot(p, t) + 3) % SLOTS && bytes >= 8 && bytes % 8 != 0)
+        return;
+    end
+    report_error($sformatf("port %0d trib %0d never held a partial cell with residue bytes", p, t));
   endtask
 
   // ==========================================================================
@@ -1887,6 +2207,7 @@ module gmp_ingress_tb;
     // Port 2 starts again from sequence 0
     start_traffic(port_bit(2));
     wait_rounds(2, 5);
+    restart_ports = port_bit(2);
   endtask
 
   task automatic core_reset();
@@ -1922,6 +2243,7 @@ module gmp_ingress_tb;
     // The line side kept Cm, position and phase
     resume_framers('1);
     wait_rounds(0, 6);
+    restart_ports = '1;
   endtask
 
   task automatic run_reset_apb();
@@ -1939,15 +2261,12 @@ module gmp_ingress_tb;
     if (expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1)
       report_error("the model's JC error counts differ from the planned ones");
 
-    // pclk reset disables every port
-    stop_framers('1);
-    repeat (16) @(posedge lclk[0]);
+    // pclk reset disables every port in mid-traffic, and the line keeps
+    // running through it
     apb_wait_idle();
     prst_hold = 1'b1;
-    for (int p = 0; p < port_count; p++) begin
-      line_on[p] = 1'b0;
-      clear_line_state(p);
-    end
+    for (int p = 0; p < port_count; p++)
+      retire_port(p);
 
     // Accesses in reset wait with pready low and complete once it ends
     repeat (4) @(posedge pclk);
@@ -1969,6 +2288,8 @@ module gmp_ingress_tb;
         expect_register(port_address(p, REG_SLOT_ACTIVE), 32'h0);
       wait_status(p, STATUS_FLUSHING);
     end
+    for (int p = 0; p < port_count; p++)
+      port_stopped(p);
 
     // The counters keep their values until the port is enabled again
     expect_register(port_address(1, REG_CM_ERRORS), 32'h1);
@@ -1982,7 +2303,8 @@ module gmp_ingress_tb;
     // Enabled again: counters and sequences start over
     configure_ports('1);
     start_traffic('1);
-    wait_rounds(0, 4);
+    wait_rounds(0, 48);
+    restart_ports = '1;
   endtask
 
   // ==========================================================================
@@ -2003,6 +2325,7 @@ module gmp_ingress_tb;
 
     case (test_name)
       "workload":      run_workload();
+      "workload_skew": run_workload_skew();
       "latency":       run_latency();
       "multislot":     run_multislot();
       "jc_errors":     run_jc_errors();
@@ -2018,10 +2341,13 @@ module gmp_ingress_tb;
 
     drain('1);
     check_counters(fifo_drop_ports);
+    check_restarts(restart_ports);
     apb_wait_idle();
 
     $display("%s: %0d cells checked, %0d lost to resets, %0d created",
              test_name, cells_checked, cells_lost, cells_created);
+    $display("%s: JC bytes %0d in idle cycles, %0d beside other slots, %0d on their own slot",
+             test_name, jc_in_idle, jc_beside, jc_on_own_beat);
     if (cells_checked == 0)
       report_error("no cell was checked");
     if (error_count == 0)

@@ -50,8 +50,29 @@ def round_beats(round_number, mfs=False, jc=None, values=None):
         else:
             data = values.get(slot, [0] * 5)
         jc_byte = jc if jc is not None and jc[0] == slot else None
-        beats.append((slot, data, mfs and slot == 0, jc_byte[1:] if jc_byte else None))
+        beats.append((slot, data, mfs and slot == 0, jc_byte))
     return beats
+
+
+def idle_cycles(jc_bytes):
+    return [(None, None, False, jc) for jc in jc_bytes]
+
+
+def cm_sideband(slot, cm):
+    return [(slot, index, value) for index, value in zip((1, 2, 3), model.jc_cm_bytes(cm))]
+
+
+def cnd_sideband(slot, d):
+    return [(slot, index, value) for index, value in zip((4, 5), model.jc_cnd_bytes(d))]
+
+
+def with_sideband(cycles, jc_bytes, start=1):
+    # JC bytes beside the beats of a round, from its given cycle on
+    cycles = list(cycles)
+    for n, jc in enumerate(jc_bytes):
+        slot, data, mfs, _ = cycles[start + n]
+        cycles[start + n] = (slot, data, mfs, jc)
+    return cycles
 
 
 def setup_rounds(last_slot, cm):
@@ -242,10 +263,28 @@ def test_ring_locations_and_sequence():
     assert len(cells) > 2 * model.SEQ_MODULUS
     assert [c.cell for c in cells[:6]] == [8, 9, 10, 11, 8, 9]
     assert [c.seq for c in cells[:3]] == [0, 1, 2]
-    assert cells[128].seq == 0
+    assert cells[128].seq == 1
     wraps = [w for w in port.words[first] if w.wrap]
     assert all(w.cell == 11 for w in wraps)
     assert [w.index for w in port.words[first][:8]] == [0, 1, 2, 3, 4, 5, 6, 0]
+
+
+def test_sequence_wraps_to_one():
+    first, size = 0, 32
+    beats = setup_rounds(first + size - 1, model.P)
+    beats += round_beats(3, mfs=True)
+    for round_number in range(4, 4 + 100):
+        beats += round_beats(round_number)
+    port = model.run_port(beats, *slot_map(first, size))
+
+    seqs = [c.seq for c in port.cells[first]]
+    assert len(seqs) > 2 * 127 + 1
+    # 0 once, then 1 to 127 over and over
+    assert seqs[0] == 0
+    assert seqs[1:] == [1 + n % 127 for n in range(len(seqs) - 1)]
+    assert seqs[127:130] == [127, 1, 2]
+    assert model.next_sequence(127) == 1
+    assert model.next_sequence(0) == 1
 
 
 def test_odu0_stamp_hand_worked():
@@ -350,6 +389,70 @@ def test_jc_ignored_off_last_slot():
     port = model.run_port(beats, *slot_map(0, 2))
     assert port.cm[0] == 0
     assert port.cm_errors == 0
+
+
+# ==============================================================================
+# JC sideband slot
+# ==============================================================================
+
+def test_jc_in_idle_cycles():
+    cycles = round_beats(0, mfs=True)
+    cycles += idle_cycles(cm_sideband(3, 9000))
+    cycles += round_beats(1, mfs=True)
+    port = model.run_port(cycles, *slot_map(2, 2))
+    assert port.cm[2] == 9000
+    assert port.cm_errors == 0
+
+
+def test_jc_beside_other_slots():
+    # the bytes of slot 3 go with the beats of slots 5, 6 and 7
+    cycles = with_sideband(round_beats(0, mfs=True), cm_sideband(3, 12345), start=5)
+    cycles += round_beats(1, mfs=True)
+    port = model.run_port(cycles, *slot_map(2, 2))
+    assert port.cm[2] == 12345
+
+
+def test_jc_slot_not_beat_slot():
+    # on the beat of the last slot, but naming the first one
+    cycles = round_beats(0, mfs=True)
+    cycles = with_sideband(cycles, cm_sideband(2, 7000), start=3)
+    cycles += round_beats(1, mfs=True)
+    port = model.run_port(cycles, *slot_map(2, 2))
+    assert port.cm[2] == 0
+    assert port.cm_errors == 0
+
+
+def test_jc_just_before_line_mfs():
+    cycles = round_beats(0, mfs=True)
+    cycles = with_sideband(cycles, cm_sideband(0, 8000)[:2], start=10)
+    cycles[-1] = cycles[-1][:3] + (cm_sideband(0, 8000)[2],)
+    cycles += round_beats(1, mfs=True)
+    port = model.run_port(cycles, *slot_map(0, 1))
+    assert port.cm[0] == 8000
+
+
+def test_cnd_ahead_of_first_beat_waits_a_multiframe():
+    # Tributary 5 sits on slot 5, so bytes beside the beats of slots 1 and 2
+    # arrive before its first beat of round 0.
+    trib = 5
+    cycles = with_sideband(round_beats(0, mfs=True), cnd_sideband(trib, 100))
+    cycles += with_sideband(round_beats(1, mfs=True), cnd_sideband(trib, 140))
+    port = model.run_port(cycles, *slot_map(trib, 1))
+    assert port.reference[trib] == 140
+    assert port.phase[trib] == 0
+
+    cycles += round_beats(2, mfs=True)
+    port = model.run_port(cycles, *slot_map(trib, 1))
+    assert port.phase[trib] == 40
+
+
+def test_sideband_cycles_keep_beat_order():
+    port = model.PortModel(1, 1)
+    port.cycle(0, [0] * 5)
+    port.cycle(None, None, jc=(0, 1, 0x55))
+    port.cycle(1, [0] * 5)
+    with pytest.raises(ValueError):
+        port.cycle(3, [0] * 5)
 
 
 def test_beats_out_of_order_rejected():

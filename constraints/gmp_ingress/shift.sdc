@@ -51,7 +51,7 @@ source /opt/signoff/sdc.tcl
 # Data ports on tclk
 # ------------------------------------------------------------------------------
 set outside [at_mean_arrival tclk]
-set data_inputs [get_ports {line*_valid line*_slot[*] line*_data[*] line*_mfs line*_jc_valid line*_jc_index[*] line*_jc[*]
+set data_inputs [get_ports {line*_valid line*_slot[*] line*_data[*] line*_mfs line*_jc_valid line*_jc_slot[*] line*_jc_index[*] line*_jc[*]
                             cell_ready psel penable pwrite paddr[*] pwdata[*] scan_en scan_in[*]}]
 set data_outputs [get_ports {cell_valid cell_data[*] prdata[*] pready pslverr scan_out[*]}]
 set_input_delay  {*}$outside -max 4000 $data_inputs

@@ -46,7 +46,7 @@ source /opt/signoff/sdc.tcl
 # The framer's 370 ps at the block's west pins plus 30 ps for the top's port
 # buffer and the abutting wire to the partition pin.
 set outside [at_mean_arrival lclk]
-set line_inputs [get_ports {line_valid line_slot[*] line_data[*] line_mfs line_jc_valid line_jc_index[*] line_jc[*]}]
+set line_inputs [get_ports {line_valid line_slot[*] line_data[*] line_mfs line_jc_valid line_jc_slot[*] line_jc_index[*] line_jc[*]}]
 set_input_delay {*}$outside -max 400 $line_inputs
 set_input_delay {*}$outside -min   0 $line_inputs
 

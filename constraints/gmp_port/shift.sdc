@@ -52,7 +52,7 @@ set_input_delay  {*}$outside -min    0 $scan_inputs
 set_output_delay {*}$outside -max 5000 $scan_outputs
 set_output_delay {*}$outside -min    0 $scan_outputs
 
-set data_inputs [get_ports {line_valid line_slot[*] line_data[*] line_mfs line_jc_valid line_jc_index[*] line_jc[*]
+set data_inputs [get_ports {line_valid line_slot[*] line_data[*] line_mfs line_jc_valid line_jc_slot[*] line_jc_index[*] line_jc[*]
                             wd_ready psel penable pwrite paddr[*] pwdata[*]}]
 set data_outputs [get_ports {wd_valid wd_data[*] wd_trib[*] wd_cell[*] wd_index[*] wd_wrap wd_seq[*] wd_stamp[*] wd_flush
                              prdata[*] pready pslverr}]

@@ -49,13 +49,16 @@ module cell_segment (
   assign wrap       = current.place == last_place;
   assign location   = {word_trib, 1'b0} + current.place;
 
-  // Advance after word 6
+  // Advance after word 6. Sequence 0 marks a restart only, so 127 wraps to 1.
+  // That differs from the plain increment in bit 0 alone, which keeps the
+  // wrap off the carry into the other bits.
   always_comb begin
     next = current;
     if (current.index == 3'd6) begin
       next.index    = 3'd0;
       next.place    = wrap ? 6'd0 : current.place + 6'd1;
       next.seq      = current.seq + 7'd1;
+      next.seq[0]   = !current.seq[0] || (&current.seq[6:1]);
     end else begin
       next.index = current.index + 3'd1;
     end

@@ -8,6 +8,7 @@ module cross_fifo (
   input  logic         write_valid,
   input  logic [101:0] write_entry,
   output logic         path_clear_l,
+  output logic         restart_hold,
   output logic         drop_pulse,
 
   input  logic         cclk,
@@ -125,6 +126,14 @@ module cross_fifo (
     line_clear_pending <= line_clear | (line_clear_pending & ~clear_ack);
     clear_ack          <= clear_request_sync;
     drop_pulse         <= write_drop;
+  end
+
+  // The line side stays clear after line_clear falls until the handshake has
+  // run out, request and acknowledge both low. Restarting earlier, as a quick
+  // disable and enable would, sends new beats into a path still being cleared.
+  always_ff @(posedge lclk) begin
+    restart_hold <= line_clear
+                    | (restart_hold & (line_clear_pending | clear_request_sync | clear_ack));
   end
 
   // The write pointer jumps back only once the read side is flushing, because

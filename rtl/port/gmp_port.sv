@@ -11,6 +11,7 @@ module gmp_port (
   input  logic [39:0]  line_data,
   input  logic         line_mfs,
   input  logic         line_jc_valid,
+  input  logic [4:0]   line_jc_slot,
   input  logic [2:0]   line_jc_index,
   input  logic [7:0]   line_jc,
 
@@ -62,6 +63,8 @@ module gmp_port (
   logic crst_n_sync;
   logic prst_n_sync;
   logic line_enable;
+  logic line_off;
+  logic restart_hold;
   logic line_clear;
 
   clock_mux u_lclk_mux (
@@ -89,7 +92,10 @@ module gmp_port (
     .rst_n_sync (prst_n_sync)
   );
 
-  assign line_clear = !lrst_n_sync || !line_enable;
+  // After a disable or line reset the line side waits for the cell-path
+  // clear to finish before it takes beats again
+  assign line_off   = !lrst_n_sync || !line_enable;
+  assign line_clear = line_off || restart_hold;
 
   // --------------------------------------------------------------------------
   // Line stages
@@ -101,15 +107,16 @@ module gmp_port (
   logic [39:0] in_data;
   logic        in_mfs;
   logic        in_jc_valid;
+  logic [4:0]  in_jc_slot;
   logic [2:0]  in_jc_index;
   logic [7:0]  in_jc;
 
   // Lookup
-  logic        look_live;
   logic        look_mfs;
   logic        look_pos_zero;
-  logic        look_last;
-  logic [31:0] look_trib_slots;
+  logic        look_jc_last;
+  logic [31:0] look_jc_slots;
+  logic [31:0] look_jc_onehot;
   logic [13:0] look_cm;
 
   // First beat stage
@@ -157,6 +164,7 @@ module gmp_port (
     .line_data     (line_data),
     .line_mfs      (line_mfs),
     .line_jc_valid (line_jc_valid),
+    .line_jc_slot  (line_jc_slot),
     .line_jc_index (line_jc_index),
     .line_jc       (line_jc),
     .in_valid      (in_valid),
@@ -164,6 +172,7 @@ module gmp_port (
     .in_data       (in_data),
     .in_mfs        (in_mfs),
     .in_jc_valid   (in_jc_valid),
+    .in_jc_slot    (in_jc_slot),
     .in_jc_index   (in_jc_index),
     .in_jc         (in_jc)
   );
@@ -178,11 +187,13 @@ module gmp_port (
     .in_slot         (in_slot),
     .in_data         (in_data),
     .in_mfs          (in_mfs),
-    .look_live       (look_live),
+    .in_jc_valid     (in_jc_valid),
+    .in_jc_slot      (in_jc_slot),
     .look_mfs        (look_mfs),
     .look_pos_zero   (look_pos_zero),
-    .look_last       (look_last),
-    .look_trib_slots (look_trib_slots),
+    .look_jc_last    (look_jc_last),
+    .look_jc_slots   (look_jc_slots),
+    .look_jc_onehot  (look_jc_onehot),
     .s1_valid        (s1_valid),
     .s1_slot         (s1_slot),
     .s1_trib         (s1_trib),
@@ -201,19 +212,19 @@ module gmp_port (
     .clk             (lclk_int),
     .scan_en         (scan_en),
     .line_clear      (line_clear),
-    .look_live       (look_live),
     .look_mfs        (look_mfs),
-    .look_last       (look_last),
-    .look_trib_slots (look_trib_slots),
+    .look_jc_last    (look_jc_last),
+    .look_jc_slots   (look_jc_slots),
+    .look_jc_onehot  (look_jc_onehot),
     .in_slot         (in_slot),
-    .in_jc_valid     (in_jc_valid),
+    .in_jc_slot      (in_jc_slot),
     .in_jc_index     (in_jc_index),
     .in_jc           (in_jc),
     .look_cm         (look_cm),
     .s1_trib_onehot  (s1_trib_onehot),
     .s2_valid        (s2_valid),
     .s2_trib         (s2_trib),
-    .s2_last         (s2_last),
+    .s2_index        (s2_index),
     .s2_round_zero   (s2_round_zero),
     .cnd_delta       (cnd_delta),
     .cm_error        (cm_error),
@@ -315,10 +326,11 @@ module gmp_port (
 
   cross_fifo u_cross_fifo (
     .lclk         (lclk_int),
-    .line_clear   (line_clear),
+    .line_clear   (line_off),
     .write_valid  (fifo_write),
     .write_entry  (fifo_entry),
     .path_clear_l (path_clear_l),
+    .restart_hold (restart_hold),
     .drop_pulse   (drop_pulse),
     .cclk         (cclk),
     .cclk_reset   (!crst_n_sync),

@@ -8,12 +8,12 @@ module jc_check (
   input  logic        line_clear,
 
   // Lookup, same cycle as the pin stage
-  input  logic        look_live,
   input  logic        look_mfs,
-  input  logic        look_last,
-  input  logic [31:0] look_trib_slots,
+  input  logic        look_jc_last,
+  input  logic [31:0] look_jc_slots,
+  input  logic [31:0] look_jc_onehot,
   input  logic [4:0]  in_slot,
-  input  logic        in_jc_valid,
+  input  logic [4:0]  in_jc_slot,
   input  logic [2:0]  in_jc_index,
   input  logic [7:0]  in_jc,
   output logic [13:0] look_cm,
@@ -24,7 +24,7 @@ module jc_check (
   // Second beat stage
   input  logic        s2_valid,
   input  logic [4:0]  s2_trib,
-  input  logic        s2_last,
+  input  logic [4:0]  s2_index,
   input  logic        s2_round_zero,
   output logic [9:0]  cnd_delta,
 
@@ -87,7 +87,7 @@ module jc_check (
   logic       jc4_held;
 
   // JC bytes count only on a tributary's last slot
-  assign jc_take  = look_live && in_jc_valid && look_last;
+  assign jc_take  = look_jc_last;
   assign jc_one   = jc_take && (in_jc_index == 3'd1);
   assign jc_two   = jc_take && (in_jc_index == 3'd2);
   assign jc_three = jc_take && (in_jc_index == 3'd3);
@@ -100,9 +100,10 @@ module jc_check (
   logic        cm_accept;
   logic [13:0] cm_value;
 
-  // A multiframe start drops JC1 and JC2 of the old multiframe before this beat's JC3
-  assign cm_check  = jc_three && jc1_held && jc2_held && (jc1_slot == in_slot)
-                     && (jc2_slot == in_slot) && !look_mfs;
+  // A multiframe start in the same cycle drops JC1 and JC2 of the old
+  // multiframe before this JC3
+  assign cm_check  = jc_three && jc1_held && jc2_held && (jc1_slot == in_jc_slot)
+                     && (jc2_slot == in_jc_slot) && !look_mfs;
   assign cm_value  = {jc1_byte, jc2_byte[7:2]};
   assign cm_good   = (crc8_jc({jc1_byte, jc2_byte}) == in_jc) && (cm_value <= P);
   assign cm_accept = cm_check && cm_good;
@@ -112,7 +113,7 @@ module jc_check (
   logic       cnd_good;
   logic [9:0] cnd_value;
 
-  assign cnd_check = jc_five && jc4_held && (jc4_slot == in_slot);
+  assign cnd_check = jc_five && jc4_held && (jc4_slot == in_jc_slot);
   assign cnd_value = {jc4_byte[7:3], in_jc[7:3]};
   assign cnd_good  = crc5_jc(cnd_value) == {jc4_byte[2:0], in_jc[2:1]};
 
@@ -145,15 +146,15 @@ module jc_check (
   always_ff @(posedge clk) begin
     if (jc_one) begin
       jc1_byte <= in_jc;
-      jc1_slot <= in_slot;
+      jc1_slot <= in_jc_slot;
     end
     if (jc_two) begin
       jc2_byte <= in_jc;
-      jc2_slot <= in_slot;
+      jc2_slot <= in_jc_slot;
     end
     if (jc_four) begin
       jc4_byte <= in_jc;
-      jc4_slot <= in_slot;
+      jc4_slot <= in_jc_slot;
     end
   end
 
@@ -180,7 +181,7 @@ module jc_check (
   logic [31:0][13:0] cm_force;
 
   // Every slot of a tributary keeps its own copy, so the pin stage reads Cm by slot
-  assign next_load  = {32{cm_accept}} & look_trib_slots;
+  assign next_load  = {32{cm_accept}} & look_jc_slots;
   assign force_load = {32{line_clear}} | ({32{look_mfs}} & next_held);
 
   always_ff @(posedge clk) begin
@@ -234,8 +235,12 @@ module jc_check (
   // SigmaCnD reference, one per tributary
   // --------------------------------------------------------------------------
 
-  logic       s1_cnd_take;
-  logic [9:0] s1_cnd_value;
+  // The JC byte's own tributary follows the check, since a JC byte need not
+  // come with a beat of its tributary.
+  logic        s1_cnd_take;
+  logic [9:0]  s1_cnd_value;
+  logic [31:0] s1_cnd_onehot;
+  logic [4:0]  s1_cnd_trib;
 
   always_ff @(posedge clk) begin
     if (line_clear)
@@ -244,27 +249,38 @@ module jc_check (
       s1_cnd_take <= cnd_check && cnd_good;
   end
 
-  always_ff @(posedge clk)
-    s1_cnd_value <= cnd_value;
+  always_ff @(posedge clk) begin
+    s1_cnd_value  <= cnd_value;
+    s1_cnd_onehot <= look_jc_onehot;
+  end
+
+  always_comb begin
+    s1_cnd_trib = 5'd0;
+    for (int t = 0; t < 32; t++)
+      s1_cnd_trib = s1_cnd_trib | (5'(t) & {5{s1_cnd_onehot[t]}});
+  end
 
   logic [31:0]      ref_load;
   logic [31:0]      ref_seen;
   logic [31:0][9:0] ref_rows;
   logic             seen_pick;
   logic [9:0]       ref_pick;
+  logic [9:0]       cnd_pending_pick;
   logic [9:0]       pending_pick;
   logic [31:0][9:0] pending_rows;
 
-  assign ref_load = {32{s1_cnd_take}} & s1_trib_onehot;
+  assign ref_load = {32{s1_cnd_take}} & s1_cnd_onehot;
 
-  // Tributary rows read with the one-hot t
+  // Tributary rows, read with the one-hot t of the JC byte and of the beat
   always_comb begin
-    seen_pick    = |(ref_seen & s1_trib_onehot);
-    ref_pick     = 10'd0;
-    pending_pick = 10'd0;
+    seen_pick        = |(ref_seen & s1_cnd_onehot);
+    ref_pick         = 10'd0;
+    cnd_pending_pick = 10'd0;
+    pending_pick     = 10'd0;
     for (int t = 0; t < 32; t++) begin
-      ref_pick     = ref_pick | (ref_rows[t] & {10{s1_trib_onehot[t]}});
-      pending_pick = pending_pick | (pending_rows[t] & {10{s1_trib_onehot[t]}});
+      ref_pick         = ref_pick | (ref_rows[t] & {10{s1_cnd_onehot[t]}});
+      cnd_pending_pick = cnd_pending_pick | (pending_rows[t] & {10{s1_cnd_onehot[t]}});
+      pending_pick     = pending_pick | (pending_rows[t] & {10{s1_trib_onehot[t]}});
     end
   end
 
@@ -293,10 +309,34 @@ module jc_check (
     assign ref_rows[t] = ref_value;
   end
 
-  // Change since the reference
-  logic       s2_delta_take;
-  logic [9:0] s2_delta;
+  // --------------------------------------------------------------------------
+  // Pending change, added at the next multiframe
+  // --------------------------------------------------------------------------
 
+  // The change goes in with the tributary's first beat of round 0. A change
+  // accepted at or after that beat waits for the next multiframe.
+  logic        apply;
+  logic [31:0] apply_rows;
+  logic [31:0] cnd_rows;
+  logic        s2_delta_take;
+  logic [9:0]  s2_delta;
+  logic [4:0]  s2_cnd_trib;
+  logic [9:0]  s2_cnd_pending;
+  logic [9:0]  s2_pending_read;
+  logic [9:0]  cnd_pending_base;
+  logic [9:0]  cnd_pending_next;
+  logic [31:0] pending_load;
+
+  assign apply = s2_valid && (s2_index == 5'd0) && s2_round_zero;
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      apply_rows[t] = apply && (s2_trib == 5'(t));
+      cnd_rows[t]   = s2_delta_take && (s2_cnd_trib == 5'(t));
+    end
+  end
+
+  // Change since the reference
   always_ff @(posedge clk) begin
     if (line_clear)
       s2_delta_take <= 1'b0;
@@ -304,32 +344,33 @@ module jc_check (
       s2_delta_take <= s1_cnd_take && seen_pick;
   end
 
-  always_ff @(posedge clk)
-    s2_delta <= s1_cnd_value - ref_pick;
+  always_ff @(posedge clk) begin
+    s2_delta    <= s1_cnd_value - ref_pick;
+    s2_cnd_trib <= s1_cnd_trib;
+  end
 
-  // --------------------------------------------------------------------------
-  // Pending change, added at the next multiframe
-  // --------------------------------------------------------------------------
+  // Both rows are read one stage ahead. A write in that same cycle to the row
+  // being read is forwarded: an apply leaves 0, a change leaves its new sum.
+  always_ff @(posedge clk) begin
+    if (|(apply_rows & s1_cnd_onehot))
+      s2_cnd_pending <= 10'd0;
+    else
+      s2_cnd_pending <= cnd_pending_pick;
 
-  // The change goes in with the tributary's last beat of round 0, which gives
-  // the same count at every beat_last as adding it with the first beat. Apply
-  // and accept then both fall on the last beat, which recurs once per round,
-  // so the row read one stage ahead never misses a write.
-  logic        apply;
-  logic [9:0]  s2_pending_read;
-  logic [9:0]  pending_next;
-  logic [31:0] pending_load;
+    if (|(cnd_rows & s1_trib_onehot))
+      s2_pending_read <= cnd_pending_next;
+    else
+      s2_pending_read <= pending_pick;
+  end
 
-  always_ff @(posedge clk)
-    s2_pending_read <= pending_pick;
-
-  assign apply        = s2_valid && s2_last && s2_round_zero;
-  assign pending_next = (apply ? 10'd0 : s2_pending_read) + (s2_delta_take ? s2_delta : 10'd0);
-  assign cnd_delta    = apply ? s2_pending_read : 10'd0;
+  // An apply to the same row in the same cycle hands out the old sum
+  assign cnd_pending_base = (apply && (s2_trib == s2_cnd_trib)) ? 10'd0 : s2_cnd_pending;
+  assign cnd_pending_next = cnd_pending_base + s2_delta;
+  assign cnd_delta        = apply ? s2_pending_read : 10'd0;
 
   always_comb begin
     for (int t = 0; t < 32; t++)
-      pending_load[t] = line_clear || ((apply || s2_delta_take) && (s2_trib == 5'(t)));
+      pending_load[t] = line_clear || apply_rows[t] || cnd_rows[t];
   end
 
   for (genvar t = 0; t < 32; t++) begin : g_pending_row
@@ -344,10 +385,10 @@ module jc_check (
     );
 
     always_ff @(posedge pending_clk) begin
-      if (line_clear)
+      if (line_clear || !cnd_rows[t])
         pending_value <= 10'd0;
       else
-        pending_value <= pending_next;
+        pending_value <= cnd_pending_next;
     end
 
     assign pending_rows[t] = pending_value;

@@ -61,15 +61,17 @@ module port_regs (
   // --------------------------------------------------------------------------
 
   logic ctrl_enable;
+  logic enable_launch;
   logic line_enabled_status;
   logic flushing_status;
 
   sync_cell u_enable_sync (
     .clk (lclk),
-    .d   (ctrl_enable),
+    .d   (enable_launch),
     .q   (line_enable)
   );
 
+  // No reset here: the map release after a pclk reset waits on this value.
   sync_cell u_line_enabled_sync (
     .clk (pclk),
     .d   (line_enable),
@@ -194,20 +196,74 @@ module port_regs (
     end
   end
 
-  // register writes, access phase
-  always_ff @(posedge pclk) begin
+  // --------------------------------------------------------------------------
+  // Control and slot map (pclk)
+  // --------------------------------------------------------------------------
+
+  logic enable_next;
+  logic map_release_due;
+  logic map_release_next;
+  logic map_release;
+
+  // A pclk reset leaves the map to the line side until LINE_ENABLED reads 0
+  assign map_release = map_release_due & ~line_enabled_status;
+
+  always_comb begin
+    enable_next      = ctrl_enable;
+    map_release_next = map_release_due & ~map_release;
     if (pclk_reset) begin
-      ctrl_enable <= 1'b0;
+      enable_next      = 1'b0;
+      map_release_next = 1'b1;
+    end else if (write_commit && paddr == CTRL_OFFSET) begin
+      enable_next = pwdata[0];
+    end
+  end
+
+  // ENABLE reaches the line side only once the map is released. A reset too
+  // short for LINE_ENABLED to fall would otherwise let a quick ENABLE = 1 run
+  // the line side on a map that is about to clear.
+  always_ff @(posedge pclk) begin
+    ctrl_enable     <= enable_next;
+    map_release_due <= map_release_next;
+    enable_launch   <= enable_next & ~map_release_next;
+  end
+
+  // Writes land after the release, so a write in the same cycle wins
+  always_ff @(posedge pclk) begin
+    if (map_release) begin
       slot_active <= '0;
       slot_first  <= '0;
-    end else if (write_commit) begin
+    end
+    if (write_commit && !pclk_reset) begin
       case (paddr)
-        CTRL_OFFSET:        ctrl_enable <= pwdata[0];
         SLOT_ACTIVE_OFFSET: slot_active <= pwdata;
         SLOT_FIRST_OFFSET:  slot_first  <= pwdata;
         default:            ;
       endcase
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Simulation check
+  // --------------------------------------------------------------------------
+
+  // The line side reads the map while it is enabled, so a map bit that moves
+  // while LINE_ENABLED reads 1 can reach a lookup half changed. The check
+  // compares against the values held at the previous edge.
+  logic        map_enabled_seen;
+  logic [31:0] map_active_seen;
+  logic [31:0] map_first_seen;
+
+  always_ff @(posedge pclk) begin
+    map_enabled_seen <= line_enabled_status;
+    map_active_seen  <= slot_active;
+    map_first_seen   <= slot_first;
+  end
+
+  always @(posedge pclk) begin
+    map_held_while_enabled: assert (!map_enabled_seen
+                                    || (slot_active == map_active_seen && slot_first == map_first_seen))
+      else $error("port_regs: slot map changed while LINE_ENABLED was 1");
   end
 
 endmodule

@@ -14,13 +14,15 @@ module slot_lookup (
   input  logic [4:0]  in_slot,
   input  logic [39:0] in_data,
   input  logic        in_mfs,
+  input  logic        in_jc_valid,
+  input  logic [4:0]  in_jc_slot,
 
   // Lookup, same cycle as the pin stage
-  output logic        look_live,
   output logic        look_mfs,
   output logic        look_pos_zero,
-  output logic        look_last,
-  output logic [31:0] look_trib_slots,
+  output logic        look_jc_last,
+  output logic [31:0] look_jc_slots,
+  output logic [31:0] look_jc_onehot,
 
   // First beat stage
   output logic        s1_valid,
@@ -70,6 +72,7 @@ module slot_lookup (
   logic [31:0] stop_above;
   logic [4:0]  first_slot;
   logic [4:0]  last_slot;
+  logic        look_live;
   logic        slot_on;
 
   // Slot masks
@@ -99,18 +102,45 @@ module slot_lookup (
   // The map is read only while the synchronized enable is high
   assign look_live = in_valid && line_enable;
   assign slot_on   = look_live && slot_active[in_slot];
-  assign look_last = slot_on && trib_stop[in_slot];
 
-  // Slots t to the beat's slot: a slot belongs when no tributary starts
-  // between it and the beat's slot. The suffix OR keeps this off the encoder.
+  // A tributary starts after slot s when one starts between s and the beat's
+  // slot. The suffix OR keeps the one-hot t off the encoder.
   logic [31:0] start_after;
 
   always_comb begin
+    for (int s = 0; s < 32; s++)
+      start_after[s] = |(start_below >> (s + 1));
+  end
+
+  // --------------------------------------------------------------------------
+  // Lookup of the JC byte's slot
+  // --------------------------------------------------------------------------
+
+  // Same tables as the beat's lookup, indexed by line_jc_slot alone, because a
+  // JC byte comes with or without a beat of any slot.
+  logic [31:0] jc_at_or_below;
+  logic [31:0] jc_start_below;
+  logic [31:0] jc_start_after;
+  logic        jc_on;
+
+  always_comb begin
+    for (int s = 0; s < 32; s++)
+      jc_at_or_below[s] = 5'(s) <= in_jc_slot;
+  end
+
+  assign jc_start_below = trib_start & jc_at_or_below;
+  assign jc_on          = in_jc_valid && line_enable && slot_active[in_jc_slot];
+  assign look_jc_last   = jc_on && trib_stop[in_jc_slot];
+
+  // Slots of the JC byte's tributary, and its first slot as a one-hot t
+  always_comb begin
     for (int s = 0; s < 32; s++) begin
-      start_after[s]     = |(start_below >> (s + 1));
-      look_trib_slots[s] = slot_on && at_or_below[s] && !start_after[s];
+      jc_start_after[s] = |(jc_start_below >> (s + 1));
+      look_jc_slots[s]  = jc_on && jc_at_or_below[s] && !jc_start_after[s];
     end
   end
+
+  assign look_jc_onehot = jc_start_below & ~jc_start_after;
 
   // --------------------------------------------------------------------------
   // Multiframe position

@@ -63,6 +63,8 @@ module ring_slice #(
 
   logic         ready_q;
   logic [63:0]  pending_q;
+  logic [63:0]  bank_parity_q;
+  logic         last_write_bank_q;
   logic [31:0]  dropping_q;
   logic [31:1]  first_slot_q;
   logic         ring_drop_q;
@@ -74,6 +76,7 @@ module ring_slice #(
   logic         busy_q;
   logic         full_q;
   logic [5:0]   cell_q;
+  logic         cell_parity_q;
   logic [2:0]   step_q [2];
   logic         stamp_issued_q;
 
@@ -106,20 +109,24 @@ module ring_slice #(
   // --------------------------------------------------------------------------
 
   logic       word_taken;
+  logic       word_first;
   logic       word_last;
   logic       word_hit_pending;
   logic       word_continues_drop;
   logic       word_accept;
+  logic       word_parity;
   logic       word_bank;
   logic [1:0] write_bank;
   logic       cell_complete;
 
   assign word_taken          = wd_valid & ready_q & ~wd_flush;
+  assign word_first          = (wd_index == 3'd0);
   assign word_last           = (wd_index == 3'd6);
   assign word_hit_pending    = pending_q[wd_cell];
-  assign word_continues_drop = dropping_q[wd_trib] & (wd_index != 3'd0);
+  assign word_continues_drop = dropping_q[wd_trib] & ~word_first;
   assign word_accept         = word_taken & ~word_hit_pending & ~word_continues_drop;
-  assign word_bank           = wd_index[0] ^ wd_cell[1] ^ wd_cell[0];
+  assign word_parity         = bank_parity_q[wd_cell];
+  assign word_bank           = word_first ? ~last_write_bank_q : wd_index[0] ^ word_parity;
   assign write_bank          = {word_accept & word_bank, word_accept & ~word_bank};
   assign cell_complete       = word_accept & word_last;
 
@@ -152,6 +159,25 @@ module ring_slice #(
           first_slot_q[s] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Word 0 goes to the bank the last write did not use, so tributaries that
+  // run a word apart do not pile their writes into one bank. The parity has
+  // no reset because word 0 sets it before use, and a cell dropped at its
+  // word 0 leaves the parity of the pending cell in place.
+  always_ff @(posedge clk) begin
+    if (reset || wd_flush) begin
+      last_write_bank_q <= 1'b0;
+    end
+    else if (word_accept) begin
+      last_write_bank_q <= word_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_accept && word_first) begin
+      bank_parity_q[wd_cell] <= ~last_write_bank_q;
     end
   end
 
@@ -220,8 +246,6 @@ module ring_slice #(
 
   logic       engine_active;
   logic [5:0] read_cell;
-  logic       read_parity;
-  logic       cell_parity;
   logic [2:0] step_limit [2];
   logic [2:0] step_now [2];
   logic [2:0] step_next [2];
@@ -230,7 +254,6 @@ module ring_slice #(
   logic       stamp_collision;
   logic       stamp_issue;
   logic       issue_done_now;
-  logic       issue_done_next;
   logic       ring_release;
   logic [1:0] read_in_flight;
   logic       engine_finish;
@@ -240,13 +263,13 @@ module ring_slice #(
   assign engine_start  = ~busy_q & (~full_q | cell_take) & ~queue_empty & ~wd_flush;
   assign engine_active = busy_q | engine_start;
   assign read_cell     = busy_q ? cell_q : queue_front;
-  assign read_parity   = read_cell[1] ^ read_cell[0];
-  assign cell_parity   = cell_q[1] ^ cell_q[0];
 
   // Bank A holds the words whose w[0] equals the parity: words 0, 2, 4, 6
-  // for parity 0, words 1, 3, 5 for parity 1.
-  assign step_limit[0] = read_parity ? 3'd3 : 3'd4;
-  assign step_limit[1] = read_parity ? 3'd4 : 3'd3;
+  // for parity 0, words 1, 3, 5 for parity 1. The limits use the registered
+  // parity, which is stale in the start cycle. No step can reach 3 before it
+  // loads, and this keeps the parity lookup off the read-issue path.
+  assign step_limit[0] = cell_parity_q ? 3'd3 : 3'd4;
+  assign step_limit[1] = cell_parity_q ? 3'd4 : 3'd3;
 
   // Read issue after writes
   for (genvar b = 0; b < 2; b++) begin : g_issue
@@ -263,9 +286,7 @@ module ring_slice #(
 
   assign issue_done_now  = busy_q & stamp_issued_q
                          & (step_q[0] == step_limit[0]) & (step_q[1] == step_limit[1]);
-  assign issue_done_next = engine_active & (stamp_done_now | stamp_issue)
-                         & (step_next[0] == step_limit[0]) & (step_next[1] == step_limit[1]);
-  assign ring_release    = issue_done_next & ~issue_done_now;
+  assign ring_release    = issue_done_now;
   assign read_in_flight  = bank_enable_q & ~bank_write_q;
   assign engine_finish   = issue_done_now & ~(|read_in_flight) & ~stamp_read_q;
 
@@ -278,6 +299,19 @@ module ring_slice #(
       step_q[0]      <= step_next[0];
       step_q[1]      <= step_next[1];
       stamp_issued_q <= stamp_done_now | stamp_issue;
+    end
+  end
+
+  // The reader keeps its own copy of the parity, so the lookup stays off the
+  // read-issue path and a new word 0 at the released location cannot move
+  // the banks of words still being captured. The reset keeps the first start
+  // cycle free of unknowns in a four-state simulation.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cell_parity_q <= 1'b0;
+    end
+    else if (engine_start) begin
+      cell_parity_q <= bank_parity_q[queue_front];
     end
   end
 
@@ -306,15 +340,17 @@ module ring_slice #(
     end
   end
 
-  // A location is released when the last read of its cell is issued. A new
-  // word for it reaches the macro two edges later, after that read.
+  // A location is released from the cycle its last read reaches the macro
+  // until the engine finishes. Releasing a cycle after the last issue keeps
+  // the write-bank select, which waits for the parity lookup, off the path
+  // into pending_q. A new word 0 still reaches the macro after the read.
   always_ff @(posedge clk) begin
     if (reset || wd_flush) begin
       pending_q <= '0;
     end
     else begin
       if (ring_release) begin
-        pending_q[read_cell] <= 1'b0;
+        pending_q[cell_q] <= 1'b0;
       end
       if (cell_complete) begin
         pending_q[wd_cell] <= 1'b1;
@@ -441,7 +477,7 @@ module ring_slice #(
     logic        word_clk;
     logic [63:0] word_q;
 
-    assign source_bank = WordBit[0] ^ cell_parity;
+    assign source_bank = WordBit[0] ^ cell_parity_q;
     assign word_load   = busy_q & capture_q[source_bank]
                        & (capture_step_q[source_bank] == w[2:1]);
 
