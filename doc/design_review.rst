@@ -175,3 +175,87 @@ uncontended latency of about 11 cycles, the pin counts of the east edge,
 the partition east edge and the north edge, the boundary budgets, the split
 of the IR-drop limit, the polarity of the lockup latches, and ``scan_en``
 being held only in mode func.
+
+2 Second reading
+================
+
+A second reading of the plan against the requirements raised six further
+cases, S1 to S6 in the following table. Each has a directed test in the
+testbench, which was run on the design before and after the change that it
+led to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - 32 ODU0s whose odd slots run one word ahead of the even slots. With
+       bank = w[0] XOR slot[0] XOR half, both groups write the same bank,
+       so each round of words fills one bank while the cell reads wait for
+       it. Cells arrive faster than they are read and the rings overflow.
+       Before the fix the run lost 20 of 320 cells, with a worst ring wait
+       of 470 cycles.
+     - high
+     - Each ring location has a bank-parity bit, set at word 0 so that
+       word 0 goes to the bank that the previous write did not use (plan,
+       section 2.4). The run then delivered 320 of 320 cells, worst ring
+       wait 206 cycles.
+     - ``test=workload_skew``
+   * - S2
+     - A port is disabled, remapped and enabled again while a four-slot
+       tributary holds a partial cell and residue bytes. The old cell state
+       could mix bytes of the old and new clients.
+     - high
+     - A disable already cleared the line side and the whole cell path,
+       rings included, and the directed test passed on that design. Reading
+       the handshake showed that the line side restarted about 6 ``lclk``
+       cycles before the clear had completed at both ends. That was harmless
+       while a Cm needed three beats of the slot, but not with a free JC
+       sideband (S5). The line side now stays clear until the handshake
+       has returned (interface specification, section 9.5).
+     - ``test=apb`` (ports 2 and 7)
+   * - S3
+     - A ``pclk`` reset returns the slot map to 0 in the cycle in which the
+       enable falls, while the line side still reads the map for two or
+       three ``lclk`` cycles. Line flops can sample map bits as they change.
+     - high
+     - ENABLE clears at once, and the map holds its value until
+       LINE_ENABLED reads 0 (interface specification, section 9.4). An
+       assertion in ``port_regs`` fails when a map bit changes while
+       LINE_ENABLED is 1. It fired 4 ns after ``prst_n`` fell before the
+       fix and stays quiet after it.
+     - ``test=reset_apb`` with traffic through the reset
+   * - S4
+     - After a dropped cell, pending bits and a read pointer per tributary
+       cannot tell which of two pending cells is older, so later cells
+       could leave out of order.
+     - high as stated
+     - None needed. The slice reads cells in completion order from a queue,
+       and a tributary completes its cells in order, so order holds after
+       any number of drops and stalls.
+     - ``test=overflow`` with two stalls on one ODU0
+   * - S5
+     - The JC sideband had no slot of its own and took the slot of the
+       beat. A framer gathers five bytes per slot before it sends a beat,
+       so JC bytes arrive beside beats of other slots and were filed under
+       the wrong tributary.
+     - high
+     - New input ``line<p>_jc_slot[4:0]``, valid with
+       ``line<p>_jc_valid``, which alone selects the slot. JC bytes may come
+       in any cycle after round 0 of their multiframe (interface
+       specification, section 4.5).
+     - Every run, with JC bytes in idle cycles and beside beats of other
+       slots
+   * - S6
+     - Sequence 0 after a clear could not be told from a wrap of 127 to 0,
+       and a run of dropped cells ending at 127 looked like a restart.
+     - medium
+     - Sequence 0 is reserved for the first cell after a clear, and the
+       count wraps from 127 to 1 (interface specification, section 5.3).
+     - ``test=multislot`` (a 32-slot tributary through the wrap) and the
+       first cell after every reset and disable

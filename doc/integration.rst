@@ -75,9 +75,9 @@ timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
    * - Line port p
      - ``lclk<p>``, ``lrst<p>_n``, ``line<p>_valid``, ``line<p>_slot[4:0]``,
        ``line<p>_data[39:0]``, ``line<p>_mfs``, ``line<p>_jc_valid``,
-       ``line<p>_jc_index[2:0]``, ``line<p>_jc[7:0]``
+       ``line<p>_jc_slot[4:0]``, ``line<p>_jc_index[2:0]``, ``line<p>_jc[7:0]``
      - west, beside partition p
-     - 61 per port
+     - 66 per port
      - input 370 ps against ``lclk<p>``
    * - Cell bus
      - ``cell_valid``, ``cell_data[511:0]``, ``cell_ready``

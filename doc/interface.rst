@@ -76,7 +76,12 @@ is the port number 0 to 7, and the line ports of port p are sampled on
      - in
      - 1
      - ``lclk<p>``
-     - A JC byte is present on this beat
+     - A JC byte is present in this cycle
+   * - ``line<p>_jc_slot``
+     - in
+     - 5
+     - ``lclk<p>``
+     - Slot of the JC byte
    * - ``line<p>_jc_index``
      - in
      - 3
@@ -359,8 +364,16 @@ byte 0 of slot t+1, byte 1 of slot t, and so on to byte 4 of slot t+1.
 4.5 Justification control
 -------------------------
 
-On a beat with ``line_jc_valid`` = 1, ``line_jc`` is JC byte
-``line_jc_index`` of the beat's slot. Only the JC bytes of the last slot of
+In a cycle with ``line_jc_valid`` = 1, ``line_jc`` is JC byte
+``line_jc_index`` of slot ``line_jc_slot``. The sideband is independent of
+the beats: a JC byte may come with or without a beat, and beside a beat of
+any slot, because the framer gathers five bytes of a slot before it sends a
+beat and cannot hold the JC bytes back to that slot's beat. ``line_slot``
+plays no part in it. The JC bytes of multiframe k, which carry the Cm for
+multiframe k+1, come after round 0 of multiframe k and before the
+``line_mfs`` beat of multiframe k+1. Every tributary has thus had its first
+beat of the multiframe before its JC bytes arrive, which holds for a framer
+because the JC bytes of slot s travel in frame s of the multiframe. Only the JC bytes of the last slot of
 a tributary are used. JC bytes on other slots, on inactive slots and with
 index 0, 6 or 7 are ignored. JC3 follows JC1 and JC2 of its slot, and the
 bytes JC1 to JC3 of one slot arrive before JC1 of another slot. JC5 follows
@@ -451,7 +464,8 @@ to L+1. Location 2(t+M)−1 is marked wrap and is followed by 2t again.
 
 The 7-bit sequence number of a tributary is 0 for the first cell after
 enable or a cell-path clear, and increments by one per cell with wrap from
-127 to 0.
+127 to 1. Sequence 0 therefore marks a restart of the tributary, and a gap
+in 1 to 127 marks lost cells.
 
 5.4 Word interface timing
 -------------------------
@@ -759,7 +773,11 @@ low are discarded by the clear that follows, also uncounted.
 
 ``prst_n`` alone returns all registers to their reset values. All ports are
 therefore disabled, which clears their line sides and cell paths as in
-section 9.5. The line side stops at a beat boundary. The port counters keep
+section 9.5. ENABLE clears at once, but SLOT_ACTIVE and SLOT_FIRST of a port
+keep their values until its LINE_ENABLED reads 0 and return to 0 only then,
+because the line side reads the map until it has seen the disable. A read of
+the map in that window returns the held value. The synchronizer that
+returns LINE_ENABLED is not cleared by ``prst_n``. The line side stops at a beat boundary. The port counters keep
 their values until the port is enabled again. The top ``cclk`` logic keeps
 running, so cells already queued in the top are still sent and CELL_COUNT
 keeps counting.
@@ -771,8 +789,11 @@ Writing CTRL.ENABLE = 0 disables the port as soon as the line side sees it.
 From then on its beats are ignored, its line side is held clear and its cell
 path is cleared (section 9.1). Writing ENABLE = 1 starts the line side from
 its cleared state, with the counters at 0, Cm = 0 and no position until the
-next ``line_mfs``. Words produced before the cell-path clear has ended are
-dropped and counted.
+next ``line_mfs``. The line side stays clear until the cell-path clear has
+completed at both ends, that is until the handshake has returned and the top
+has seen ``wd_flush``, even when ENABLE returns to 1 sooner. The first beats
+after a fast re-enable can therefore be ignored for about 6 ``lclk`` cycles.
+STATUS reads 0x1 (LINE_ENABLED 1, FLUSHING 0) once the line side runs.
 
 9.6 First access after a reset
 ------------------------------
@@ -817,8 +838,6 @@ in the following table.
    * - JC1 or JC2 of another slot before JC3
      - The later byte replaces the held one, so the earlier slot's JC3 is
        ignored and not counted
-   * - JC3 on the beat with ``line_mfs``
-     - Ignored, because the multiframe start discards JC1 and JC2
    * - Two accepted Cm in one multiframe
      - The later one goes in force at the next ``line_mfs``
    * - Two accepted ΣCnD values in one multiframe
@@ -828,8 +847,8 @@ in the following table.
    * - Line reset, core reset and disable overlapping
      - One cell-path clear, held until the last cause ends
    * - ENABLE written 1 while FLUSHING is 1
-     - The line side starts. Its words are dropped and counted until the
-       clear ends
+     - The line side stays clear until the clear has completed at both
+       ends, and then starts (section 9.5)
 
 11 Reference model
 ==================

@@ -157,10 +157,17 @@ a wrapper in ``rtl/common`` (``bank_ram``, ``stamp_ram``, ``clock_gate``,
 Each port owns two banks (A and B) of 256 words of 64 bits and one stamp RAM
 of 32 entries of 46 bits. A slot holds two cells of 8 words, of which 7 are
 used, so a port needs 32 × 2 × 8 = 512 words, which is the capacity of its
-two banks. Word w of location L = {slot, half} is stored in bank
-w[0] XOR L[1] XOR L[0] at address {L, w[2:1]}. In-phase ODU0s write long
-runs of words with the same index for consecutive slots, and the XOR with
-the slot bit spreads such a run over both banks. The stamp RAM entry of a
+two banks. Word w of location L = {slot, half} is stored at address
+{L, w[2:1]} in bank w[0] XOR B[L], where B[L] is a parity bit of the
+location. B[L] is set when word 0 of a cell is written, so that word 0 goes
+to the bank that the slice's previous write did not use. In-phase ODU0s
+write long runs of words with the same index for consecutive slots, and
+ODU0s whose odd slots run one word ahead of the even ones write runs of
+alternating index. A fixed select such as w[0] XOR L[1] XOR L[0] spreads
+only the first kind over both banks, and the second kind then writes about
+32 words into one bank while a cell read waits for the other, so the rings
+overflow. The parity chosen at word 0 keeps the writes of both patterns
+alternating between the banks. The stamp RAM entry of a
 slot holds the sequence number and stamp of both its cells, 23 bits each,
 and one half is written with its mask when word 6 arrives.
 
@@ -286,6 +293,14 @@ reads the same number out. The two banks of a slice thus see 1.244 accesses
 per cycle, 62% of their capacity. A full port completes 0.622 / 7 = 0.089
 cells per cycle. A slice serves one cell in at most 9 cycles (pick 1, read
 at most 7, header 1), which is 0.111 cells per cycle and 25% above the need.
+With unequal phases the bound above no longer holds exactly. A directed
+testbench of one slice (3,000 rounds at Cm = P, not part of the project's
+bench) read the cells of 32 ODU0s whose odd slots run a word ahead in 8.2
+cycles on average and at most 12, against the 10.4 that such a port needs.
+With random phases the worst was 15 and the average 8.1 to 8.7. The fixed
+select of the reviewed plan averaged 12.0 cycles in the skewed case and lost
+cells. The bank parity bounds only word 0, so no hard bound is claimed for
+arbitrary phases.
 
 4.4 Ring size and wait
 ----------------------
