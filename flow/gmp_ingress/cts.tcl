@@ -29,18 +29,6 @@ proc clock_arrival {pin clock corner} {
   return [expr {0.5e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times])}]
 }
 
-# Internal clock latency of a partition clock pin, from its view, in ps.
-proc internal_latency {corner pin_name} {
-  set file [open $::env(PARTITION_VIEWS)/gmp_port_$corner.lib]
-  set text [read $file]
-  close $file
-  set pattern "pin\\(\"$pin_name\"\\).*?max_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\""
-  if {![regexp $pattern $text -> value]} {
-    error "cts: no internal latency for $pin_name in the $corner view"
-  }
-  return $value
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -267,7 +255,7 @@ foreach corner $corners {
   }
   puts $report [format "%-6s %-28s %8.1f ps  %d flops" $corner "top cclk flops" [mean $flop_times] [llength $flop_times]]
 
-  set internal [internal_latency $corner cclk]
+  set internal [view_clock_path $corner cclk max_clock_tree_path]
   foreach port {0 1 2 3 4 5 6 7} {
     set arrival [expr {[clock_arrival [get_pins u_port$port/cclk] cclk $corner] + $internal}]
     puts $report [format "%-6s %-28s %8.1f ps" $corner "u_port$port cclk flops" $arrival]

@@ -4,7 +4,7 @@
 
 TOP_BUILD     := $(BUILD)/gmp_ingress
 TOP_ORFS      := $(TOP_BUILD)/orfs
-TOP_SDC       := constraints/gmp_ingress/func.sdc constraints/gmp_ingress/shift.sdc
+TOP_SDC       := constraints/gmp_ingress/func.sdc constraints/gmp_ingress/shift.sdc flow/gmp_ingress/func_flow.sdc
 TOP_LIMITS    := signoff/gmp_ingress.limits.toml
 TOP_TOP_LAYER := $(shell python3 -c "import tomllib; print(tomllib.load(open('$(TOP_LIMITS)', 'rb'))['routing']['top_layer'])")
 TOP_VT        := RVT LVT SLVT
@@ -24,7 +24,7 @@ TOP_ENV       := DESIGN_NAME=gmp_ingress \
                  PLATFORM_DIR=$(PLATFORM_DIR) \
                  ASAP7_USE_VT="$(TOP_VT)" \
                  THREADS=$(THREADS) \
-                 SDC_FUNC=$(CURDIR)/constraints/gmp_ingress/func.sdc \
+                 SDC_FUNC=$(CURDIR)/flow/gmp_ingress/func_flow.sdc \
                  SDC_SHIFT=$(CURDIR)/constraints/gmp_ingress/shift.sdc \
                  NETLIST=$(TOP_BUILD)/synth.v \
                  TOP_ROUTING_LAYER=$(TOP_TOP_LAYER) \
