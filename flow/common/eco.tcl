@@ -11,7 +11,14 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts "eco: routed setup slack $setup_slack ps, hold slack $hold_slack ps"
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# A route stopped after a set pass still has violations, and any change would
+# send the router through all of them again, so it is taken as it is.
+set routed_clean [expr {![info exists ::env(DRT_END_ITER)] || $::env(DRT_END_ITER) eq ""}]
+if {!$routed_clean} {
+  puts "eco: the route was stopped after pass $::env(DRT_END_ITER), so no repair is made"
+}
+
+if {$routed_clean && ($setup_slack < 0 || $hold_slack < 0)} {
   begin_routed_change
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization [expr {$max_utilization + 5}] -verbose
   repair_hold [expr {$max_utilization + 5}]

@@ -83,7 +83,7 @@ $(eval $(call top_stage,4_2_cts_repair,flow/common/cts_repair.tcl,4_1_cts.odb,))
 $(eval $(call top_stage,4_3_cts_shift,flow/common/shift_hold.tcl,4_2_cts_repair.odb,,$(TOP_SHIFT_AFTER_CTS)))
 $(eval $(call top_stage,5_1_grt,flow/common/grt.tcl,4_3_cts_shift.odb,))
 $(eval $(call top_stage,5_2_route,flow/common/drt.tcl,5_1_grt.odb,,DRT_END_ITER=$(DRT_END_ITER)))
-$(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,))
+$(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_4_eco_shift,flow/common/shift_hold.tcl,5_3_eco.odb,,$(TOP_SHIFT_AFTER_ECO)))
 $(eval $(call top_stage,6_final,flow/common/final.tcl,5_4_eco_shift.odb,))
 
