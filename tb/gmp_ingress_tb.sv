@@ -1631,12 +1631,13 @@ module gmp_ingress_tb;
   // Test: multislot
   // ==========================================================================
 
-  // Tributary of each port that completes a cell in every round
-  int multislot_cnd_trib [PORTS] = '{0, 3, 0, 15, 8, 6, 16, 20};
-
+  // Every tributary of every port carries its own sum, and the sums move by
+  // different amounts, so a change applied to the wrong row shows in a stamp.
   task automatic queue_multislot_cnd(input int base);
     for (int p = 0; p < port_count; p++)
-      queue_cnd(p, multislot_cnd_trib[p], base + 37 * p, JC_GOOD);
+      for (int t = 0; t < slot_count; t++)
+        if (trib_size[p][t] > 0)
+          queue_cnd(p, t, (base * (t % 4 + 1) + 37 * p + 5 * t) % 1024, JC_GOOD);
   endtask
 
   task automatic run_multislot();
@@ -1676,7 +1677,9 @@ module gmp_ingress_tb;
     finish_traffic('1);
     queue_multislot_cnd(90);
     finish_traffic('1);
-    wait_rounds(5, 6);
+
+    // One-slot tributaries need about twelve rounds per cell
+    wait_rounds(5, 14);
 
     // Port 0 alone until its 32-slot tributary passes sequence 127 to 1
     stop_framers(8'hFE);
@@ -1742,6 +1745,9 @@ module gmp_ingress_tb;
 
     // SigmaCnD: references, CRC-5 errors
     queue_cnd(0, 0, 100, JC_GOOD);
+    queue_cnd(0, 8, 400, JC_GOOD);
+    queue_cnd(0, 16, 700, JC_GOOD);
+    queue_cnd(0, 24, 1000, JC_GOOD);
     queue_cnd(1, 8, 200, JC_BAD_CRC);
     queue_cnd(2, 0, 1023, JC_GOOD);
     queue_cnd(2, 8, 300, JC_BAD_CRC);
@@ -1767,6 +1773,9 @@ module gmp_ingress_tb;
     send_mfs(8'h0F);
     wait_rounds(0, 4);
     queue_cnd(0, 0, 110, JC_GOOD);
+    queue_cnd(0, 8, 437, JC_GOOD);
+    queue_cnd(0, 16, 650, JC_GOOD);
+    queue_cnd(0, 24, 3, JC_GOOD);
     queue_cnd(2, 0, 5, JC_GOOD);
     queue_cnd(2, 8, 290, JC_GOOD);
     queue_cnd(3, 3, 60, JC_GOOD);
@@ -1853,18 +1862,24 @@ module gmp_ingress_tb;
   // ==========================================================================
 
   task automatic run_backpressure();
+    int cells_before;
+
     for (int p = 0; p < port_count; p++) begin
       case (p % 4)
         0:       plan_map(p, '1, 32'h0000_000F);
-        1:       plan_map(p, '1, 32'h0101_0101);
-        2:       plan_map(p, '1, 32'h4000_0000);
-        default: plan_map(p, '1, '0);
+        1:       plan_map(p, '1, p < 4 ? 32'h0101_0101 : 32'h0101_0103);
+        2:       plan_map(p, '1, p < 4 ? 32'h4000_0000 : 32'hC000_0000);
+        default: plan_map(p, '1, p < 4 ? 32'h0000_0000 : 32'h8000_0000);
       endcase
       idle_percent[p] = 5;
     end
     configure_ports('1);
-    for (int p = 0; p < port_count; p++)
+    for (int p = 0; p < port_count; p++) begin
       plan_all_cm(p, 9000);
+      for (int t = 0; t < slot_count; t++)
+        if (trib_size[p][t] == 1)
+          plan_cm[p][t] = GMP_P - 700 * (t % 3);
+    end
 
     ready_mode        = READY_RANDOM;
     gap_start_percent = 4;
@@ -1873,12 +1888,32 @@ module gmp_ingress_tb;
     start_traffic('1);
     wait_rounds(0, 3);
 
-    // A long stall leaves several cells of every tributary pending, so both
-    // halves of a stamp entry are written while the first waits
+    // Short stall
     ready_mode = READY_LOW;
     wait_cclk(160);
     ready_mode = READY_RANDOM;
     wait_rounds(0, 6);
+
+    // Stall right after a cell in half 0 of a one-slot tributary of port 6
+    // has left, until its next two cells are complete. The second of them is
+    // written to half 0 of the same stamp entry while the first still waits
+    // in half 1 behind the blocked slice register. The other ports stop
+    // meanwhile, because their backlog would take thousands of cycles to
+    // leave under random ready.
+    stop_framers(8'hBF);
+    cells_before = accepted_cells[6][30];
+    while (accepted_cells[6][30] == cells_before || last_index[6][30] % 2 != 0)
+      @(posedge cclk);
+    ready_mode = READY_LOW;
+    wait_model_cells(6, 30, last_index[6][30] + 3);
+    wait_cclk(40);
+    ready_mode = READY_ALWAYS;
+    resume_framers(8'hBF);
+
+    // A cell whose word 0 was dropped counts in RING_DROPS at once, so the
+    // line runs on until every such cell is complete in the model too. The
+    // slowest one-slot tributary needs about thirteen rounds per cell.
+    wait_rounds(6, 16);
   endtask
 
   // ==========================================================================
@@ -2179,6 +2214,38 @@ module gmp_ingress_tb;
     end
   endtask
 
+  // The line side of the reset ports stops with its framer, and the model
+  // drops its state at the start of the reset
+  task automatic hold_line_reset(input logic [PORTS-1:0] ports, input int edges);
+    stop_framers(ports);
+    for (int p = 0; p < port_count; p++) begin
+      if (ports[p]) begin
+        lrst_hold[p] = 1'b1;
+        clear_line_state(p);
+      end
+    end
+    repeat (edges) @(posedge lclk[0]);
+    apb_wait_idle();
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        lrst_hold[p] = 1'b0;
+    wait_reset_end();
+  endtask
+
+  task automatic expect_line_restart(input logic [PORTS-1:0] ports);
+    for (int p = 0; p < port_count; p++) begin
+      if (ports[p]) begin
+        expect_register(port_address(p, REG_CM_ERRORS), 32'h0);
+        expect_register(port_address(p, REG_CND_ERRORS), 32'h0);
+        wait_status(p, STATUS_ENABLED);
+      end
+    end
+    wait_cclk(60);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        purge_lost(p);
+  endtask
+
   task automatic run_reset_line();
     plan_reset_traffic();
     begin_traffic('1);
@@ -2186,28 +2253,28 @@ module gmp_ingress_tb;
     queue_cm(2, 3, 9000, JC_BAD_CRC);
     queue_cnd(2, 4, 77, JC_BAD_CRC);
     queue_cm(5, 0, 9000, JC_BAD_CRC);
+    queue_cnd(0, 0, 310, JC_GOOD);
+    queue_cnd(0, 3, 600, JC_GOOD);
     finish_traffic('1);
     wait_rounds(2, 3);
 
     // Line reset of port 2, the others running on
-    stop_framers(port_bit(2));
-    lrst_hold[2] = 1'b1;
-    clear_line_state(2);
-    repeat (24) @(posedge lclk[2]);
-    apb_wait_idle();
-    lrst_hold[2] = 1'b0;
-    wait_reset_end();
-    expect_register(port_address(2, REG_CM_ERRORS), 32'h0);
+    hold_line_reset(port_bit(2), 24);
     expect_register(port_address(5, REG_CM_ERRORS), 32'h1);
-    expect_register(port_address(2, REG_CND_ERRORS), 32'h0);
-    wait_status(2, STATUS_ENABLED);
-    wait_cclk(60);
-    purge_lost(2);
+    expect_line_restart(port_bit(2));
 
     // Port 2 starts again from sequence 0
     start_traffic(port_bit(2));
     wait_rounds(2, 5);
-    restart_ports = port_bit(2);
+
+    // Port 0 loses its Cm and sums in the reset. Port 5 gets a second, short
+    // reset a few cycles after the first one ends.
+    hold_line_reset(8'h21, 24);
+    hold_line_reset(port_bit(5), 4);
+    expect_line_restart(8'h21);
+    start_traffic(8'h21);
+    wait_rounds(0, 12);
+    restart_ports = 8'h25;
   endtask
 
   task automatic core_reset();
@@ -2240,10 +2307,21 @@ module gmp_ingress_tb;
     for (int p = 0; p < port_count; p++)
       wait_status(p, STATUS_ENABLED);
 
-    // The line side kept Cm, position and phase
+    // The line side kept Cm, position and phase. The first beat after the
+    // clear is slot 0, a whole one-slot tributary on ports 0 and 1, so its
+    // round must be kept. Such a tributary needs about sixteen rounds for
+    // its first cell.
     resume_framers('1);
-    wait_rounds(0, 6);
+    wait_rounds(0, 20);
     restart_ports = '1;
+  endtask
+
+  task automatic queue_every_cnd(input logic [PORTS-1:0] ports, input int change);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        for (int t = 0; t < slot_count; t++)
+          if (trib_size[p][t] > 0)
+            queue_cnd(p, t, (29 * t + 7 * p + change * (t + 3)) % 1024, JC_GOOD);
   endtask
 
   task automatic run_reset_apb();
@@ -2300,10 +2378,19 @@ module gmp_ingress_tb;
       purge_lost(p);
     expect_register(REG_CELL_COUNT, 32'(transfers % 65536));
 
-    // Enabled again: counters and sequences start over
+    // Enabled again: counters and sequences start over. Ports 0 and 5 come
+    // back as 32 one-slot tributaries whose sums all change at once.
+    plan_map(0, '1, '1);
+    plan_map(5, '1, '1);
     configure_ports('1);
-    start_traffic('1);
-    wait_rounds(0, 48);
+    plan_random_cm(0, 12000, GMP_P);
+    plan_random_cm(5, 12000, GMP_P);
+    begin_traffic('1);
+    queue_every_cnd(8'h21, 0);
+    finish_traffic('1);
+    queue_every_cnd(8'h21, 1);
+    finish_traffic('1);
+    wait_rounds(0, 34);
     restart_ports = '1;
   endtask
 
