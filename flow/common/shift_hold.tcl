@@ -39,7 +39,13 @@ set routed     [file exists $build_dir/$input.spef]
 set hold_slack [sta::worst_slack -min]
 puts "shift_hold: hold slack $hold_slack ps"
 
-if {$hold_slack < 0} {
+# A route stopped after a set pass is taken as it is, as in the ECO stage.
+set stopped_route [expr {$routed && [info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""}]
+if {$stopped_route} {
+  puts "shift_hold: the route was stopped after pass $::env(DRT_END_ITER), so no repair is made"
+}
+
+if {$hold_slack < 0 && !$stopped_route} {
   if {$routed} {
     begin_routed_change
   }
