@@ -8,9 +8,13 @@ open_stage 5_4_eco_shift
 # ------------------------------------------------------------------------------
 # Filler
 # ------------------------------------------------------------------------------
+# The placer fills each gap with cells of its neighbours' threshold flavour,
+# so every flavour in use gives its own fillers.
 set fillers {}
-foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers ${cell}_ASAP7_75t_[lindex $vt_tags 0]
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
 }
 filler_placement $fillers
 check_placement -verbose
