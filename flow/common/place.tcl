@@ -14,7 +14,27 @@ open_stage 2_2_pdn
 # the full run then places the cells against the final pins. The timing-driven
 # mode rebuffers every net on each of its passes and took over 20 minutes
 # here, so setup is left to the repair below.
-set placement_density 0.66
+#
+# The target density follows the free area. A fixed 0.66 in the partition's
+# core of 50% packed the cells into its middle and left the corners empty, so
+# the tree and repair took the middle to about 75% and the detailed router
+# spent an hour on its first pass. Seven points over the utilization of the
+# free area leave the spreading to the placer, up to the old 0.66.
+set block      [ord::get_db_block]
+set core       [$block getCoreArea]
+set free_area  [expr {double([$core dx]) * [$core dy]}]
+set cell_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$inst isFixed]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placement_density [expr {min(0.66, $cell_area / $free_area + 0.07)}]
+puts [format "place: density %.3f for %.1f %% of the free area" $placement_density [expr {100.0 * $cell_area / $free_area}]]
 
 global_placement -skip_io -skip_nesterov_place -density $placement_density
 source $level_dir/pins.tcl
