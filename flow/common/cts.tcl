@@ -24,6 +24,59 @@ foreach port [get_ports -quiet {lclk cclk pclk tclk}] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock pin buffers
+# ------------------------------------------------------------------------------
+# The outside BUFx2 of the lclk and tclk pins drove about 110 um of wire each
+# to the clock mux, which placement leaves among its sinks. The tclk slew at
+# the mux was 352 ps (320 allowed), and the lclk wire cost 101 ps of
+# insertion. A BUFx16f beside each pin takes the wire over, and the mux goes
+# to the middle of the core, where the tree's root will be.
+set block       [ord::get_db_block]
+set core        [$block getCoreArea]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_buffer  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set middle_x    [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y    [expr {[$core yMin] + (([$core dy] / 2) / $site_height) * $site_height}]
+
+foreach clock {lclk tclk} {
+  set clock_pin   [$block findBTerm $clock]
+  set clock_net   [$clock_pin getNet]
+  set clock_loads [$clock_net getITerms]
+  set buffered    [odb::dbNet_create $block ${clock}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $clock_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    set gate [$iterm getInst]
+    $gate setLocation $middle_x $middle_y
+    # The gate's select comes through an inverter that placement put beside
+    # the test_mode pin, 108 um away, so that cell follows the gate.
+    foreach input [$gate getITerms] {
+      set net [$input getNet]
+      if {$net eq "NULL" || [$input isOutputSignal] || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          [$other getInst] setLocation $middle_x $middle_y
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $pin_buffer ${clock}_pin_buffer]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $buffered
+
+  set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$pin_buffer getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - $site_height)}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $site_height) * $site_height}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 # LVT buffers took 130 ps off the lclk insertion of an RVT tree of the same

@@ -50,8 +50,12 @@ source $common_dir/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # The functional mode holds scan_en constant, so repair_design would leave
 # its net of several thousand SE pins unbuffered. The case is lifted for it.
+#
+# Sign-off wants a buffer between every switching input and its logic, and
+# buffer_ports skips inputs under case analysis, so scan_en is freed first.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_R/H
