@@ -46,7 +46,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +period_ns=1.000", "+test=latency +period_ns=1.000", "+test=multislot +period_ns=1.000", "+test=jc_errors +period_ns=1.000", "+test=multiframe +period_ns=1.000", "+test=backpressure +period_ns=1.000", "+test=overflow +period_ns=1.000", "+test=apb +period_ns=1.000", "+test=reset_line +period_ns=1.000", "+test=reset_core +period_ns=1.000", "+test=reset_apb +period_ns=1.000", "+test=workload_skew +period_ns=1.000"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gmp_model.py",

@@ -153,7 +153,7 @@ reason = "levels: CTRL.ENABLE into lclk, and LINE_ENABLED and FLUSHING back into
 # since the two are equal, so that bit crosses under the binary name.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs.count_gray", "u_port_regs.count_value[0][15]"]
+from   = ["u_port_regs.count_gray", "u_port_regs.count_value[*][15]"]
 reason = "error counters as Gray codes, each bit through its own sync_cell"
 
 [[crossing]]
