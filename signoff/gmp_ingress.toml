@@ -104,3 +104,11 @@ from   = ["u_port*.scan_out"]
 to     = ["scan_out"]
 modes  = ["shift"]
 reason = "partition scan outputs, shifted on tclk inside the partition"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The bench steps lclk and pclk on the cclk grid to save simulation time, so
+# the power workload asks for their own periods.
+[power]
+workload = "+test=workload +own_clocks"

@@ -166,3 +166,11 @@ reason = "FIFO words, loaded into the output register only where the synchronize
 scheme = "qualified"
 from   = ["u_port_regs.slot_active", "u_port_regs.slot_first"]
 reason = "the slot map is written only while the port and its line side are disabled, and read only while the synchronized enable is set"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The bench steps lclk and pclk on the cclk grid to save simulation time, so
+# the power workload asks for their own periods.
+[power]
+workload = "+test=workload +own_clocks +period_ns=1.000"

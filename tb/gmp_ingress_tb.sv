@@ -163,8 +163,9 @@ module gmp_ingress_tb;
       cclk_half_ns = cclk_period_ns / 2.0;
     if (test_name == "workload" || test_name == "workload_skew")
       watchdog_ns = 12000.0;
-    own_lclk = test_name == "latency";
-    own_pclk = test_name == "latency";
+    // The power workload runs lclk and pclk at their own periods
+    own_lclk = test_name == "latency" || $test$plusargs("own_clocks");
+    own_pclk = test_name == "latency" || $test$plusargs("own_clocks");
     lclk_half_ns = own_lclk ? LINE_HALF_NS : cclk_half_ns;
     lclk_period_ns = 2.0 * lclk_half_ns;
     for (int p = 0; p < PORTS; p++)
