@@ -101,6 +101,46 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 8,656
      - ``top_run1.rst``
+   * - P3-grt
+     - gmp_port
+     - 5_1_grt
+     - +11.0
+     - 0
+     - +8.0
+     - 0
+     - -
+     - 7,294
+     - ``port_run3.rst``
+   * - P3-final
+     - gmp_port
+     - 6_final, route stopped after one pass; full sign-off
+     - +10.5 (sign-off)
+     - 0
+     - met (func); -278.7 shift SS
+     - 0
+     - 14,002
+     - 7,294
+     - ``port_run3.rst``
+   * - T2-cts
+     - gmp_ingress
+     - 4_2_cts_repair, stopped
+     - -712.1
+     - -228,048
+     - -30.2
+     - -
+     - -
+     - 122,018 with partitions
+     - ``top_run2.rst``
+   * - T3-grt
+     - gmp_ingress
+     - 5_1_grt repair, stopped
+     - -103.2
+     - -2,455
+     - -30.1 (after the tree)
+     - 0
+     - -
+     - 121,884 with partitions
+     - ``top_run2.rst``
    * - B1
      - gmp_ingress
      - RTL bench

@@ -11,60 +11,85 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after clock tree synthesis: partitions in the west column, banks and stamp RAMs to the east](runs/gmp_ingress_cts.png)
+![Top after clock tree synthesis: partitions in the west column, banks and stamp RAMs to the east](runs/gmp_ingress_t3.png)
 
-The picture is the top's database after clock tree repair (run T1 in `runs/runs.rst`),
-before routing. Run P1 used the flow as committed in 88d09a2 on a netlist synthesized
-from the RTL of a few minutes earlier; P2 is the CI sequence on a clean clone of 88d09a2.
+![Partition after its first detailed-route pass](runs/gmp_port_p3.png)
+
+The first picture is the top's database after the clock tree and its repair (run T3), the
+second the partition's final database of run P3, whose route was stopped after its first
+pass. Both runs used the RTL of 1d49c1c, that is the RTL before the second reading of the
+plan (`doc/design_review.rst`, section 2). Their records are `runs/port_run3.rst` and
+`runs/top_run2.rst`.
 
 ## Status
 
-The design is **not signed off**. No whole `signoff run` has been made at either level.
-The RTL, the testbench and the partition's flow through global route are in place. The
-partition's detailed route was stopped in its second pass with 13,438 violations left
-after the first, and the top has not been routed. The partition run P1 was made
-on a netlist synthesized before the last RTL edits, so its layout does not match the
-committed RTL (`runs/port_run1.rst`); `make port` synthesizes again.
+The design is **not signed off**, and the RTL is not frozen. The committed RTL (91de967
+and later) passes the testbench, coverage and mutants. The layout lags it by one RTL
+revision: the partition of run P3 went to GDS and through a full `signoff run`, with its
+detailed route stopped after the first pass and 14,002 routing violations left, and the
+top of run T3 reached global route with no overflow and was stopped during repair. The
+partition's flop count (9,593 against 8,000) keeps RTL freeze out of reach.
 
-The table below gives each target of the specification against the measured result,
-with the run and commit that produced it. Slack is in ps.
+The full sign-off of the partition (run P3, `signoff run signoff/gmp_port.toml` on the
+configuration of 1d49c1c) passed 14 checks: placement, size, design, structure,
+parasitics, corners, grid, equiv, exceptions, constrained, clocks, sdc, gatesim and rtl.
+Functional setup and hold passed at SS, TT and FF. It failed these, each with its cause
+and the change made since:
+
+| Check | Result in P3 | Cause | Since |
+|---|---|---|---|
+| routing, drc, lvs | 14,002 router violations, 753 shorts, M4 spacing and bend rules | route stopped after one pass; cells packed into the middle (see `runs/port_run3.rst`) | placement density from the free area (d176f1a), not yet routed |
+| slack | hold in mode shift -279 ps (SS) | FIFO pointer synchronizers and word outputs under tclk, across trees | open |
+| electrical | tclk select slew 352 ps (320 allowed), 53 inputs unbuffered | mux select inverter 108 um from the mux; no input buffers | pin buffers and `buffer_ports` (dd0e150), not yet run through sign-off |
+| crossings | one counter bit merged by synthesis had no entry | entry named only counter 0 | pattern over all counters (b588fd9) |
+| bench, coverage, mutants | cclk and pclk at 0.9298 ns; 89.0% lines; 22 of 30 mutants | the partition ran only the workload run, at lclk's period | all twelve runs with cclk at 1 ns (b588fd9): bench 18 of 18 and coverage pass; mutants not yet rerun |
+| power, ir | workload clocks at the wrong periods | bench steps lclk and pclk on the cclk grid | `+own_clocks` in the power workload, not yet run through sign-off |
+| record | no row in `runs/signoff.csv` | first full run | a recorded run follows P3 |
+
+The table below gives each target of the specification against the measured result, with
+the run and commit that produced it. Slack is in ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cell bus load, 256 ODU0 | at least 70.5 % | 71.09 % | bench, e120de1 |
-| Uncontended latency | at most 15 cclk cycles | 14 | bench, e120de1 |
-| Testbench runs on RTL | all pass | 11 of 11 (24 of 24 items) | bench, e120de1 |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | mutants, b7b159c |
-| Setup at SS, partition, func | 0 or more | +10.4 (global route); +10.2 placed from the committed RTL | P1; P2, 88d09a2 |
-| Hold at FF / TT / SS, partition, func | 0 or more | +8.0 / +15.1 / +26.2 (global route) | P1, 88d09a2 |
-| Hold at FF / SS, partition, shift | 0 or more | +8.0 / +32.9 (clock tree) | P1, 88d09a2 |
-| Setup at SS, top, func | 0 or more | -434.8 (clock tree, estimate) | T1, 88d09a2 |
-| Hold at FF / TT, top, func | 0 or more | +6.6 / +15.9, partition line and APB pins left out | T1, 88d09a2 |
-| Hold buffers, partition | under 8 % of cell area | 1.69 % (global route) | P1, 88d09a2 |
-| Hold buffers, top | under 10 % | 4.4 % (clock tree) | T1, 88d09a2 |
-| SLVT share, partition | at most 35 % | 15.6 % (synthesis) | P1, 88d09a2 |
-| Utilization, partition | 58 % | 58.0 % floorplan, 68.2 % global route | P1, 88d09a2 |
-| Utilization, top (east of partitions) | 52 % | 51.9 % floorplan | T1, 88d09a2 |
-| Partition flops | at most 8,000 (4 chains of 2,000) | 9,506 in P1; 9,538 from the committed RTL | P1, 88d09a2; synthesis of a738cf0 |
-| Longest scan chain, partition | at most 2,000 | 2,377 in P1; 2,385 from the committed RTL | P1; P2, 88d09a2 |
-| Top flops | at most 12,000 | 11,153 | T1, 88d09a2 |
-| lclk insertion delay | at most 350 ps | 351 to 469 ps (SS), 193 to 259 ps (FF) | P1 global route, clock_report.tcl |
-| lclk skew per domain | at most 80 ps | 118 ps (SS), 84 ps (TT), 66 ps (FF) | P1 global route, clock_report.tcl |
-| cclk, pclk inside the partition | 595 ps, 100 ps skew | 171 / 151 ps latest, 30 / 24 ps skew (SS) | P1 global route, clock_report.tcl |
-| cclk through the hierarchy | skew at most 100 ps | partition flops within 27 ps of the top's (SS) | T1, 88d09a2 |
-| Static IR drop | 1 % partition, 2 % top | not run | |
-| Detailed route, partition | no violation | 13,438 after the first pass, stopped | P1, 88d09a2 |
-| DRC, LVS, antenna | clean | not run | |
+| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | bench, 91de967 |
+| Uncontended latency | at most 15 cclk cycles | 14 | bench, 91de967 |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench, 91de967 |
+| Coverage, lines / branches | 90 % / 90 % | 99.6 % / 99.1 % | coverage, 5e207c2 |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | mutants, 91de967 |
+| Setup at SS, partition, func | 0 or more | +10.5 (sign-off) | P3 |
+| Hold at SS / TT / FF, partition, func | 0 or more | met at all three (sign-off); +25.6 / +14.7 / +3.9 (`hold_report.tcl`) | P3 |
+| Hold at SS, partition, shift | 0 or more | -278.7 (sign-off) | P3 |
+| Setup at SS, top, func | 0 or more | -89.8 after the tree, -103 during global-route repair (estimate, early views) | T3 |
+| Hold at SS / FF, top, func | 0 or more | -49.0 / -30.1 after the tree, one endpoint each (estimate) | T3 |
+| Hold buffers, partition | under 8 % of cell area | 2.14 % | P3, `hold_report.tcl` |
+| SLVT share, partition | at most 35 % | 14.7 % of cells | P3 final netlist |
+| Utilization, partition | 58 % | 59.6 % | P3, `utilization.tcl` |
+| Utilization, top (east of partitions) | 52 % | 51.7 % at the floorplan | T3 |
+| Partition flops | at most 8,000 | 9,593 (RTL of 91de967); 9,538 in P3 | synthesis |
+| Longest scan chain, partition | at most 2,000 | 2,385 | P3 |
+| Top flops | at most 12,000 | 11,689 (RTL of 91de967) | synthesis |
+| lclk insertion delay, SS | at most 350 ps | 334 to 439 ps | P3, `clock_report.tcl` |
+| lclk skew, SS | at most 80 ps | 105 ps | P3, `clock_report.tcl` |
+| cclk, pclk in the partition, SS | 595 ps, 100 ps skew | 138 / 153 ps latest, 26 / 25 ps spread | P3, `clock_report.tcl` |
+| Four-state reset, partition | no unknown control output | pass (5 outputs known from 80 ns) | synthesis of 91de967, `fourstate_sim.py` |
+| Static IR drop | 1 % partition, 2 % top | not measured (power workload failed) | P3 |
+| Detailed route, partition | no violation | 14,002 after the first pass, stopped | P3 |
+| Detailed route, top | no violation | not run | |
+| Scan shift simulation, flat timing | pass | not run on these databases | |
 
-Figures of the top rest on an earlier timing view of the partition and are estimates.
-Open items, each with its figure, stand in `signoff/pending`; the main ones are:
+Figures of the top rest on partition views written from P3's global-route database and
+are estimates. Open items, each with its figure, stand in `signoff/pending`; the main ones
+are:
 
 - the partition's flop count and chain length (the per-tributary residues, slot store
   and crossing FIFO need more flops than the plan allowed);
-- the line and APB inputs of the partitions, whose hold budget at the top and inside
-  the partition do not agree (see `runs/top_run1.rst`);
-- detailed routing, the final views, and every layout, deck and timing check of
-  `signoff`.
+- the partition's detailed route, now to be judged again with the spread placement;
+- hold in mode shift on paths between clock trees;
+- the top's `wd_ready`: the eight slices' ready registers are equal, so synthesis merged
+  them into one that drives all eight partitions through eight buffers (-90 ps at
+  `u_port7`);
+- the lclk tree's insertion delay and skew;
+- the top's detailed route, GDS and sign-off.
 
 ## Using it
 
@@ -75,15 +100,18 @@ pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
+| `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
 | `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` |
+| `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
 | `make top` | The top from RTL to GDS, reading the partition's views |
 | `make signoff` | Both levels, then `signoff run` on each and the project's own measurements |
 | `make bench` | The testbench on the RTL through `signoff` |
 
-The test command is `make ci`. From a clean clone of caee9b7 with an empty HOME it
-printed `ci: 6 passed, 0 failed` in 31 minutes (mutants 26 of 30, the partition placed
-with the chain-length miss open as listed).
+`DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
+with its violations counted, as run P3 did; left empty, routing must converge. `THREADS`
+(default 8) sets every tool's thread count.
+
+The test command is `make ci`. CI_RESULT
 
 ## Layout of the repository
 
@@ -97,4 +125,4 @@ with the chain-length miss open as listed).
 | `scripts/` | Measurements that `signoff` does not make, and the CI sequence |
 | `signoff/` | Sign-off configurations, the specification's locked limits, open items |
 | `doc/` | Interface specification, plan, design review, integration notes |
-| `runs/` | Run table, run records and the layout picture |
+| `runs/` | Run table, run records, sign-off record and the layout pictures |
