@@ -176,6 +176,13 @@ the partition east edge and the north edge, the boundary budgets, the split
 of the IR-drop limit, the polarity of the lockup latches, and ``scan_en``
 being held only in mode func.
 
+On 91de967 every testbench run named in the tables passes (twelve of
+twelve, 25 of 25 items), together with the model tests of
+``tests/test_gmp_model.py``. R8 rests on the memory pins' hold at the top,
+which has not been measured on a routed top. R9 and R11 remain open: the
+outline from measured areas is in the plan (section 4.9), and the partition
+holds 9,593 flops against 8,000.
+
 2 Second reading
 ================
 

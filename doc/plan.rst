@@ -495,6 +495,20 @@ A bank is 42.0 um tall, so the partition pitch (45 um plus the channel)
 cannot drop below one bank height. If the measured partition area grows, the
 pitch grows with it, and the die keeps its 1.6 aspect ratio.
 
+The measured areas give a larger outline. In run P3 the partition's final
+cell area was 7,294 um² (taps, tree, repair and hold buffers included), so
+58% needs a core of 12,575 um². The top's own cells were 6,699 um² at its
+floorplan (synthesized area of run T3) and its macros 12,053 um², so 52%
+needs 36,061 um² east of the partition column. With eight partitions and
+4 um channels in a die 1.6 times as tall as wide, both hold for a die of
+about 299 × 478 um, with partition cores of about 224 × 56 um (4.0 times as
+wide as tall) and an east region of about 75 um. The builds so far used a
+partition of 216.0 × 58.32 um (59.6% final) and a die of 293.3 × 501.1 um
+(1.71 times as tall as wide, 51.7% east at the floorplan). The outline is
+not frozen, because the RTL is not: the partition still holds 9,593 flops
+against 8,000, and the top's own area after its tree and repair has not
+been measured on a routed database.
+
 4.10 Static IR drop
 -------------------
 
