@@ -776,7 +776,8 @@ therefore disabled, which clears their line sides and cell paths as in
 section 9.5. ENABLE clears at once, but SLOT_ACTIVE and SLOT_FIRST of a port
 keep their values until its LINE_ENABLED reads 0 and return to 0 only then,
 because the line side reads the map until it has seen the disable. A read of
-the map in that window returns the held value. The synchronizer that
+the map in that window returns the held value, and an ENABLE written 1
+reaches the line side only after the map has cleared. The synchronizer that
 returns LINE_ENABLED is not cleared by ``prst_n``. The line side stops at a beat boundary. The port counters keep
 their values until the port is enabled again. The top ``cclk`` logic keeps
 running, so cells already queued in the top are still sent and CELL_COUNT
