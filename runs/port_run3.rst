@@ -108,7 +108,7 @@ utilization, 0.575 here). On a copy of the same database the bins then
 ranged from 38% to 60% after placement, with setup at +10.1 ps. The route
 itself has not been run again.
 
-5 Sign-off
+4 Sign-off
 ==========
 
 ``signoff run signoff/gmp_port.toml`` ran in full on this database with the
@@ -156,7 +156,7 @@ The project's own measurements on the final database follow.
      - 2,385 flops
      - at most 2,000
 
-4 Clock tree of lclk
+5 Clock tree of lclk
 ====================
 
 The lclk tree misses both targets at SS. The following lines are from
@@ -185,7 +185,16 @@ and the same buffer with the mux in the middle of the core gave 324 to
 447 ps with 124 ps of spread, because the tree builder then added delay
 buffers of its own. The open item stands in ``signoff/pending``.
 
-5 Not run or not checked
+6 Placement check
+=================
+
+The CI placement check now holds the placed utilization between 48% and the
+58% target instead of within four points of 58%. On this run's clock-tree
+database (58.29%) it fails as it should::
+
+    check_targets: FAIL utilization 58.29 % is outside 48 to 58 %
+
+7 Not run or not checked
 ========================
 
 The ECO and shift hold stages take a route stopped after its first pass as

@@ -44,7 +44,7 @@ and the change made since:
 | crossings | one counter bit merged by synthesis had no entry | entry named only counter 0 | pattern over all counters (b588fd9) |
 | bench, coverage, mutants | cclk and pclk at 0.9298 ns; 89.0% lines; 22 of 30 mutants | the partition ran only the workload run, at lclk's period | all twelve runs with cclk at 1 ns (b588fd9): bench 18 of 18 and coverage pass; mutants not yet rerun |
 | power, ir | workload clocks at the wrong periods | bench steps lclk and pclk on the cclk grid | `+own_clocks` in the power workload, not yet run through sign-off |
-| record | no row in `runs/signoff.csv` | first full run | a recorded run follows P3 |
+| record | no row in `runs/signoff.csv` | first full run | a second full run of P3 with `--record` wrote `runs/signoff.csv` |
 
 The table below gives each target of the specification against the measured result, with
 the run and commit that produced it. Slack is in ps.
@@ -54,8 +54,8 @@ the run and commit that produced it. Slack is in ps.
 | Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | bench, 91de967 |
 | Uncontended latency | at most 15 cclk cycles | 14 | bench, 91de967 |
 | Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench, 91de967 |
-| Coverage, lines / branches | 90 % / 90 % | 99.6 % / 99.1 % | coverage, 5e207c2 |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | mutants, 91de967 |
+| Coverage, lines / branches | 90 % / 90 % | 99.6 % / 99.1 % | CI, ab61a4d |
+| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | CI, ab61a4d |
 | Setup at SS, partition, func | 0 or more | +10.5 (sign-off) | P3 |
 | Hold at SS / TT / FF, partition, func | 0 or more | met at all three (sign-off); +25.6 / +14.7 / +3.9 (`hold_report.tcl`) | P3 |
 | Hold at SS, partition, shift | 0 or more | -278.7 (sign-off) | P3 |
@@ -111,7 +111,11 @@ pytest.
 with its violations counted, as run P3 did; left empty, routing must converge. `THREADS`
 (default 8) sets every tool's thread count.
 
-The test command is `make ci`. CI_RESULT
+The test command is `make ci`. From a clean clone of ab61a4d, with an empty HOME and an
+environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
+in 35 minutes: coverage 99.6% of lines and 99.1% of branches, mutants 26 of 30 and 17 of
+20, the partition placed at 51.6% utilization in 211.2 x 60.5 um with the chain-length
+miss open as listed.
 
 ## Layout of the repository
 
