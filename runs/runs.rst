@@ -141,6 +141,16 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 121,884 with partitions
      - ``top_run2.rst``
+   * - P4-place (CI)
+     - gmp_port
+     - 3_place, RTL and flow of ab61a4d
+     - +9.4
+     - 0
+     - +33.0 (SS)
+     - -
+     - -
+     - 6,411
+     - README (CI sequence)
    * - B1
      - gmp_ingress
      - RTL bench
