@@ -92,7 +92,8 @@ the run reaches GDS and sign-off with every open item counted.
 
 The stopped route left the same 14,002 violations. The layout picture of
 the final database showed routing only in the middle of the core, and a
-count of cell area in 12 x 4 bins found the cause. The placer had packed the
+count of cell area in 12 x 4 bins (``scripts/density_map.tcl``) found the
+cause. The placer had packed the
 cells at its fixed target density of 0.66 into the middle of a core sized
 for 50%, so the corners stayed empty and the tree and repair took one bin to
 92%::
