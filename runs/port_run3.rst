@@ -195,7 +195,26 @@ database (58.29%) it fails as it should::
 
     check_targets: FAIL utilization 58.29 % is outside 48 to 58 %
 
-7 Not run or not checked
+7 Run P4 on the committed RTL
+=============================
+
+Run P4 started on the RTL and flow of 674665a (second reading of the plan,
+placement density from the free area, pin buffers). Synthesis gave 38,773
+cells and 9,593 flops, and the die is 211.2 x 60.5 um. After the tree and
+its repair, setup was +10.3 ps at SS and hold +8.0 ps at FF, at 58.5%
+utilization, and the cell area per bin ranged from 32% to 72% against 1% to
+92% in P3::
+
+      52  63  63  54  67  59  62  56  60  63  64  33
+      32  60  60  59  53  57  65  67  60  55  55  57
+      72  59  54  65  67  61  57  63  58  52  54  55
+      60  62  57  61  67  64  60  63  62  55  52  50
+
+Global route had no overflow (M2 68.6%, M3 41.4%, M4 51.8%). Its repair
+had reached -92 ps when this record was written, and the detailed route has
+not run.
+
+8 Not run or not checked
 ========================
 
 The ECO and shift hold stages take a route stopped after its first pass as

@@ -151,6 +151,16 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 6,411
      - README (CI sequence)
+   * - P4-cts
+     - gmp_port
+     - 4_3_cts_shift, RTL and flow of 674665a
+     - +10.3
+     - 0
+     - +8.0
+     - -
+     - -
+     - 7,262
+     - ``port_run3.rst``, section 7
    * - B1
      - gmp_ingress
      - RTL bench
