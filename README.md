@@ -28,7 +28,11 @@ and later) passes the testbench, coverage and mutants. The layout lags it by one
 revision: the partition of run P3 went to GDS and through a full `signoff run`, with its
 detailed route stopped after the first pass and 14,002 routing violations left, and the
 top of run T3 reached global route with no overflow and was stopped during repair. The
-partition's flop count (9,593 against 8,000) keeps RTL freeze out of reach.
+partition's flop count (9,593 against 8,000) keeps RTL freeze out of reach. Run P4, on
+the committed RTL and flow of 674665a, has placed the partition evenly (32% to 72% per
+bin after the tree, against 1% to 92% in P3) with +10.3 ps of setup after the tree and
+no overflow at global route; its detailed route has not run (`runs/port_run3.rst`,
+section 7).
 
 The full sign-off of the partition (run P3, `signoff run signoff/gmp_port.toml` on the
 configuration of 1d49c1c) passed 14 checks: placement, size, design, structure,
