@@ -5,22 +5,6 @@
 source constraints/gmp_ingress/func.sdc
 
 # ------------------------------------------------------------------------------
-# Partition views
-# ------------------------------------------------------------------------------
-# A clock-tree path of a partition clock pin from its view, in ps: kind is
-# min_clock_tree_path or max_clock_tree_path, the value that of a rising edge.
-proc view_clock_path {corner pin_name kind} {
-  set file [open $::env(PARTITION_VIEWS)/gmp_port_$corner.lib]
-  set text [read $file]
-  close $file
-  set pattern "pin\\(\"$pin_name\"\\).*?$kind;.*?values\\(\"(\[-0-9.\]+)\""
-  if {![regexp $pattern $text -> value]} {
-    error "func_flow.sdc: no $kind for $pin_name in the $corner view"
-  }
-  return $value
-}
-
-# ------------------------------------------------------------------------------
 # Line ports
 # ------------------------------------------------------------------------------
 # No register of lclk<p> lies outside the partitions, so at_mean_arrival finds

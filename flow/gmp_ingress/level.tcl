@@ -24,3 +24,19 @@ foreach {kit_corner view_corner} {SS slow TT typical FF fast} {
 # The partition column fills about 70% of the core, so the repair limit counts
 # the top's own cells on top of that.
 set max_utilization 95
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+# A clock-tree path of a partition clock pin from its view, in ps: kind is
+# min_clock_tree_path or max_clock_tree_path, the value that of a rising edge.
+proc view_clock_path {corner pin_name kind} {
+  set file [open $::env(PARTITION_VIEWS)/gmp_port_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern "pin\\(\"$pin_name\"\\).*?$kind;.*?values\\(\"(\[-0-9.\]+)\""
+  if {![regexp $pattern $text -> value]} {
+    error "level.tcl: no $kind for $pin_name in the $corner view"
+  }
+  return $value
+}
