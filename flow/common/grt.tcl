@@ -33,7 +33,10 @@ global_route \
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization -verbose
+# In run P4 the repair reached +1.9 ps within 90 iterations and then spent
+# more than 600 on the remaining endpoints' TNS without a gain; the bound
+# keeps that tail out of the run.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 -max_utilization $max_utilization -verbose
 repair_hold $max_utilization
 
 global_route -start_incremental
