@@ -17,6 +17,7 @@
     "rtl/port/cross_fifo.sv",
     "rtl/port/port_regs.sv",
     "rtl/port/gmp_port.sv",
+    "rtl/common/kept_flop.sv",
     "rtl/top/ring_slice.sv",
     "rtl/top/cell_out.sv",
     "rtl/top/ingress_regs.sv",

@@ -33,6 +33,7 @@
     "files": [
       "rtl/common/bank_ram.sv",
       "rtl/common/stamp_ram.sv",
+      "rtl/common/kept_flop.sv",
       "rtl/top/ring_slice.sv",
       "rtl/top/cell_out.sv",
       "rtl/top/ingress_regs.sv",

@@ -55,8 +55,14 @@ foreach inst [$block getInsts] {
 # The eight partitions stack in one column on the west edge, port 0 at the
 # south. A 4.32 um channel (16 rows) keeps every partition on the 2.16 um grid
 # of rows and M4 tracks, so their pins line up with the top's tracks.
+#
+# A strip of rows, 4.32 um wide, runs west of the column for the buffers of
+# the line ports. Without it the only rows lay east of bank A, and run T4
+# placed each line port's buffer 240 um from its pin and 240 um back to the
+# partition, 500 ps of wire on a 930 ps path.
 set target_utilization 0.52
 set channel            4.32
+set port_strip         4.32
 set margin             2.16
 set grid_y             2.16
 set grid_x             0.432
@@ -64,7 +70,7 @@ set grid_x             0.432
 set core_height [expr {8 * $partition_height + 7 * $channel}]
 set east_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set east_width  [snap_up [expr {$east_area / $core_height}] $grid_x]
-set core_width  [expr {$partition_width + $east_width}]
+set core_width  [expr {$port_strip + $partition_width + $east_width}]
 set die_width   [snap_up [expr {$core_width + 2 * $margin}] $grid_x]
 set die_height  [snap_up [expr {$core_height + 2 * $margin}] $grid_y]
 
@@ -98,7 +104,8 @@ set halo          1.08
 set track_y       0.048
 set site_x        0.054
 
-set column_x1     [expr {$core_x0 + $partition_width}]
+set column_x0     [expr {$core_x0 + $port_strip}]
+set column_x1     [expr {$column_x0 + $partition_width}]
 set bank_a_x      [snap [expr {$column_x1 + $pin_gap}] $site_x]
 set logic_width   [expr {$core_x1 - $bank_a_x - 2 * $bank_width}]
 set output_share  [expr {double([dict get $flop_counts output]) / \
@@ -132,7 +139,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name   [$inst getName]
   if {$master eq "gmp_port" && [regexp {^u_port([0-7])$} $name -> port]} {
-    place_block $inst $core_x0 [band_y $port] R0
+    place_block $inst $column_x0 [band_y $port] R0
   } elseif {$master eq "fakeram_256x64" && [regexp {u_slice([0-7]).u_bank_([ab])} $name -> port bank]} {
     set y [snap [expr {[band_y $port] + ($partition_height - $bank_height) / 2}] $track_y]
     if {$bank eq "a"} {
@@ -187,18 +194,29 @@ puts "floorplan: $scan_buffers partition scan nets buffered"
 # Rows and placement blockages
 # ------------------------------------------------------------------------------
 # No top cell goes into the partition column, its channels or the pin gap, so
-# every row starts at bank A. A row there would only collect tap cells.
+# each row has two pieces: the port strip, and from bank A to the east edge.
+# A row in the column would only collect tap cells.
 set row_x0 [expr {round($bank_a_x * $dbu)}]
 foreach row [$block getRows] {
-  set site  [$row getSite]
-  set box   [$row getBBox]
-  set sites [expr {([$box xMax] - $row_x0) / [$site getWidth]}]
+  set site   [$row getSite]
+  set box    [$row getBBox]
+  set sites  [expr {([$box xMax] - $row_x0) / [$site getWidth]}]
+  set strip  [expr {round($port_strip * $dbu) / [$site getWidth]}]
+  set x      [lindex [$row getOrigin] 0]
   set y      [lindex [$row getOrigin] 1]
   set name   [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_strip $site $x $y $orient HORIZONTAL $strip [$site getWidth]
   odb::dbRow_create $block $name $site $row_x0 $y $orient HORIZONTAL $sites [$site getWidth]
 }
+
+# The port strip is for the line ports' buffers, which placement puts there
+# after global placement. A soft blockage keeps the global placer's logic out.
+set strip_blockage [odb::dbBlockage_create $block \
+  [expr {round($core_x0 * $dbu)}] [$core yMin] \
+  [expr {round($column_x0 * $dbu)}] [$core yMax]]
+$strip_blockage setSoft
 
 # Each memory keeps a 1.08 um halo clear for its pins and the grid's vias.
 set halo_dbu [expr {round($halo * $dbu)}]

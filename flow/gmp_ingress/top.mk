@@ -53,7 +53,11 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	  ASAP7_USE_VT="$(TOP_VT)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(TOP_ORFS)/results/asap7/gmp_ingress/base/1_2_yosys.v > $(TOP_BUILD)/logs/1_synth.log 2>&1
-	cp $(TOP_ORFS)/results/asap7/gmp_ingress/base/1_2_yosys.v $@
+	# Modules marked keep_hierarchy (kept_flop.sv) come out of synthesis as
+	# modules of their own; flattening them here gives the netlist the flat
+	# names that the rest of the flow and sign-off read.
+	yosys -q -l $(TOP_BUILD)/logs/1_flatten.log \
+	  -p "read_verilog $(TOP_ORFS)/results/asap7/gmp_ingress/base/1_2_yosys.v; hierarchy -top gmp_ingress; setattr -mod -unset keep_hierarchy; flatten; hierarchy -top gmp_ingress; write_verilog -nohex -nodec $@"
 	python3 scripts/netlist_stats.py $@ --flop-limit 12000 | tee $(TOP_BUILD)/reports/1_synth.stats
 
 # ------------------------------------------------------------------------------

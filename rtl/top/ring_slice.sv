@@ -130,9 +130,17 @@ module ring_slice #(
   assign write_bank          = {word_accept & word_bank, word_accept & ~word_bank};
   assign cell_complete       = word_accept & word_last;
 
-  // Ready and drop count
+  // Ready and drop count. The ready register is equal in all eight slices,
+  // and flat synthesis merged it into one flop that drove every partition
+  // across the die (run T3: -89.8 ps after the clock tree), so it is kept
+  // apart in each slice.
+  kept_flop u_ready (
+    .clk (clk),
+    .d   (~reset),
+    .q   (ready_q)
+  );
+
   always_ff @(posedge clk) begin
-    ready_q     <= ~reset;
     ring_drop_q <= word_taken & word_hit_pending & ~word_continues_drop & ~reset;
   end
 
