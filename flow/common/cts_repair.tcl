@@ -7,8 +7,12 @@
 source $::env(COMMON_DIR)/design.tcl
 open_stage 4_1_cts
 
+# A level may bound the repair in its level.tcl (repair_limit_args).
+if {![info exists repair_limit_args]} {
+  set repair_limit_args {}
+}
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization {*}$repair_limit_args -verbose
 repair_hold $max_utilization
 detailed_placement
 check_placement -verbose

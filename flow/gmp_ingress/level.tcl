@@ -25,6 +25,12 @@ foreach {kit_corner view_corner} {SS slow TT typical FF fast} {
 # the top's own cells on top of that.
 set max_utilization 95
 
+# After the tree, run T5's repair went from -590 ps to -55 within 610
+# iterations and then swung between -55 and -75 for 330 more, on paths whose
+# launch and capture clocks stood 174 ps apart in u_cell_out. The bound ends
+# the stage there.
+set repair_limit_args {-max_iterations 600}
+
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
