@@ -210,9 +210,32 @@ utilization, and the cell area per bin ranged from 32% to 72% against 1% to
       72  59  54  65  67  61  57  63  58  52  54  55
       60  62  57  61  67  64  60  63  62  55  52  50
 
-Global route had no overflow (M2 68.6%, M3 41.4%, M4 51.8%). Its repair
-had reached -92 ps when this record was written, and the detailed route has
-not run.
+Global route had no overflow (M2 68.6%, M3 41.4%, M4 51.8%). Its setup
+repair reached +1.9 ps within 90 iterations and then ran more than 600 more
+on the remaining endpoints' TNS without a gain; with a bound of 300
+iterations (f40f016) the stage took 11.5 minutes and ended at +9.9 ps setup
+(SS) and +7.9 ps hold (FF), 45,246 cells and 58.7% utilization.
+
+The first pass of the detailed router took 69 minutes on 8 threads (8.6 CPU
+hours) and left 14,734 violations, against 14,002 in P3. The even placement
+did not change the first pass, so P3's dense middle was not its cause. The
+violations lie evenly across the core and between signal nets (in P3's
+report 407 of 11,787 involved a supply net, and their x positions spread
+evenly against the 5.4 um strap pitch); most are end-of-line keep-outs and
+rechecks on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    309      0    183      0
+    EOL                  0    386      0     62      0    117      0     13
+    Metal Spacing       93    236      0    806      0    947      0    118
+    Recheck             11   3017      0   1980      0    582      0     84
+    Short                0    687     17    170     12    514     16     47
+    eolKeepOut           0   3252      0    255      0    577      0     72
+
+The second pass had reached 20% after 28 minutes, which put its end more
+than two hours out, so the run was stopped and taken again with
+``DRT_END_ITER=0``, as P3 was, to reach GDS, views and sign-off on the
+current RTL. The cause of the router's slowness on this block is open.
 
 8 Not run or not checked
 ========================
