@@ -144,16 +144,16 @@ scheme = "synchroniser"
 from   = ["u_cross_fifo.clear_request", "u_cross_fifo.clear_ack", "u_cross_fifo.line_clear_pending"]
 reason = "four-phase request and acknowledge of the cell-path clear, and the line side's clear cause"
 
+# enable_launch is CTRL.ENABLE held low until the slot map is released after
+# a pclk reset (interface specification, section 9.4).
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs.ctrl_enable", "u_port_regs.u_enable_sync.q", "u_cross_fifo.flushing"]
+from   = ["u_port_regs.enable_launch", "u_port_regs.u_enable_sync.q", "u_cross_fifo.flushing"]
 reason = "levels: CTRL.ENABLE into lclk, and LINE_ENABLED and FLUSHING back into pclk for STATUS"
 
-# Synthesis merges the top bit of a counter's Gray copy with its binary copy,
-# since the two are equal, so that bit crosses under the binary name.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs.count_gray", "u_port_regs.count_value[*][15]"]
+from   = ["u_port_regs.count_gray"]
 reason = "error counters as Gray codes, each bit through its own sync_cell"
 
 [[crossing]]

@@ -140,7 +140,11 @@ module slot_lookup (
     end
   end
 
-  assign look_jc_onehot = jc_start_below & ~jc_start_after;
+  // Qualified by jc_on like the other outputs, so that no map bit reaches a
+  // line register unless the synchronized enable is set (run P4's sign-off
+  // found s1_cnd_onehot in jc_check taking the map unqualified). Every use of
+  // that register already waits for a JC byte taken under jc_on.
+  assign look_jc_onehot = {32{jc_on}} & jc_start_below & ~jc_start_after;
 
   // --------------------------------------------------------------------------
   // Multiframe position
