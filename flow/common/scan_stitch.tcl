@@ -75,17 +75,29 @@ set chains {}
 for {set i 0} {$i < $chain_count} {incr i} {
   set chain [lrange $order [expr {$i * $chain_length}] [expr {($i + 1) * $chain_length - 1}]]
 
-  # A chain must not end on the first stage of a synchronizer, so the last
+  # The first stage of a synchronizer must feed nothing but its second stage
+  # and the next flop's scan input. So no chain ends on one, and none stands
+  # last in its tree's run, where a lockup latch follows (run P4's sign-off
+  # found a reset synchronizer's first stage feeding a lockup latch). Such a
   # flop trades places with the nearest earlier flop of its tree that is not.
   set last [expr {[llength $chain] - 1}]
-  lassign [lindex $chain $last] last_inst last_root
-  if {[string match *stage1_q* [$last_inst getName]]} {
-    for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
+  for {set j 0} {$j <= $last} {incr j} {
+    lassign [lindex $chain $j] end_inst end_root
+    if {$j < $last && [lindex $chain [expr {$j + 1}] 1] eq $end_root} {
+      continue
+    }
+    if {![string match *stage1_q* [$end_inst getName]]} {
+      continue
+    }
+    for {set k [expr {$j - 1}]} {$k >= 0} {incr k -1} {
       lassign [lindex $chain $k] inst root
-      if {$root eq $last_root && ![string match *stage1_q* [$inst getName]]} {
+      if {$root ne $end_root} {
+        break
+      }
+      if {![string match *stage1_q* [$inst getName]]} {
         set element [lindex $chain $k]
-        lset chain $k [lindex $chain $last]
-        lset chain $last $element
+        lset chain $k [lindex $chain $j]
+        lset chain $j $element
         break
       }
     }
@@ -147,10 +159,18 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
   # The RTL ties scan_out low. The port moves to the last flop's output, and
   # the tie cells and buffers left driving nothing are removed.
-  set port     [$block findBTerm "scan_out\[$port_index\]"]
-  set tied_net [$port getNet]
+  # Sign-off wants a buffer at each port that switches; in run P4 three of
+  # the four scan outputs met the last flop's output directly.
+  set port       [$block findBTerm "scan_out\[$port_index\]"]
+  set tied_net   [$port getNet]
+  set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$port_index]
+  set out_net    [odb::dbNet_create $block scan_out_buffered_$port_index]
+  $out_buffer setLocation {*}[$previous_inst getLocation]
+  $out_buffer setPlacementStatus PLACED
+  [$out_buffer findITerm A] connect $previous_net
+  [$out_buffer findITerm Y] connect $out_net
   $port disconnect
-  $port connect $previous_net
+  $port connect $out_net
   while {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
     set loads   0
     set drivers {}
