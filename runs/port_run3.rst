@@ -237,8 +237,82 @@ than two hours out, so the run was stopped and taken again with
 ``DRT_END_ITER=0``, as P3 was, to reach GDS, views and sign-off on the
 current RTL. The cause of the router's slowness on this block is open.
 
-8 Not run or not checked
+8 Run P4 through sign-off
+=========================
+
+With ``make port DRT_END_ITER=0`` the run went on from the stopped route:
+extraction, the ECO and shift-hold stages (which take such a route as it
+is), the final database, a Liberty view per corner each in a session of its
+own, the GDS and the picture. Extracted on that route, func setup was
++12.8 ps at SS and hold +2.3 ps at FF. The stages up to the tree ran with
+the flow of 674665a; ``cts_repair.tcl`` gained a bound for the top in
+037a944 that the partition does not set, and that stage's stamp was
+rewritten for it without a new run.
+
+``signoff run signoff/gmp_port.toml --record`` on this database (configuration
+of 037a944) passed 17 checks: placement, size, design, structure,
+parasitics, corners, grid, equiv, exceptions, constrained, clocks, sdc,
+coverage, bench (18 of 18), gatesim, rtl and the lock. Mutants reached 27
+of 30 and 17 of 20, power and ir passed, and those checks and the record
+failed only because their rows in ``signoff/pending`` had nothing left to
+hold, so the rows were removed. The summary line read::
+
+    SIGNOFF FAIL gmp_port (not signed off): 17 passed; failed: mutants, crossings,
+        power, ir, record; open: routing, drc, lvs, slack, electrical
+
+Routing, drc and lvs (707 shorts) follow from the stopped route. Slack
+failed only in mode shift (hold -279.2 ps at SS, word outputs -165.6 ps).
+Electrical found 17 pins over the slew limit, which the ECO stage did not
+repair on a stopped route, and three scan outputs without a buffer.
+Crossings found three faults of the project: the prst_n synchronizer's
+first stage fed a lockup latch, where the chain changed trees; the slot
+map reached ``u_jc_check.s1_cnd_onehot`` with no qualification; and two
+entries named registers that this synthesis no longer has. Commits
+e09e0ac (RTL and configuration) and dd0c4c1 (chain stitching and scan
+output buffers) answer them; a run of crossings alone on this database
+with the new configuration passed 9 of 12, the other three waiting for a
+run on the new RTL and flow. ``runs/signoff.csv`` holds this run's
+figures.
+
+The project's own measurements on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measurement
+     - Result
+     - Target
+   * - Utilization (``utilization.tcl``)
+     - 58.72 %
+     - 58 %
+   * - Hold buffers (``hold_report.tcl``)
+     - 2.76 % of cell area (1,972 cells)
+     - under 8 %
+   * - Hold in func at SS, TT, FF
+     - +24.4, +11.8, +2.3 ps
+     - 0 or more
+   * - Hold in shift at SS, TT, FF
+     - -279.2, -216.4, -177.7 ps
+     - 0 or more
+   * - SLVT share of the final netlist (``netlist_stats.py``)
+     - 12.8 %
+     - at most 35 %
+   * - Flops (``netlist_stats.py``)
+     - 9,593
+     - at most 8,000
+   * - Longest scan chain (``scan_report.py``)
+     - 2,399 flops
+     - at most 2,000
+   * - lclk at SS (``clock_report.tcl``)
+     - 320.5 to 441.6 ps, 121.1 ps spread
+     - 350 ps, 80 ps
+   * - cclk and pclk at SS
+     - 110 to 139 ps and 121 to 146 ps
+     - within 595 ps through the hierarchy
+
+9 Not run or not checked
 ========================
 
 The ECO and shift hold stages take a route stopped after its first pass as
-it is. The partition's views from this run serve the top only as estimates.
+it is. The views of this run were read by the top in run T6, which stopped
+at its power grid (``top_run3.rst``, section 3).

@@ -161,6 +161,66 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - 7,262
      - ``port_run3.rst``, section 7
+   * - P4-grt
+     - gmp_port
+     - 5_1_grt, flow of f40f016
+     - +9.9
+     - 0
+     - +7.9
+     - 0
+     - -
+     - 7,293
+     - ``port_run3.rst``, section 7
+   * - P4-final
+     - gmp_port
+     - 6_final, route stopped after its first pass (``DRT_END_ITER=0``)
+     - +12.8 (sign-off +12.8)
+     - 0
+     - +2.3; shift -279.2 (sign-off, SS)
+     - 0
+     - 14,734
+     - 7,293
+     - ``port_run3.rst``, section 8; ``signoff.csv``
+   * - T4-cts
+     - gmp_ingress
+     - 4_2_cts_repair, whole slices kept, stopped
+     - -187 during repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_run3.rst``, section 1
+   * - T5-cts
+     - gmp_ingress
+     - 4_3_cts_shift, early views, RTL of 0d9bc8a
+     - -79.6
+     - -27,954
+     - -25.6
+     - -
+     - -
+     - 122,443 with partitions
+     - ``top_run3.rst``, section 2
+   * - T5-grt
+     - gmp_ingress
+     - 5_1_grt, stopped during hold repair
+     - -144.8 (repair)
+     - -
+     - -13.4 (repair)
+     - 0
+     - -
+     - -
+     - ``top_run3.rst``, section 2
+   * - T6
+     - gmp_ingress
+     - 2_2_pdn on P4's final views, failed (PSM-0069)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_run3.rst``, section 3
    * - B1
      - gmp_ingress
      - RTL bench

@@ -82,7 +82,29 @@ The top's cclk flops see the edge 730 ps after the pin at SS on average
 (``reports/4_1_cts_balance.rpt``), balanced to the partitions' flops at 694
 to 761 ps; the specification allows 595 ps through the hierarchy.
 
-3 Not run
+3 Run T5 at global route, and run T6 on the final views
+=======================================================
+
+T5 reached global route with no overflow (23% of capacity, 861,039 um of
+wire). Setup repair on the routed estimates read -144.8 ps at SS on the
+same u_cell_out paths and hold repair stood at -13.4 ps (``u_port7/pwdata``)
+when the run was stopped for T6.
+
+T6 started the top again on the partition's final views of run P4, whose
+outline is 211.2 x 60.5 um against 216.0 x 58.3 um in the early views. The
+floorplan gave a die of 292.0 x 518.4 um. The power grid stage then failed
+its connectivity check (PSM-0069) on VDD and VSS: the M1 rails east of the
+partition column and the partitions' supply pins read unconnected. A
+scratch session showed pdngen drawing, in those places, the M2 to M5 via
+stacks, the M5 and M6 straps, their vias and the M7 pins; removing the
+memory or the partition macro grids changed nothing. The check's error
+file lists 1,944 of the 2,896 VDD rail shapes on M1 as unconnected, with
+the M2 rails, 6,112 M3 pieces of the via stacks and all eight partitions,
+but no M5 or M6 strap, so the break lies between the M5 straps and the
+rails although the stacks are drawn. The cause is open, and ``make top``
+stops at ``2_2_pdn`` with the current partition.
+
+4 Not run
 =========
 
 Detailed route, GDS and sign-off of the top, flat timing and the scan shift
