@@ -310,8 +310,45 @@ The project's own measurements on the final database:
      - 110 to 139 ps and 121 to 146 ps
      - within 595 ps through the hierarchy
 
-9 Not run or not checked
+9 Run P5 to global route
 ========================
+
+Run P5 took the RTL and flow of acb73f9 (the qualified JC one-hot of
+e09e0ac, the chain stitching and scan output buffers of dd0c4c1) through
+global route in a scratch build on 6 threads. Synthesis gave 38,694 cells
+and the same 9,593 flops. The chains kept their lengths (2,399, 2,399,
+2,399 and 2,396) with the lockup latch after u_prst_sync's second stage.
+The stages, with slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Utilization
+   * - 3_place
+     - +6.2
+     - +32.7
+     - not timed
+     - 51.6 %
+   * - 4_2_cts_repair
+     - +10.0
+     - +18.8
+     - +7.9
+     - 58.4 %
+   * - 5_1_grt
+     - +10.3
+     - +18.7
+     - +7.8
+     - 58.7 %
+
+Global route had no overflow (33.6% of capacity, 341,593 um of wire). The
+run was not detail-routed.
+
+10 Not run or not checked
+=========================
 
 The ECO and shift hold stages take a route stopped after its first pass as
 it is. The views of this run were read by the top in run T6, which stopped

@@ -181,6 +181,16 @@ without fill. A dash means the stage did not produce the figure.
      - 14,734
      - 7,293
      - ``port_run3.rst``, section 8; ``signoff.csv``
+   * - P5-grt
+     - gmp_port
+     - 5_1_grt, RTL and flow of acb73f9 (scratch build)
+     - +10.3
+     - 0
+     - +7.8
+     - 0
+     - -
+     - 7,318
+     - ``port_run3.rst``, section 9
    * - T4-cts
      - gmp_ingress
      - 4_2_cts_repair, whole slices kept, stopped

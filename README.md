@@ -11,89 +11,86 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after clock tree synthesis: partitions in the west column, banks and stamp RAMs to the east](runs/gmp_ingress_t3.png)
+![Top after clock tree synthesis (run T5): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t5.png)
 
-![Partition after its first detailed-route pass](runs/gmp_port_p3.png)
+![Partition after its first detailed-route pass (run P4)](runs/gmp_port_p4.png)
 
-The first picture is the top's database after the clock tree and its repair (run T3), the
-second the partition's final database of run P3, whose route was stopped after its first
-pass. Both runs used the RTL of 1d49c1c, that is the RTL before the second reading of the
-plan (`doc/design_review.rst`, section 2). Their records are `runs/port_run3.rst` and
-`runs/top_run2.rst`.
+The first picture is the top's database after the clock tree and its repair in run T5, on
+the partition's early views; the second is the partition's final database of run P4, whose
+route was stopped after its first pass. Their records are `runs/top_run3.rst` and
+`runs/port_run3.rst` (sections 7 and 8); every run is listed in `runs/runs.rst`.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. The committed RTL (91de967
-and later) passes the testbench, coverage and mutants. The layout lags it by one RTL
-revision: the partition of run P3 went to GDS and through a full `signoff run`, with its
-detailed route stopped after the first pass and 14,002 routing violations left, and the
-top of run T3 reached global route with no overflow and was stopped during repair. The
-partition's flop count (9,593 against 8,000) keeps RTL freeze out of reach. Run P4, on
-the committed RTL and flow of 674665a, has placed the partition evenly (32% to 72% per
-bin after the tree, against 1% to 92% in P3) with +10.3 ps of setup after the tree and
-no overflow at global route; its detailed route has not run (`runs/port_run3.rst`,
-section 7).
+The design is **not signed off**, and the RTL is not frozen. Nothing is closed at either
+level: the partition has a GDS from a route stopped after its first pass, and the top has
+reached global route on early partition views and does not yet build its power grid on the
+final ones.
 
-The full sign-off of the partition (run P3, `signoff run signoff/gmp_port.toml` on the
-configuration of 1d49c1c) passed 14 checks: placement, size, design, structure,
-parasitics, corners, grid, equiv, exceptions, constrained, clocks, sdc, gatesim and rtl.
-Functional setup and hold passed at SS, TT and FF. It failed these, each with its cause
-and the change made since:
+What holds, with the run that showed it:
 
-| Check | Result in P3 | Cause | Since |
-|---|---|---|---|
-| routing, drc, lvs | 14,002 router violations, 753 shorts, M4 spacing and bend rules | route stopped after one pass; cells packed into the middle (see `runs/port_run3.rst`) | placement density from the free area (d176f1a), not yet routed |
-| slack | hold in mode shift -279 ps (SS) | FIFO pointer synchronizers and word outputs under tclk, across trees | open |
-| electrical | tclk select slew 352 ps (320 allowed), 53 inputs unbuffered | mux select inverter 108 um from the mux; no input buffers | pin buffers and `buffer_ports` (dd0e150), not yet run through sign-off |
-| crossings | one counter bit merged by synthesis had no entry | entry named only counter 0 | pattern over all counters (b588fd9) |
-| bench, coverage, mutants | cclk and pclk at 0.9298 ns; 89.0% lines; 22 of 30 mutants | the partition ran only the workload run, at lclk's period | all twelve runs with cclk at 1 ns (b588fd9): bench 18 of 18 and coverage pass; mutants not yet rerun |
-| power, ir | workload clocks at the wrong periods | bench steps lclk and pclk on the cclk grid | `+own_clocks` in the power workload, not yet run through sign-off |
-| record | no row in `runs/signoff.csv` | first full run | a second full run of P3 with `--record` wrote `runs/signoff.csv` |
+- The RTL at e09e0ac passes the testbench (12 runs, 25 of 25 items, load 71.15 %, latency
+  14 cycles), with coverage of 99.6 % of lines and 99.1 % of branches and the top's
+  mutants at 26 of 30 and 17 of 20 (CI on a fresh clone of dd0c4c1).
+- Partition run P4 (RTL of 037a944, `make port DRT_END_ITER=0`): full `signoff run`
+  passed 17 checks, among them bench (18 of 18), coverage, gatesim, rtl, equiv,
+  structure, placement, size, clocks, sdc, constrained and exceptions, with functional
+  setup and hold met at SS, TT and FF (setup +12.8 ps at SS). Mutants (27 of 30, 17 of
+  20), power (16.3 mW) and ir passed too. Its figures are in `runs/signoff.csv`.
+
+What is open, each with its figure in `signoff/pending`:
+
+| Item | Figure | Cause, and what has been done |
+|---|---|---|
+| Partition detailed route (routing, drc, lvs) | 14,734 violations after the first pass, 707 shorts | the router needs 69 minutes a pass here and the second pass was projected at over two hours; even placement in P4 did not change the first pass, so the cause is not density and is open |
+| Partition hold in mode shift | -279.2 ps (SS), word outputs -165.6 ps | the lclk tree runs about 250 ps behind the cclk and pclk trees, which all carry tclk in shift; the top must deliver tclk later on the partition's cclk and pclk pins (not built) |
+| Partition crossings | reset crossing and slot map, 9 of 12 after the configuration fix | chain stitching (dd0c4c1) and RTL (e09e0ac) answer them; not yet run on a new layout |
+| Partition electrical | 17 pins over slew on the stopped route; 3 scan outputs unbuffered | no ECO repair on a stopped route; scan output buffers in dd0c4c1 |
+| Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
+| lclk tree | 320 to 442 ps, 121 ps spread (SS) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
+| Top power grid on the final views | PSM-0069 at `2_2_pdn` (run T6) | cause not found; the same flow passed on the earlier views |
+| Top setup | -79.6 ps after the tree, -144.8 ps at global route (T5, early views) | 174 ps of clock skew inside `u_cell_out`; the `wd_ready` merge of T3 is fixed (0d9bc8a) |
+| Top cclk insertion | 730 ps at SS | limit 595 ps through the hierarchy |
+| Scan shift at the top | 32 of 38 chains give x at the output | the partition's chains pass alone; cause at the top not found (T5 netlist with P4's partition) |
+| Top route, GDS, sign-off; flat timing | not run | the top has no routed database |
 
 The table below gives each target of the specification against the measured result, with
 the run and commit that produced it. Slack is in ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | bench, 91de967 |
-| Uncontended latency | at most 15 cclk cycles | 14 | bench, 91de967 |
-| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench, 91de967 |
-| Coverage, lines / branches | 90 % / 90 % | 99.6 % / 99.1 % | CI, ab61a4d |
-| Mutants caught, all / control logic | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 | CI, ab61a4d |
-| Setup at SS, partition, func | 0 or more | +10.5 (sign-off) | P3 |
-| Hold at SS / TT / FF, partition, func | 0 or more | met at all three (sign-off); +25.6 / +14.7 / +3.9 (`hold_report.tcl`) | P3 |
-| Hold at SS, partition, shift | 0 or more | -278.7 (sign-off) | P3 |
-| Setup at SS, top, func | 0 or more | -89.8 after the tree, -103 during global-route repair (estimate, early views) | T3 |
-| Hold at SS / FF, top, func | 0 or more | -49.0 / -30.1 after the tree, one endpoint each (estimate) | T3 |
-| Hold buffers, partition | under 8 % of cell area | 2.14 % | P3, `hold_report.tcl` |
-| SLVT share, partition | at most 35 % | 14.7 % of cells | P3 final netlist |
-| Utilization, partition | 58 % | 59.6 % | P3, `utilization.tcl` |
-| Utilization, top (east of partitions) | 52 % | 51.7 % at the floorplan | T3 |
-| Partition flops | at most 8,000 | 9,593 (RTL of 91de967); 9,538 in P3 | synthesis |
-| Longest scan chain, partition | at most 2,000 | 2,385 | P3 |
-| Top flops | at most 12,000 | 11,689 (RTL of 91de967) | synthesis |
-| lclk insertion delay, SS | at most 350 ps | 334 to 439 ps | P3, `clock_report.tcl` |
-| lclk skew, SS | at most 80 ps | 105 ps | P3, `clock_report.tcl` |
-| cclk, pclk in the partition, SS | 595 ps, 100 ps skew | 138 / 153 ps latest, 26 / 25 ps spread | P3, `clock_report.tcl` |
+| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | bench, e09e0ac |
+| Uncontended latency | at most 15 cclk cycles | 14 | bench, e09e0ac |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench, e09e0ac |
+| Coverage, lines / branches | 90 % / 90 % | 99.6 % / 99.1 % | CI, dd0c4c1 |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 26 of 30 / 17 of 20 | CI, dd0c4c1 |
+| Mutants caught, partition | 85 % / 70 % | 27 of 30 / 17 of 20 | P4 sign-off, 037a944 |
+| Setup at SS, partition, func | 0 or more | +12.8 (sign-off) | P4 |
+| Hold at SS / TT / FF, partition, func | 0 or more | met at all three (sign-off); +24.4 / +11.8 / +2.3 (`hold_report.tcl`) | P4 |
+| Hold at SS, partition, shift | 0 or more | -279.2 (sign-off) | P4 |
+| Setup at SS, top, func | 0 or more | -79.6 after the tree, -144.8 at global route (estimate, early views) | T5 |
+| Hold at SS / FF, top, func | 0 or more | -13.8 / -25.6 after the tree, two endpoints (estimate) | T5 |
+| Hold buffers, partition | under 8 % of cell area | 2.76 % | P4, `hold_report.tcl` |
+| SLVT share, partition | at most 35 % | 12.8 % of cells | P4 final netlist |
+| Utilization, partition | 58 % | 58.7 % | P4, `utilization.tcl` |
+| Utilization, top (east of partitions) | 52 % | 52.0 % at the floorplan | T6 floorplan (`reports/outline.txt`) |
+| Partition flops | at most 8,000 | 9,593 | synthesis, 037a944 |
+| Longest scan chain, partition | at most 2,000 | 2,399 | P4 |
+| Top flops | at most 12,000 | 11,696 | synthesis, 0d9bc8a |
+| lclk insertion delay / skew, SS | 350 / 80 ps | 320 to 442 / 121 ps | P4, `clock_report.tcl` |
+| cclk, pclk in the partition, SS | 595 ps, 100 ps skew through the hierarchy | 139 / 146 ps latest, 29 / 25 ps spread | P4, `clock_report.tcl` |
+| cclk at the top's flops, SS | 595 ps | 730 ps mean (estimate) | T5, `4_1_cts_balance.rpt` |
 | Four-state reset, partition | no unknown control output | pass (5 outputs known from 80 ns) | synthesis of 91de967, `fourstate_sim.py` |
-| Static IR drop | 1 % partition, 2 % top | not measured (power workload failed) | P3 |
-| Detailed route, partition | no violation | 14,002 after the first pass, stopped | P3 |
+| Static IR drop, partition | 1 % | pass (sign-off ir) | P4 |
+| Static IR drop, top | 2 % | not measured | |
+| Detailed route, partition | no violation | 14,734 after the first pass, stopped | P4 |
 | Detailed route, top | no violation | not run | |
-| Scan shift simulation, flat timing | pass | not run on these databases | |
+| Scan shift simulation, partition | pass | 4 of 4 chains, exactly their length | P4 final netlist, `scan_shift_sim.py` |
+| Scan shift simulation, top | pass | top's 6 chains pass; all 32 partition chains give x | T5 placement netlist with P4's partition, `scan_shift_sim.py` |
+| Flat timing | pass | not run | |
 
-Figures of the top rest on partition views written from P3's global-route database and
-are estimates. Open items, each with its figure, stand in `signoff/pending`; the main ones
-are:
-
-- the partition's flop count and chain length (the per-tributary residues, slot store
-  and crossing FIFO need more flops than the plan allowed);
-- the partition's detailed route, now to be judged again with the spread placement;
-- hold in mode shift on paths between clock trees;
-- the top's `wd_ready`: the eight slices' ready registers are equal, so synthesis merged
-  them into one that drives all eight partitions through eight buffers (-90 ps at
-  `u_port7`);
-- the lclk tree's insertion delay and skew;
-- the top's detailed route, GDS and sign-off.
+Figures of the top rest on partition views written from an earlier global-route database
+and are estimates.
 
 ## Using it
 
@@ -107,19 +104,24 @@ pytest.
 | `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
 | `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` |
 | `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
-| `make top` | The top from RTL to GDS, reading the partition's views |
+| `make top` | The top from RTL to GDS, reading the partition's views; it stops at the power grid with the views of run P4 (see Status) |
 | `make signoff` | Both levels, then `signoff run` on each and the project's own measurements |
 | `make bench` | The testbench on the RTL through `signoff` |
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
-with its violations counted, as run P3 did; left empty, routing must converge. `THREADS`
+with its violations counted, as runs P3 and P4 did; left empty, routing must converge
+(P4 was built with `make port DRT_END_ITER=0`). `THREADS`
 (default 8) sets every tool's thread count.
 
-The test command is `make ci`. From a clean clone of ab61a4d, with an empty HOME and an
+The test command is `make ci`. From a clean clone of dd0c4c1, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
-in 35 minutes: coverage 99.6% of lines and 99.1% of branches, mutants 26 of 30 and 17 of
-20, the partition placed at 51.6% utilization in 211.2 x 60.5 um with the chain-length
-miss open as listed.
+in 36 minutes: bench 12 of 12 runs, coverage 99.6% of lines and 99.1% of branches,
+mutants 26 of 30 and 17 of 20, and the partition placed with its floorplan and scan checks
+(the chain-length miss open as listed). Commits after dd0c4c1 change only records and
+documents. A CI run on 99642f9 failed once in the mutants check, where the mutant bench
+did not link (undefined functions in Verilator's generated code, under a load of about
+20 on 15 cores); the same check passed in a separate run on the same RTL and in the CI
+run above.
 
 ## Layout of the repository
 
