@@ -177,14 +177,20 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne $partition_master} {
     continue
   }
+  # The port keeps its own net, named after it, and the partition pin moves
+  # to a new net. Moving the port instead left the port's name on the
+  # partition's net, and the written Verilog then drove scan_out from both
+  # the partition and the buffer (the scan shift simulation of run T5 read x
+  # on every partition chain).
   set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$bit]
-  set inner  [odb::dbNet_create $block scan_${direction}_buffered_$bit]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  set inner  [odb::dbNet_create $block scan_${direction}_partition_$bit]
+  [lindex $iterms 0] connect $inner
   if {$direction eq "in"} {
-    [lindex $iterms 0] connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
   } else {
-    $bterm connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   incr scan_buffers
 }
