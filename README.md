@@ -51,7 +51,7 @@ What is open, each with its figure in `signoff/pending`:
 | Top power grid on the final views | PSM-0069 at `2_2_pdn` (run T6) | cause not found; the same flow passed on the earlier views |
 | Top setup | -79.6 ps after the tree, -144.8 ps at global route (T5, early views) | 174 ps of clock skew inside `u_cell_out`; the `wd_ready` merge of T3 is fixed (0d9bc8a) |
 | Top cclk insertion | 730 ps at SS | limit 595 ps through the hierarchy |
-| Scan shift at the top | 32 of 38 chains give x at the output | the partition's chains pass alone; cause at the top not found (T5 netlist with P4's partition) |
+| Scan shift at the top | 32 of 38 chains gave x (T5 netlist with P4's partition) | the floorplan left the port's name on the partition's net, so the Verilog drove scan_out twice; fixed in fdd703e, and 37 of 38 pass on T5's netlist with the names mended by hand; no top built with the fix has been simulated |
 | Top route, GDS, sign-off; flat timing | not run | the top has no routed database |
 
 The table below gives each target of the specification against the measured result, with
@@ -86,7 +86,7 @@ the run and commit that produced it. Slack is in ps.
 | Detailed route, partition | no violation | 14,734 after the first pass, stopped | P4 |
 | Detailed route, top | no violation | not run | |
 | Scan shift simulation, partition | pass | 4 of 4 chains, exactly their length | P4 final netlist, `scan_shift_sim.py` |
-| Scan shift simulation, top | pass | top's 6 chains pass; all 32 partition chains give x | T5 placement netlist with P4's partition, `scan_shift_sim.py` |
+| Scan shift simulation, top | pass | 6 top chains pass, 32 partition chains x; 37 of 38 with the net names mended | T5 placement netlist with P4's partition, `scan_shift_sim.py` |
 | Flat timing | pass | not run | |
 
 Figures of the top rest on partition views written from an earlier global-route database
