@@ -202,12 +202,13 @@ puts "floorplan: $scan_buffers partition scan nets buffered"
 # No top cell goes into the partition column, its channels or the pin gap, so
 # each row has two pieces: the port strip, and from bank A to the east edge.
 # A row in the column would only collect tap cells.
-set row_x0 [expr {round($bank_a_x * $dbu)}]
+set row_x0     [expr {round($bank_a_x * $dbu)}]
+set strip_dbu  [expr {round($port_strip * $dbu)}]
 foreach row [$block getRows] {
   set site   [$row getSite]
   set box    [$row getBBox]
   set sites  [expr {([$box xMax] - $row_x0) / [$site getWidth]}]
-  set strip  [expr {round($port_strip * $dbu) / [$site getWidth]}]
+  set strip  [expr {$strip_dbu / [$site getWidth]}]
   set x      [lindex [$row getOrigin] 0]
   set y      [lindex [$row getOrigin] 1]
   set name   [$row getName]
