@@ -118,7 +118,7 @@ environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 
 in 36 minutes: bench 12 of 12 runs, coverage 99.6% of lines and 99.1% of branches,
 mutants 26 of 30 and 17 of 20, and the partition placed with its floorplan and scan checks
 (the chain-length miss open as listed). After dd0c4c1 only records, documents and the
-top's floorplan script (fdd703e) changed; CI does not run the top's floorplan, since
+top's floorplan script (fdd703e, 6b88b92) changed; CI does not run the top's floorplan, since
 `early_top` judges the synthesized top netlist. A CI run on 99642f9 failed once in the mutants check, where the mutant bench
 did not link (undefined functions in Verilator's generated code, under a load of about
 20 on 15 cores); the same check passed in a separate run on the same RTL and in the CI
