@@ -250,18 +250,24 @@ module port_regs (
   // The line side reads the map while it is enabled, so a map bit that moves
   // while LINE_ENABLED reads 1 can reach a lookup half changed. The check
   // compares against the values held at the previous edge.
+  // The check waits for the first pclk reset, since the state before it is
+  // arbitrary in a netlist simulation.
+  logic        map_check_armed = 1'b0;
   logic        map_enabled_seen;
   logic [31:0] map_active_seen;
   logic [31:0] map_first_seen;
 
   always_ff @(posedge pclk) begin
+    if (pclk_reset) begin
+      map_check_armed <= 1'b1;
+    end
     map_enabled_seen <= line_enabled_status;
     map_active_seen  <= slot_active;
     map_first_seen   <= slot_first;
   end
 
   always @(posedge pclk) begin
-    map_held_while_enabled: assert (!map_enabled_seen
+    map_held_while_enabled: assert (!map_check_armed || !map_enabled_seen
                                     || (slot_active == map_active_seen && slot_first == map_first_seen))
       else $error("port_regs: slot map changed while LINE_ENABLED was 1");
   end
