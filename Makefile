@@ -114,7 +114,7 @@ $(eval $(call port_stage,2_2_pdn,pdn,2_1_floorplan.odb,flow/gmp_port/pdn.tcl))
 $(eval $(call port_stage,3_place,place,2_2_pdn.odb,flow/common/scan_stitch.tcl flow/gmp_port/pins.tcl))
 $(eval $(call port_stage,4_1_cts,cts,3_place.odb))
 $(eval $(call port_stage,4_2_cts_repair,cts_repair,4_1_cts.odb))
-$(eval $(call port_stage,4_3_cts_shift,shift_hold,4_2_cts_repair.odb,,$(SHIFT_AFTER_CTS)))
+$(eval $(call port_stage,4_3_cts_shift,shift_hold,4_2_cts_repair.odb,flow/gmp_port/shift_balance.tcl,$(SHIFT_AFTER_CTS)))
 $(eval $(call port_stage,5_1_grt,grt,4_3_cts_shift.odb))
 $(eval $(call port_stage,5_2_route,drt,5_1_grt.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call port_stage,5_3_eco,eco,5_2_route.odb,,DRT_END_ITER=$(DRT_END_ITER)))
@@ -126,7 +126,8 @@ $(eval $(call port_stage,6_final,final,5_4_eco_shift.odb))
 # ------------------------------------------------------------------------------
 PORT_FINAL   := $(PORT_BUILD)/final
 PORT_CORNERS := slow typical fast
-PORT_VIEWS   := $(foreach corner,$(PORT_CORNERS),$(PORT_FINAL)/gmp_port_$(corner).lib)
+PORT_VIEWS   := $(foreach corner,$(PORT_CORNERS),$(PORT_FINAL)/gmp_port_$(corner).lib) \
+                $(PORT_FINAL)/gmp_port_slow_shift.lib
 
 $(PORT_BUILD)/views.stamp: $(PORT_BUILD)/6_final.odb FORCE
 	$(call write_stamp,$(PORT_BUILD)/6_final.odb flow/common/design.tcl flow/common/views.tcl,$(PORT_VT))
@@ -135,10 +136,16 @@ $(PORT_FINAL)/gmp_port_%.lib: $(PORT_BUILD)/views.stamp
 	$(PORT_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl > $(PORT_BUILD)/logs/6_views_$*.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*.log; exit 1; }
 
+# The shift view, at SS alone, gives the top the tclk latency behind the pin.
+$(PORT_FINAL)/gmp_port_%_shift.lib: $(PORT_BUILD)/views.stamp
+	$(PORT_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/common/views.tcl > $(PORT_BUILD)/logs/6_views_$*_shift.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*_shift.log; exit 1; }
+
 # Views from the globally routed partition, so that the top can start before
 # the partition is routed: make top PARTITION_VIEWS=build/gmp_port/early
 PORT_EARLY := $(PORT_BUILD)/early
-PORT_EARLY_VIEWS := $(foreach corner,$(PORT_CORNERS),$(PORT_EARLY)/gmp_port_$(corner).lib)
+PORT_EARLY_VIEWS := $(foreach corner,$(PORT_CORNERS),$(PORT_EARLY)/gmp_port_$(corner).lib) \
+                    $(PORT_EARLY)/gmp_port_slow_shift.lib
 
 $(PORT_BUILD)/early.stamp: $(PORT_BUILD)/5_1_grt.odb FORCE
 	$(call write_stamp,$(PORT_BUILD)/5_1_grt.odb flow/common/design.tcl flow/common/early_views.tcl $(PORT_SDC),$(PORT_VT))
@@ -146,6 +153,10 @@ $(PORT_BUILD)/early.stamp: $(PORT_BUILD)/5_1_grt.odb FORCE
 $(PORT_EARLY)/gmp_port_%.lib: $(PORT_BUILD)/early.stamp
 	$(PORT_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/early_views.tcl > $(PORT_BUILD)/logs/5_1_early_views_$*.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/5_1_early_views_$*.log; exit 1; }
+
+$(PORT_EARLY)/gmp_port_%_shift.lib: $(PORT_BUILD)/early.stamp
+	$(PORT_ENV) VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/common/early_views.tcl > $(PORT_BUILD)/logs/5_1_early_views_$*_shift.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/5_1_early_views_$*_shift.log; exit 1; }
 
 $(PORT_EARLY)/gmp_port.lef: $(PORT_EARLY)/gmp_port_slow.lib
 

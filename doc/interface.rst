@@ -185,7 +185,9 @@ is the port number 0 to 7, and the line ports of port p are sampled on
 (``lclk``, ``lrst_n``, ``line_valid`` and so on). It also has ``cclk``,
 ``pclk``, ``tclk``, the raw ``crst_n`` and ``prst_n``, ``test_mode``,
 ``scan_en``, four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``), an APB3
-slice with an 8-bit ``paddr``, and the word interface. The word interface is
+slice with an 8-bit ``paddr``, and the word interface. With ``test_mode``
+at 1 every flop of the partition is clocked from its ``tclk`` pin, and its
+``lclk``, ``cclk`` and ``pclk`` pins are not used. The word interface is
 listed in the following table. All its signals belong to ``cclk``.
 
 .. list-table::

@@ -195,11 +195,16 @@ ingress interface specification, section 3. The line clock is timed at
 0.9298 ns, its period at +20 ppm (1 / (1,075.46 MHz × 1.00002) = 0.92982 ns).
 
 The ``lclk`` multiplexer ``u_lclk_mux`` sits inside the partition, with the
-pins ``lclk`` and ``tclk``. The ``cclk`` and ``pclk`` multiplexers sit at the
-roots of the top, and their outputs drive the ``cclk`` and ``pclk`` pins of
-the partitions. Each of these two clocks is therefore one tree through the
-hierarchy. In mode shift ``tclk`` drives ten trees (eight ``lclk``, ``cclk``
-and ``pclk``).
+pins ``lclk`` and ``tclk``. The ``cclk`` and ``pclk`` multiplexers of the top
+(``u_cclk_mux``, ``u_pclk_mux``) sit at the roots of the top, and their
+outputs drive the top's trees and the ``cclk`` and ``pclk`` pins of the
+partitions. Each of these two clocks is therefore one tree through the
+hierarchy in mode func. The partition also selects ``tclk`` for its own
+``cclk`` and ``pclk`` trees, through multiplexers of the same names on its
+``tclk`` pin, so in mode shift all three of its trees hang on that one pin
+and the partition balances them itself (section 6). Its ``cclk`` and
+``pclk`` pins carry nothing in mode shift. ``tclk`` thus drives ten trees at
+the top (eight partitions, ``cclk`` and ``pclk``).
 
 Each level synchronizes each raw reset into each domain that uses it with
 ``reset_sync`` and uses the result as a synchronous reset. No flop has an
@@ -605,18 +610,19 @@ of that at SS. The tree thus meets the memory hold without buffers on the
 2,016 memory inputs, and the read paths gain setup. The SRAM pins are an
 intended offset and are reported apart from the register skew.
 
-In mode shift, ``tclk`` reaches each ``lclk`` multiplexer through a branch
-delayed by the difference between the ``cclk`` and ``lclk`` insertion
-delays, so the ten trees see ``tclk`` within their skew and the capture
-paths between domains need few hold buffers. The partition's own ``lclk``
-tree is about 290 ps deeper than its ``cclk`` and ``pclk`` trees at SS
-(170 ps at FF), so the top delivers ``tclk`` on a partition's ``cclk`` and
-``pclk`` pins that much later than on its ``tclk`` pin. The top sizes a
-chain of buffers ahead of each ``tclk`` pin at SS from the partition's slow
-view. The partition's own shift constraints cannot carry that difference,
-because sign-off takes a source latency only on a whole clock, so the
-partition is checked in shift with tclk on all three pins at once, and its
-paths between trees are judged by flat timing of the whole block. Hold buffers must stay under 8%
+In mode shift, the partition's ``tclk`` pin buffer drives its three
+multiplexers. Its ``lclk`` tree holds most of the flops and is about 270 ps
+deeper than its ``cclk`` and ``pclk`` trees at SS, so a chain of buffers
+ahead of the ``tclk`` input of ``u_cclk_mux`` and of ``u_pclk_mux`` brings
+the mean ``tclk`` arrival of all three trees together at SS. The chains
+stand on the test inputs alone, so mode func is unchanged, and buffer delay
+scales between corners as the trees do. The partition is checked in shift
+with ``tclk`` on its ``tclk`` pin alone. At the top, ``tclk`` reaches each
+partition's ``tclk`` pin through a branch that brings the partition's trees
+to the arrival of the top's own trees. The top sizes a chain of buffers
+ahead of each ``tclk`` pin at SS from the clock-tree paths of the
+partition's slow view, which hold for mode shift because the partition's
+three trees are balanced behind that pin. Hold buffers must stay under 8%
 of the cell area in the partition and under 10% at the top. SLVT cells stay
 at or under 35% of the cells.
 

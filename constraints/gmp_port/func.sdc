@@ -19,7 +19,7 @@ set_clock_uncertainty -hold   10 [get_clocks {lclk cclk pclk}]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Functional mode: test_mode = 0 steers lclk onto lclk_int through u_lclk_mux,
+# Functional mode: test_mode = 0 steers lclk, cclk and pclk through their muxes,
 # and scan_en = 0 keeps every scan mux and clock-gate test enable off.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -7,10 +7,9 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-# In shift the top's clock muxes put tclk on the cclk and pclk pins as well, so
-# one clock has three sources. lclk carries nothing because u_lclk_mux takes
-# the tclk pin.
-create_clock -name tclk -period 10000.0 [get_ports {tclk cclk pclk}]
+# In shift u_lclk_mux, u_cclk_mux and u_pclk_mux all take the tclk pin, so
+# lclk, cclk and pclk carry nothing.
+create_clock -name tclk -period 10000.0 [get_ports tclk]
 
 set_clock_uncertainty -setup 100 [get_clocks tclk]
 set_clock_uncertainty -hold   10 [get_clocks tclk]
@@ -18,7 +17,7 @@ set_clock_uncertainty -hold   10 [get_clocks tclk]
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Test mode: u_lclk_mux selects tclk for every line-side flop. scan_en stays a
+# Test mode: the three clock muxes select tclk for every flop. scan_en stays a
 # timed input so that both shift and capture paths are checked.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -32,7 +31,7 @@ set_timing_derate -late  1.05
 # Boundary drive and load
 # ------------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {tclk cclk pclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports tclk]
 set_load 5.0 [all_outputs]
 set_load 5.0 [all_inputs]
 

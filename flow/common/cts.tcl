@@ -29,8 +29,8 @@ foreach port [get_ports -quiet {lclk cclk pclk tclk}] {
 # The outside BUFx2 of the lclk and tclk pins drove about 110 um of wire each
 # to the clock mux, which placement leaves among its sinks. The tclk slew at
 # the mux was 352 ps (320 allowed), and the lclk wire cost 101 ps of
-# insertion. A BUFx16f beside each pin takes the wire over, and the mux goes
-# to the middle of the core, where the tree's root will be.
+# insertion. A BUFx16f beside each pin takes the wire over, and the muxes go
+# to the middle of the core, where the trees' roots will be.
 set block       [ord::get_db_block]
 set core        [$block getCoreArea]
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -38,7 +38,7 @@ set pin_buffer  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set middle_x    [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y    [expr {[$core yMin] + (([$core dy] / 2) / $site_height) * $site_height}]
 
-foreach clock {lclk tclk} {
+foreach clock {lclk cclk pclk tclk} {
   set clock_pin   [$block findBTerm $clock]
   set clock_net   [$clock_pin getNet]
   set clock_loads [$clock_net getITerms]

@@ -190,6 +190,31 @@ proc load_parasitics {stage} {
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Midway between early and late arrival of a rising clock edge at a pin, in ps.
+proc clock_arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times  {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_corner path_clock]
+          && $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {0.5e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times])}]
+}
+
 # The tree is named by its root net: the clock back through clock gates and
 # buffers to a port or to the first other driver (the lclk mux).
 proc clock_root {net} {
@@ -214,6 +239,33 @@ proc clock_root {net} {
     }
   }
   return $net
+}
+
+# A chain of count buffers of a master ahead of one input pin, placed at the
+# pin or offset from it by dx, with instances and nets named PREFIX_N and
+# PREFIX_N_net.
+proc insert_delay_chain {iterm count master prefix {dx 0}} {
+  global delay_chain_count
+  if {![info exists delay_chain_count($prefix)]} {
+    set delay_chain_count($prefix) 0
+  }
+  set block [ord::get_db_block]
+  set net   [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  set x [expr {$x + $dx}]
+  $iterm disconnect
+  for {set i 0} {$i < $count} {incr i} {
+    set name   ${prefix}_[incr delay_chain_count($prefix)]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
 }
 
 # ------------------------------------------------------------------------------

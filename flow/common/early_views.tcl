@@ -6,7 +6,8 @@
 # 5_1_grt database and each corner's Liberty from a session of its own, on
 # estimated parasitics.
 set corner  $::env(VIEW_CORNER)
-set mode    func
+set mode    [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set suffix  [expr {$mode eq "func" ? "" : "_$mode"}]
 set corners [list $corner]
 source $::env(COMMON_DIR)/design.tcl
 
@@ -17,8 +18,9 @@ set ::clock_tree_built 1
 # ------------------------------------------------------------------------------
 # Constraints without the driving cell
 # ------------------------------------------------------------------------------
-set source [open $::env(SDC_FUNC)]
-set target [open $early_dir/$design.sdc w]
+set variable SDC_[string toupper $mode]
+set source [open $::env($variable)]
+set target [open $early_dir/$design$suffix.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $target $line
@@ -26,7 +28,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-set ::env(SDC_FUNC) $early_dir/$design.sdc
+set ::env($variable) $early_dir/$design$suffix.sdc
 
 # ------------------------------------------------------------------------------
 # Views
@@ -36,11 +38,11 @@ read_parasitic_models
 read_constraints
 load_parasitics 5_1_grt
 
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $early_dir/$design.lef
 }
 write_timing_model \
   -scene        $corner \
-  -library_name ${design}_$corner \
+  -library_name ${design}_$corner$suffix \
   -cell_name    $design \
-  $early_dir/${design}_$corner.lib
+  $early_dir/${design}_$corner$suffix.lib

@@ -68,13 +68,15 @@ foreach name {slow typical fast} {
 # Constraints for the views
 # ------------------------------------------------------------------------------
 # A timing model counts the SDC's driving cell into every arc of its clock
-# port, so the views are written from a copy without set_driving_cell.
-set source [open $::env(SDC_FUNC)]
-set target [open $final_dir/$design.sdc w]
-foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
-    puts $target $line
+# port, so the views are written from copies without set_driving_cell.
+foreach {variable suffix} {SDC_FUNC "" SDC_SHIFT _shift} {
+  set source [open $::env($variable)]
+  set target [open $final_dir/$design$suffix.sdc w]
+  foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* [string trim $line]]} {
+      puts $target $line
+    }
   }
+  close $source
+  close $target
 }
-close $source
-close $target

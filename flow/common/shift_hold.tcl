@@ -10,43 +10,23 @@ set output $::env(OUTPUT_STAGE)
 open_stage $input
 load_parasitics $input
 
-# Data port paths are left out. Against the mean tclk arrival of all three
-# trees the line inputs and word outputs missed hold by up to 220 ps, and the
-# delay cells that repaired them cost the same ports 600 ps of functional
-# setup. At the top the trees see tclk balanced, which is where those ports
-# close. The scan ports carry nothing in func, so their hold is repaired.
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend data_inputs $port
-  }
-}
-set data_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_name $port]]} {
-    lappend data_outputs $port
-  }
-}
-set_false_path -hold -from $data_inputs
-set_false_path -hold -to   $data_outputs
-
-# Functional paths from one tree to another are left out too. Their capture
-# under tclk met the lclk tree 280 ps after the cclk and pclk trees, and the
-# delay cells put on them broke the same paths' functional bounds by 650 ps.
-# Run P8 took them in against a budget of 240 ps on the cclk and pclk pins,
-# and the routed pass then put 340 ps of delay cells on the wd_ready paths
-# (-276 ps of functional setup). The chains cross trees only through lockup
+# A level whose trees see tclk apart (level.tcl sets shift_trees_apart)
+# leaves the functional paths between trees out of this repair. The delay
+# cells that mended them in the partition of run P8 cost the same paths up to
+# 650 ps of functional setup. The chains cross trees only through lockup
 # latches, which stay checked.
-set flops_by_tree [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend flops_by_tree [[clock_root [[$inst findITerm CLK] getNet]] getName] [sta::find_instance [$inst getName]]
+if {[info exists shift_trees_apart] && $shift_trees_apart} {
+  set flops_by_tree [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend flops_by_tree [[clock_root [[$inst findITerm CLK] getNet]] getName] [sta::find_instance [$inst getName]]
+    }
   }
-}
-dict for {launch_tree launch_flops} $flops_by_tree {
-  dict for {capture_tree capture_flops} $flops_by_tree {
-    if {$launch_tree ne $capture_tree} {
-      set_false_path -hold -from $launch_flops -to $capture_flops
+  dict for {launch_tree launch_flops} $flops_by_tree {
+    dict for {capture_tree capture_flops} $flops_by_tree {
+      if {$launch_tree ne $capture_tree} {
+        set_false_path -hold -from $launch_flops -to $capture_flops
+      }
     }
   }
 }

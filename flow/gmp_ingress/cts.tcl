@@ -8,31 +8,6 @@ open_stage 3_place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Midway between early and late clock arrival of a rising edge, in ps.
-proc clock_arrival {pin clock corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times  {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_corner path_clock]
-          && $path_corner eq $corner && $path_clock eq $clock} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [expr {0.5e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times])}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # ------------------------------------------------------------------------------
 # Memory clock pins
 # ------------------------------------------------------------------------------

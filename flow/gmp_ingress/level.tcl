@@ -31,18 +31,24 @@ set max_utilization 95
 # the stage there.
 set repair_limit_args {-max_iterations 600}
 
+# In shift the top's cclk and pclk trees saw tclk up to 260 ps apart (run
+# T9, flat), so shift hold repair leaves the paths between them alone.
+set shift_trees_apart 1
+
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
 # A clock-tree path of a partition clock pin from its view, in ps: kind is
 # min_clock_tree_path or max_clock_tree_path, the value that of a rising edge.
-proc view_clock_path {corner pin_name kind} {
-  set file [open $::env(PARTITION_VIEWS)/gmp_port_$corner.lib]
+# The shift view exists for SS alone.
+proc view_clock_path {corner pin_name kind {mode func}} {
+  set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
+  set file [open $::env(PARTITION_VIEWS)/gmp_port_$corner$suffix.lib]
   set text [read $file]
   close $file
   set pattern "pin\\(\"$pin_name\"\\).*?$kind;.*?values\\(\"(\[-0-9.\]+)\""
   if {![regexp $pattern $text -> value]} {
-    error "level.tcl: no $kind for $pin_name in the $corner view"
+    error "level.tcl: no $kind for $pin_name in the $corner $mode view"
   }
   return $value
 }

@@ -2,11 +2,13 @@
 # shift_balance.tcl  tclk on the partitions' clock pins in shift
 # ==============================================================================
 
-# In shift a partition's lclk tree hangs on its tclk pin, while its cclk and
-# pclk trees get tclk through the top's clock muxes and trees. The lclk tree
-# is the deeper one, so the tclk pin must see the edge earlier by the
-# difference. Each tclk pin gets a chain of buffers that brings it to that
-# arrival at SS, from the partition's clock-tree paths in its slow view.
+# In shift all three trees of a partition hang on its tclk pin, balanced
+# behind it, while the top's cclk and pclk trees get tclk through the top's
+# clock muxes. The top balances its own trees to the partitions in func, so
+# a partition's tclk pin must see the edge when the top's trees would bring
+# it to the partition's cclk and pclk flops. Each tclk pin gets a chain of
+# buffers that brings it to that arrival at SS, from the clock-tree paths of
+# the partition's slow views (tclk from the shift view).
 # Sourced by shift_hold.tcl in mode shift, before hold repair.
 
 set block      [ord::get_db_block]
@@ -14,36 +16,24 @@ set dbu        [$block getDbUnitsPerMicron]
 set delay_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # Mid clock-tree path of a partition clock pin at SS
-proc view_latency {pin_name} {
-  set early [view_clock_path slow $pin_name min_clock_tree_path]
-  set late  [view_clock_path slow $pin_name max_clock_tree_path]
+proc view_latency {pin_name {mode func}} {
+  set early [view_clock_path slow $pin_name min_clock_tree_path $mode]
+  set late  [view_clock_path slow $pin_name max_clock_tree_path $mode]
   return [expr {0.5 * ($early + $late)}]
 }
-set lclk_latency [view_latency lclk]
+set tclk_latency [view_latency tclk shift]
 set cclk_latency [view_latency cclk]
 set pclk_latency [view_latency pclk]
-puts [format "shift_balance: partition lclk %.1f ps, cclk %.1f ps, pclk %.1f ps (SS view)" \
-  $lclk_latency $cclk_latency $pclk_latency]
+puts [format "shift_balance: partition tclk %.1f ps (shift), cclk %.1f ps, pclk %.1f ps (SS views)" \
+  $tclk_latency $cclk_latency $pclk_latency]
 
 # tclk at a pin at SS, midway between early and late, in ps
 proc tclk_arrival {pin_name} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
-  set times  {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> corner clock]
-          && $corner eq "slow" && $clock eq "tclk"} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
+  set arrival [clock_arrival [get_pins $pin_name] tclk slow]
+  if {$arrival eq ""} {
     error "shift_balance: no tclk arrival at $pin_name"
   }
-  return [expr {0.5e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times])}]
+  return $arrival
 }
 
 set partitions {}
@@ -150,7 +140,6 @@ puts "shift_balance: $repeat_count repeaters on the partitions' own tclk feeds"
 # on that pin (35 ps to begin with), and the pins are measured again after
 # each round, so that no pin overshoots.
 set tolerance   10.0
-set chain_count 0
 set per_buffer  [dict create]
 set last        [dict create]
 foreach inst $partitions {
@@ -165,7 +154,7 @@ for {set round 1} {$round <= 6} {incr round} {
     set tclk   [tclk_arrival $name/tclk]
     set cclk   [tclk_arrival $name/cclk]
     set pclk   [tclk_arrival $name/pclk]
-    set target [expr {0.5 * ($cclk + $cclk_latency + $pclk + $pclk_latency) - $lclk_latency}]
+    set target [expr {0.5 * ($cclk + $cclk_latency + $pclk + $pclk_latency) - $tclk_latency}]
     puts [format "shift_balance: round %d %s tclk %.1f cclk %.1f pclk %.1f target %.1f ps" \
       $round $name $tclk $cclk $pclk $target]
     if {[dict exists $last $name]} {
@@ -182,23 +171,7 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set last $name [list $tclk $count]
 
     # The chain stands just east of the pin, outside the partition.
-    set iterm [$inst findITerm tclk]
-    set net   [$iterm getNet]
-    lassign [$iterm getAvgXY] ok x y
-    set x [expr {$x + 2 * $dbu}]
-    $iterm disconnect
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer_name tclk_balance_[incr chain_count]
-      set buffer [odb::dbInst_create $block $delay_cell $buffer_name]
-      set buffer_output [odb::dbNet_create $block ${buffer_name}_net]
-      $buffer_output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $buffer_output
-    }
-    $iterm connect $net
+    insert_delay_chain [$inst findITerm tclk] $count $delay_cell tclk_balance [expr {2 * $dbu}]
     incr added
   }
   if {!$added} {
@@ -206,5 +179,6 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   detailed_placement
 }
-puts "shift_balance: $chain_count buffers ahead of the partitions' tclk pins"
+set chain_total [expr {[info exists delay_chain_count(tclk_balance)] ? $delay_chain_count(tclk_balance) : 0}]
+puts "shift_balance: $chain_total buffers ahead of the partitions' tclk pins"
 estimate_parasitics -placement

@@ -59,6 +59,8 @@ module gmp_port (
   // --------------------------------------------------------------------------
 
   logic lclk_int;
+  logic cclk_int;
+  logic pclk_int;
   logic lrst_n_sync;
   logic crst_n_sync;
   logic prst_n_sync;
@@ -74,6 +76,22 @@ module gmp_port (
     .clk_out     (lclk_int)
   );
 
+  // The partition takes tclk for its cclk and pclk trees too, so that its
+  // flow can balance all three trees in shift behind the one tclk pin.
+  clock_mux u_cclk_mux (
+    .clk_func    (cclk),
+    .clk_test    (tclk),
+    .select_test (test_mode),
+    .clk_out     (cclk_int)
+  );
+
+  clock_mux u_pclk_mux (
+    .clk_func    (pclk),
+    .clk_test    (tclk),
+    .select_test (test_mode),
+    .clk_out     (pclk_int)
+  );
+
   reset_sync u_lrst_sync (
     .clk        (lclk_int),
     .raw_rst_n  (lrst_n),
@@ -81,13 +99,13 @@ module gmp_port (
   );
 
   reset_sync u_crst_sync (
-    .clk        (cclk),
+    .clk        (cclk_int),
     .raw_rst_n  (crst_n),
     .rst_n_sync (crst_n_sync)
   );
 
   reset_sync u_prst_sync (
-    .clk        (pclk),
+    .clk        (pclk_int),
     .raw_rst_n  (prst_n),
     .rst_n_sync (prst_n_sync)
   );
@@ -332,7 +350,7 @@ module gmp_port (
     .path_clear_l (path_clear_l),
     .restart_hold (restart_hold),
     .drop_pulse   (drop_pulse),
-    .cclk         (cclk),
+    .cclk         (cclk_int),
     .cclk_reset   (!crst_n_sync),
     .wd_ready     (wd_ready),
     .wd_valid     (wd_valid),
@@ -355,7 +373,7 @@ module gmp_port (
   // --------------------------------------------------------------------------
 
   port_regs u_port_regs (
-    .pclk        (pclk),
+    .pclk        (pclk_int),
     .pclk_reset  (!prst_n_sync),
     .psel        (psel),
     .penable     (penable),
