@@ -62,12 +62,23 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 # ------------------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------------------
-# The memories' supply rails are horizontal M4 bars. The core grid's M5 straps
-# pass over them and drop a via onto every bar they cross.
+# The memories' supply rails are horizontal M4 bars. Over the banks the core
+# grid's M5 straps drop a via onto every bar they cross. The stamp RAM is only
+# 6 um wide, so at most one core strap of each net crossed it, up to 5 um
+# along its thin bars from where its current enters, and sign-off read 4.2 %
+# of static drop there (run T9). It gets M5 straps of its own at 1.2 um, clear
+# of its pin edge on either side.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeregfile_32x46} \
+  -cells fakeram_256x64 \
   -halo  {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid memories -layers {M4 M5}
+
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells fakeregfile_32x46 \
+  -halo  {1.08 1.08 1.08 1.08}
+add_pdn_stripe  -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 # ------------------------------------------------------------------------------
 # Partitions
