@@ -49,16 +49,19 @@ source $common_dir/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
-# The functional mode holds scan_en constant, so repair_design would leave
-# its net of several thousand SE pins unbuffered. The case is lifted for it.
+# The functional mode holds scan_en and test_mode constant, so repair_design
+# would leave their nets unbuffered: scan_en's several thousand SE pins, and
+# at the top test_mode's clock mux selects, at 1.9 ns of slew in run T9. The
+# case is lifted for both.
 #
-# Sign-off wants a buffer between every switching input and its logic, and
-# buffer_ports skips inputs under case analysis, so scan_en is freed first.
+# Sign-off wants a buffer at every port that switches, and buffer_ports skips
+# inputs under case analysis. In run T9, 16 prdata outputs came straight from
+# the read mux.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_R/L
 
