@@ -73,6 +73,7 @@ package gmp_bench_model;
     logic [7:0]  value;
     real         time_ns;
     int          rank;
+    logic [15:0] stamp;
   } client_byte_t;
 
   typedef struct {

@@ -111,6 +111,7 @@ module gmp_ingress_tb;
   int               error_count     = 0;
   int               max_errors      = 3;
   logic [PORTS-1:0] fifo_drop_ports = '0;
+  logic [31:0]      fifo_drops_base [PORTS] = '{default: '0};
   logic [PORTS-1:0] restart_ports   = '0;
 
   // Loop bounds are variables: the simulator unrolls constant-bound loops,
@@ -384,6 +385,8 @@ module gmp_ingress_tb;
   logic [39:0]  round_data     [PORTS][SLOTS];
   real          round_time     [PORTS][SLOTS];
   client_byte_t stream         [PORTS][SLOTS][$];
+  logic         seeking        [PORTS][SLOTS];
+  int           seek_mark      [PORTS][SLOTS];
   int           seq_next       [PORTS][SLOTS];
   int           ring_step      [PORTS][SLOTS];
   int           cell_index     [PORTS][SLOTS];
@@ -396,6 +399,7 @@ module gmp_ingress_tb;
   int           expect_cm_errors  [PORTS];
   int           expect_cnd_errors [PORTS];
   int           cells_created  = 0;
+  logic         seek_after_core_reset = 1'b0;
 
   initial begin
     for (int p = 0; p < port_count; p++) begin
@@ -446,9 +450,37 @@ module gmp_ingress_tb;
       cell_index[p][t] = 0;
       carry_ring[p][t] = 1'b0;
       carry_fifo[p][t] = 1'b0;
+      seeking[p][t]    = 1'b0;
+      seek_mark[p][t]  = -1;
       foreach (expected[p][t][i])
         expected[p][t][i].lost_ok = 1'b1;
     end
+  endtask
+
+  // Cell-path clear at a moment the bench does not know. The model keeps
+  // every client byte, and the first cell of each tributary after the clear
+  // shows where its new stream starts.
+  task automatic seek_cell_path(input int p);
+    epoch[p]++;
+    for (int t = 0; t < slot_count; t++) begin
+      seq_next[p][t]   = 0;
+      ring_step[p][t]  = 0;
+      cell_index[p][t] = 0;
+      carry_ring[p][t] = 1'b0;
+      carry_fifo[p][t] = 1'b0;
+      seeking[p][t]    = trib_size[p][t] > 0;
+      seek_mark[p][t]  = -1;
+    end
+  endtask
+
+  // Called some rounds after the clear has ended, so every tributary's new
+  // stream starts at or before the bytes made so far
+  task automatic mark_seek(input logic [PORTS-1:0] ports);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        for (int t = 0; t < slot_count; t++)
+          if (seeking[p][t])
+            seek_mark[p][t] = stream[p][t].size();
   endtask
 
   // Line-side clear on enable, line reset and disable
@@ -596,13 +628,14 @@ module gmp_ingress_tb;
         for (int k = 0; k < size; k++) begin
           stream[p][t].push_back('{value:   round_data[p][t + k][39 - 8 * i -: 8],
                                    time_ns: round_time[p][t + k],
-                                   rank:    rank});
+                                   rank:    rank,
+                                   stamp:   phase[p][t]});
           rank++;
         end
       end
     end
 
-    while (stream[p][t].size() >= CELL_BYTES)
+    while (!seeking[p][t] && stream[p][t].size() >= CELL_BYTES)
       make_cell(p, t);
   endtask
 
@@ -618,7 +651,7 @@ module gmp_ingress_tb;
     entry.index    = cell_index[p][t];
     entry.location = 2 * t + ring_step[p][t] % (2 * size);
     entry.seq      = 7'(seq_next[p][t]);
-    entry.stamp    = phase[p][t];
+    entry.stamp    = stream[p][t][CELL_BYTES - 1].stamp;
     entry.bound_ns = 0.0;
     entry.last_byte_bound_ns = 0.0;
     entry.first_time_ns      = 0.0;
@@ -857,8 +890,46 @@ module gmp_ingress_tb;
         expected[p][t].delete();
       end
       ring_skips[p] = 0;
+      if (seek_after_core_reset)
+        seek_cell_path(p);
     end
     transfers = 0;
+  endtask
+
+  // The first cell after a clear of unknown timing must be a run of the
+  // tributary's client bytes. The model's cells then start with it.
+  function automatic int restart_offset(input int p, input int t, input logic [511:0] data);
+    int last;
+    last = stream[p][t].size() - CELL_BYTES;
+    for (int o = 0; o <= last; o++) begin
+      int i;
+      for (i = 0; i < CELL_BYTES; i++)
+        if (stream[p][t][o + i].value != data[447 - 8 * i -: 8])
+          break;
+      if (i == CELL_BYTES)
+        return o;
+    end
+    return -1;
+  endfunction
+
+  task automatic find_restart(input int p, input int t, input logic [6:0] seq,
+                              input logic [511:0] data, output logic found);
+    int offset;
+    offset = restart_offset(p, t, data);
+    found  = offset >= 0;
+    if (!found) begin
+      report_error($sformatf("port %0d trib %0d seq %0d: the first cell after the clear is no run of the tributary's client bytes",
+                             p, t, seq));
+      return;
+    end
+    if (seek_mark[p][t] >= 0 && offset > seek_mark[p][t])
+      report_error($sformatf("port %0d trib %0d: the first cell after the clear skips %0d bytes of rounds that began after it",
+                             p, t, offset - seek_mark[p][t]));
+    repeat (offset)
+      void'(stream[p][t].pop_front());
+    seeking[p][t] = 1'b0;
+    while (stream[p][t].size() >= CELL_BYTES)
+      make_cell(p, t);
   endtask
 
   task automatic purge_lost(input int p);
@@ -945,6 +1016,7 @@ module gmp_ingress_tb;
     int          cycles;
     int          literal;
     logic        contended;
+    logic        found;
 
     p      = int'(data[511:509]);
     t      = int'(data[508:504]);
@@ -966,6 +1038,13 @@ module gmp_ingress_tb;
       report_error($sformatf("port %0d trib %0d seq %0d left after a later cell of its tributary",
                              p, t, seq));
       return;
+    end
+
+    // Restart after a clear of unknown timing
+    if (seeking[p][t]) begin
+      find_restart(p, t, seq, data, found);
+      if (!found)
+        return;
     end
 
     // Match against the tributary's queue
@@ -1047,6 +1126,10 @@ module gmp_ingress_tb;
     cell_t entry;
     for (int p = 0; p < port_count; p++) begin
       for (int t = 0; t < slot_count; t++) begin
+        if (seeking[p][t] && seek_mark[p][t] >= 0 &&
+            stream[p][t].size() >= seek_mark[p][t] + CELL_BYTES)
+          report_error($sformatf("port %0d trib %0d: no cell since the clear, with %0d bytes made after it",
+                                 p, t, stream[p][t].size() - seek_mark[p][t]));
         while (expected[p][t].size() > 0) begin
           entry = expected[p][t].pop_front();
           if (entry.gap_ok || entry.lost_ok)
@@ -1429,7 +1512,8 @@ module gmp_ingress_tb;
   endtask
 
   // Counters against the model. Ports in fifo_ports must show FIFO drops and
-  // may miss more cells than their ring drops.
+  // may miss more cells than their ring drops. The others keep the FIFO drops
+  // in fifo_drops_base.
   task automatic check_counters(input logic [PORTS-1:0] fifo_ports);
     logic [31:0] value;
     wait_cclk(25);
@@ -1437,7 +1521,7 @@ module gmp_ingress_tb;
       expect_register(port_address(p, REG_CM_ERRORS), 32'(expect_cm_errors[p]));
       expect_register(port_address(p, REG_CND_ERRORS), 32'(expect_cnd_errors[p]));
       if (!fifo_ports[p]) begin
-        expect_register(port_address(p, REG_FIFO_DROPS), 32'h0);
+        expect_register(port_address(p, REG_FIFO_DROPS), fifo_drops_base[p]);
         expect_register(ring_drops_address(p), 32'(ring_skips[p]));
         continue;
       end
@@ -1799,7 +1883,11 @@ module gmp_ingress_tb;
     // JC bytes on the line_mfs beat belong to the multiframe that it starts.
     // The JC5 of tributary 0 arrives with the tributary's first beat of round
     // 0, so its change goes into the stamps one multiframe later, and the JC3
-    // is ignored because its JC1 and JC2 came before the beat.
+    // is ignored because its JC1 and JC2 came before the beat. On ports 0 and
+    // 2 that beat also applies a change accepted earlier in the multiframe,
+    // which must not count again in the next one.
+    queue_cnd(0, 0, 150, JC_GOOD);
+    queue_cnd(2, 0, 20, JC_GOOD);
     queue_cnd(0, 0, 180, JC_GOOD);
     queue_cm(1, 0, 12500, JC_GOOD);
     queue_cnd(2, 0, 40, JC_GOOD);
@@ -2308,6 +2396,8 @@ module gmp_ingress_tb;
   endtask
 
   task automatic run_reset_line();
+    logic [23:0] bytes;
+
     plan_reset_traffic();
     begin_traffic('1);
     queue_cm(2, 0, 9000, JC_BAD_CRC);
@@ -2319,10 +2409,25 @@ module gmp_ingress_tb;
     finish_traffic('1);
     wait_rounds(2, 3);
 
+    // JC1 and JC2 of tributary 4 of port 2, left open by the line reset
+    bytes = cm_jc_bytes(14'd9000, 2'b00);
+    queue_jc(2, last_slot(2, 4), 1, bytes[23:16]);
+    queue_jc(2, last_slot(2, 4), 2, bytes[15:8]);
+    wait_jc_sent(port_bit(2));
+
     // Line reset of port 2, the others running on
     hold_line_reset(port_bit(2), 24);
     expect_register(port_address(5, REG_CM_ERRORS), 32'h1);
     expect_line_restart(port_bit(2));
+
+    // Only a JC1 and a JC3 of that slot follow, ahead of any line_mfs. The
+    // reset dropped the held JC2, so the JC3 is ignored and not counted.
+    resume_framers(port_bit(2));
+    queue_jc(2, last_slot(2, 4), 1, bytes[23:16]);
+    queue_jc(2, last_slot(2, 4), 3, ~bytes[7:0]);
+    wait_jc_sent(port_bit(2));
+    wait_cclk(10);
+    expect_register(port_address(2, REG_CM_ERRORS), 32'h0);
 
     // Port 2 starts again from sequence 0
     start_traffic(port_bit(2));
@@ -2339,8 +2444,9 @@ module gmp_ingress_tb;
   endtask
 
   task automatic core_reset();
-    for (int p = 0; p < port_count; p++)
-      clear_cell_path(p);
+    if (!seek_after_core_reset)
+      for (int p = 0; p < port_count; p++)
+        clear_cell_path(p);
     crst_hold = 1'b1;
     repeat (24) @(posedge cclk);
     apb_wait_idle();
@@ -2373,6 +2479,30 @@ module gmp_ingress_tb;
     // round must be kept. Such a tributary needs about sixteen rounds for
     // its first cell.
     resume_framers('1);
+    wait_rounds(0, 20);
+    drain('1);
+    check_restarts('1);
+
+    // Core reset with the line running. The clear ends inside a tributary's
+    // round on most ports, and the cells that follow must still be runs of
+    // client bytes.
+    resume_framers('1);
+    wait_rounds(0, 3);
+    seek_after_core_reset = 1'b1;
+    core_reset();
+    for (int p = 0; p < port_count; p++)
+      wait_status(p, STATUS_ENABLED);
+    wait_rounds(0, 4);
+    mark_seek('1);
+
+    // The line filled the FIFO while the cclk side was held in reset. How
+    // many of those words count as drops is left open, but none may count
+    // once the clear has ended.
+    for (int p = 0; p < port_count; p++)
+      apb_read(port_address(p, REG_FIFO_DROPS), fifo_drops_base[p]);
+    $display("reset_core: FIFO_DROPS after the reset with the line running %0d %0d %0d %0d %0d %0d %0d %0d",
+             fifo_drops_base[0], fifo_drops_base[1], fifo_drops_base[2], fifo_drops_base[3],
+             fifo_drops_base[4], fifo_drops_base[5], fifo_drops_base[6], fifo_drops_base[7]);
     wait_rounds(0, 20);
     restart_ports = '1;
   endtask
