@@ -37,5 +37,26 @@ if {$routed_clean && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 
   end_routed_change 5_3_eco
 }
 
+# ------------------------------------------------------------------------------
+# Nets near a setup miss
+# ------------------------------------------------------------------------------
+# The shift pass that follows cannot see func setup. In run T9 it put a 115 ps
+# delay cell on a path into u_cell_out's output register, which then missed
+# setup by 54 ps at sign-off. Nets on paths within 60 ps of a setup miss are
+# listed for that pass, which leaves them alone.
+set setup_nets [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 60 -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set net [$pin net]
+    if {$net ne "NULL"} {
+      dict set setup_nets [get_full_name $net] 1
+    }
+  }
+}
+set file [open $build_dir/5_3_eco.setup_nets w]
+puts $file [join [dict keys $setup_nets] \n]
+close $file
+puts "eco: [dict size $setup_nets] nets within 60 ps of a setup miss"
+
 save_stage 5_3_eco
 write_extraction 5_3_eco

@@ -38,6 +38,20 @@ if {!$routed && [file exists $::env(LEVEL_DIR)/shift_balance.tcl]} {
   source $::env(LEVEL_DIR)/shift_balance.tcl
 }
 
+# Nets that the functional stage before found near a setup miss keep their
+# delay (eco.tcl).
+set kept_nets {}
+if {[file exists $build_dir/$input.setup_nets]} {
+  set file  [open $build_dir/$input.setup_nets]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  if {[llength $names] > 0 && [lindex $names 0] ne ""} {
+    set kept_nets [get_nets -quiet $names]
+    set_dont_touch $kept_nets
+  }
+  puts "shift_hold: [llength $kept_nets] of [llength $names] nets near a functional setup miss left alone"
+}
+
 set hold_slack [sta::worst_slack -min]
 puts "shift_hold: hold slack $hold_slack ps"
 
@@ -61,6 +75,10 @@ if {$hold_slack < 0 && !$stopped_route} {
   if {$routed} {
     end_routed_change $output
   }
+}
+
+if {[llength $kept_nets] > 0} {
+  unset_dont_touch $kept_nets
 }
 
 save_stage $output
