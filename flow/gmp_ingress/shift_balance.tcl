@@ -46,92 +46,103 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Direct feeds
 # ------------------------------------------------------------------------------
-# The tclk net leaves synthesis as a signal net, which repair buffers as one
-# chain down the partition column, so the partitions' tclk pins saw tclk
-# between 234 and 968 ps at SS (run T8a) and the farthest stood later than
-# their targets. Each tclk pin gets a feed of its own from the port instead:
-# repeaters every 60 um along the column's east side, then the delay chain.
-set repeater      [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set repeat_pitch  [expr {60 * $dbu}]
-set port_term     [$block findBTerm tclk]
-set port_box      [[lindex [$port_term getBPins] 0] getBBox]
-set core          [$block getCoreArea]
-set x0            [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set y0            [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
-set repeat_count  0
+# The tclk and scan_en nets leave synthesis as signal nets, which repair
+# buffers as one chain down the partition column. The partitions' tclk pins
+# saw tclk between 234 and 968 ps at SS (run T8a), and scan_en reached the
+# pin of u_port0 4.8 ns after the port through a chain of about 40 buffers
+# (run T9, flat), so shift setup missed by 2.2 ns there.
+# Each partition pin of the two gets a feed of its own from the port instead:
+# a strong buffer beside the port, repeaters every 60 um along the column's
+# east side, and for tclk the delay chain below.
+set repeater     [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set repeat_pitch [expr {60 * $dbu}]
+set core         [$block getCoreArea]
 
-# One strong buffer beside the port drives the eight feeds.
-set port_net  [$port_term getNet]
-set root      [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] tclk_feed_root]
-set root_net  [odb::dbNet_create $block tclk_feed_root_net]
-$root_net setSigType CLOCK
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $root_net
-$root setLocation $x0 $y0
-$root setPlacementStatus PLACED
-foreach inst $partitions {
-  set iterm [$inst findITerm tclk]
-  $iterm disconnect
-  lassign [$iterm getAvgXY] ok x1 y1
-  set x1 [expr {$x1 + 2 * $dbu}]
+proc feed_partition_pins {port_name} {
+  global block partitions repeater repeat_pitch core dbu
+  set port_term [$block findBTerm $port_name]
+  set port_box  [[lindex [$port_term getBPins] 0] getBBox]
+  set x0        [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y0        [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  set type      [expr {$port_name eq "tclk" ? "CLOCK" : "SIGNAL"}]
+  set count     0
 
-  # Points along the way: west or east along the port's row, then along
-  # the partition column to the pin.
-  set points {}
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  for {set step $repeat_pitch} {$step < $length} {incr step $repeat_pitch} {
-    if {$step <= abs($x1 - $x0)} {
-      lappend points [expr {$x0 + ($x1 > $x0 ? $step : -$step)}] $y0
-    } else {
-      set down [expr {$step - abs($x1 - $x0)}]
-      lappend points $x1 [expr {$y0 + ($y1 > $y0 ? $down : -$down)}]
-    }
-  }
-  set net $root_net
-  foreach {x y} $points {
-    set buffer_name tclk_feed_[incr repeat_count]
-    set buffer [odb::dbInst_create $block $repeater $buffer_name]
-    set buffer_output [odb::dbNet_create $block ${buffer_name}_net]
-    $buffer_output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $buffer_output
-  }
-  $iterm connect $net
-}
+  # One strong buffer beside the port drives the eight feeds.
+  set port_net [$port_term getNet]
+  set root     [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${port_name}_feed_root]
+  set root_net [odb::dbNet_create $block ${port_name}_feed_root_net]
+  $root_net setSigType $type
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  $root setLocation $x0 $y0
+  $root setPlacementStatus PLACED
+  foreach inst $partitions {
+    set iterm [$inst findITerm $port_name]
+    $iterm disconnect
+    lassign [$iterm getAvgXY] ok x1 y1
+    set x1 [expr {$x1 + 2 * $dbu}]
 
-# Buffers of the old chain that now drive nothing are removed.
-set removed 1
-while {$removed} {
-  set removed 0
-  set queue [list $port_net]
-  while {[llength $queue]} {
-    set net   [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match tclk_* [$inst getName]]} {
-        continue
-      }
-      set buffer_output [[$inst findITerm Y] getNet]
-      if {$buffer_output eq "NULL"} {
-        continue
-      }
-      if {[llength [$buffer_output getITerms]] == 1 && [llength [$buffer_output getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $buffer_output
-        incr removed
+    # Points along the way: west or east along the port's row, then along
+    # the partition column to the pin.
+    set points {}
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    for {set step $repeat_pitch} {$step < $length} {incr step $repeat_pitch} {
+      if {$step <= abs($x1 - $x0)} {
+        lappend points [expr {$x0 + ($x1 > $x0 ? $step : -$step)}] $y0
       } else {
-        lappend queue $buffer_output
+        set down [expr {$step - abs($x1 - $x0)}]
+        lappend points $x1 [expr {$y0 + ($y1 > $y0 ? $down : -$down)}]
+      }
+    }
+    set net $root_net
+    foreach {x y} $points {
+      set buffer_name ${port_name}_feed_[incr count]
+      set buffer [odb::dbInst_create $block $repeater $buffer_name]
+      set buffer_output [odb::dbNet_create $block ${buffer_name}_net]
+      $buffer_output setSigType $type
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $buffer_output
+    }
+    $iterm connect $net
+  }
+
+  # Buffers of the old chain that now drive nothing are removed.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    set queue [list $port_net]
+    while {[llength $queue]} {
+      set net   [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+            || [string match ${port_name}_feed* [$inst getName]]} {
+          continue
+        }
+        set buffer_output [[$inst findITerm Y] getNet]
+        if {$buffer_output eq "NULL"} {
+          continue
+        }
+        if {[llength [$buffer_output getITerms]] == 1 && [llength [$buffer_output getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $buffer_output
+          incr removed
+        } else {
+          lappend queue $buffer_output
+        }
       }
     }
   }
+  puts "shift_balance: $count repeaters on the partitions' own $port_name feeds"
 }
+
+feed_partition_pins tclk
+feed_partition_pins scan_en
 detailed_placement
-puts "shift_balance: $repeat_count repeaters on the partitions' own tclk feeds"
 
 # ------------------------------------------------------------------------------
 # Delay chains
