@@ -131,3 +131,60 @@ that no run covers: for a tributary other than 0, a JC5 on the ``line_mfs``
 beat appears to be applied in the same multiframe, where the general rule
 of the interface specification (section 4.6) would apply it one multiframe
 later. This was not simulated.
+
+Partition survivors
+===================
+
+The partition's draw of run P9 left five survivors. Three now have checks
+written from the specification that kill them, in the draw of the current
+RTL (``signoff run signoff/gmp_port.toml --only design,bench,mutants`` with
+4 jobs: 30 of 30 caught, 18 of 20 in control logic, against 28 of 30 and 17
+of 20 before):
+
+- ``byte_pack.sv:231``, ``beat_partial`` stuck at 0, fails ``reset_core``.
+  That run now drains its first part, checks every tributary's restart, and
+  gives a second core reset with the line running. The model finds each
+  tributary's first cell after the clear as an unbroken run of its client
+  bytes (interface specification, section 9.1). The mutant sends a round
+  cut by the clear, filled with old bytes of the slot store, on five ports.
+- ``jc_check.sv:367`` fails ``jc_errors``, where ports 0 and 2 now accept a
+  SigmaCnD change that is pending when the ``line_mfs`` beat carrying
+  tributary 0's JC5 applies it (section 4.6). The mutant applies it again a
+  multiframe later (stamp 0x350 against 0x341 on port 2).
+- ``jc_check.sv:122`` fails ``reset_line``, which puts JC1 and JC2 on slot 9
+  before a line reset and a lone JC3 after it. A line reset clears the held
+  JC bytes (section 9.2), so CM_ERRORS must stay 0; the mutant reads 1.
+
+Two survive, with arguments that are not machine proofs:
+
+- ``byte_pack.sv:189`` (``ENTRY_ROW[e] < beat_rows`` stuck at 1) changes
+  one row-4 entry of the alternate store, which an odd round with at most
+  4 data words writes with 0. Data or stuff is decided per GMP word, so that
+  round's drain never reads row 4, and the next odd round with 5 data words
+  writes the entry again before its own drain. The drain of the round before
+  reads its last row-4 byte at least 16 cycles before the zero lands, over
+  the tributary sizes 22 to 32, and the drain never stalls.
+- ``byte_pack.sv:82`` (an inverted compare) also writes row 3 of slot 13 to
+  the slot store in odd rounds of a tributary of 22 slots or more. The
+  alternate store still receives the byte, and the odd round reads it from
+  there. The extra write could only overwrite the preceding even round's
+  byte, which that round's drain reads no later than the write, at the same
+  edge for two sizes, where the old byte is taken. This rests on the
+  tributary's job finding the drain idle, argued from the work per round.
+
+Both also survived a scratch stress run with no idle cycles and large
+tributaries at slots 0 to 10 next to one-slot tributaries, at Cm = P, 14,000
+and 13,500, which caught the alternate-store mutants 28, 90 and 96 within
+0.3 us. A draw with ``--seed 2`` caught 26 of 30 and 17 of 20, with
+survivors on ``in_jc_valid`` (the bench drives only ignored indices while
+the valid is low), the stamp's top bit (stamps never reach 0x8000),
+``slot_lookup.sv:197`` and ``:200`` (no multiframe reaches positions past P)
+and two more copies in ``byte_pack.sv``. They are weaknesses of the bench,
+not yet mended.
+
+With the line running through a core reset, FIFO_DROPS counted 5 to 22 per
+port: the line side writes into the FIFO while ``crst_n`` is low, and words
+beyond the 12 that the FIFO holds find it full. The interface specification
+discards the 12 uncounted (section 9.3) and counts every word that finds
+the FIFO full (section 8.2), so the bench accepts the count that the reset
+leaves and fails if it changes afterwards.

@@ -271,6 +271,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 7,319
      - ``port_run4.rst``, section 5
+   * - P10
+     - gmp_port
+     - 6_final and GDS, own cclk and pclk muxes on tclk (acdce6c, 6f81892)
+     - +18.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, every mode); shift +3.1
+     - 0
+     - 0
+     - 7,374
+     - ``port_run5.rst``; SIGNOFF PASS
    * - T7
      - gmp_ingress
      - 5_1_grt on P4's views, ended during repair
