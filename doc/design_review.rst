@@ -5,11 +5,11 @@ GMP ingress design review
 1 Result
 ========
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. Rows R1 to R11 of the following table
-are their findings, with the fix now in the plan or the reason for none,
-and the test or run that covers each one. Rows C1 and C2 record two changes
+The plan was reviewed before any design work, from the requirements and
+the plan alone, by working concrete cases through it, and the review
+reported the faults that it could show. Rows R1 to R11 of the following
+table are those findings, with the fix now in the plan or the reason for
+none, and the test or run that covers each one. Rows C1 and C2 record two changes
 made to the architecture after that review, in the same form.
 
 .. list-table::
@@ -168,7 +168,7 @@ made to the architecture after that review, in the same form.
        See plan, sections 2.2 and 4.6.
      - ``test=multislot``. Spill tests of ``tests/test_gmp_model.py``
 
-The reviewers also recomputed the following and found them sound: the cell
+The design review also recomputed the following and found them sound: the cell
 bus load of 71.1%, the 0.9298 ns line period at +20 ppm, the bank capacity
 and the 46-bit stamp entry with its write mask, the bank load of 62%, the
 uncontended latency of about 11 cycles, the pin counts of the east edge,
@@ -176,14 +176,17 @@ the partition east edge and the north edge, the boundary budgets, the split
 of the IR-drop limit, the polarity of the lockup latches, and ``scan_en``
 being held only in mode func.
 
-On 12a987f every testbench run named in the tables passes (twelve of
-twelve, 25 of 25 items, CI on a fresh clone), together with the model tests
-of ``tests/test_gmp_model.py``. R8 rests on the memory pins' hold at the
-top, which the sign-off of the routed top of run T9 checks through the
-SRAM views, and which flat timing reports apart (349.8 to 480.3 ps at SS against 340.8 to 587.7 ps for the cclk registers; the memory inputs' own hold has not been read out apart). R9 and R11
-remain open: utilization came to 59.00% in the partition (run P9) and
-59.44% at the top (run T9) against 58% and 52%, and the partition holds
-9,593 flops against 8,000.
+On acdce6c, the frozen RTL, every testbench run named in the tables passes
+(twelve of twelve, 25 of 25 items, in the sign-off of runs P10 and T10b),
+together with the model tests of ``tests/test_gmp_model.py``. R8 rests on
+the memory pins' hold at the top, which the sign-off of the routed top of
+run T10b checks through the SRAM views and passes, and which flat timing
+reports apart (641.4 to 805.6 ps at SS and 386.1 to 487.7 ps at FF against 691.3 to 961.4 ps at SS for the cclk registers; the memory inputs' own hold has not been read out apart). R9 is answered by the outline
+derived at RTL freeze (plan, section 4.9, a die of 316.4 × 506.3 um), which
+has not been applied: the builds of this revision reach 59.19% in the
+partition (run P10) and 59.79% at the top (run T10b) against 58% and 52%.
+R11 remains open, because the partition holds 9,593 flops against 8,000
+and its chains 2,399 flops against 2,000.
 
 2 Second reading
 ================

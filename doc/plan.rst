@@ -500,19 +500,20 @@ A bank is 42.0 um tall, so the partition pitch (45 um plus the channel)
 cannot drop below one bank height. If the measured partition area grows, the
 pitch grows with it, and the die keeps its 1.6 aspect ratio.
 
-The measured areas give a larger outline. In run P3 the partition's final
-cell area was 7,294 um² (taps, tree, repair and hold buffers included), so
-58% needs a core of 12,575 um². The top's own cells were 6,699 um² at its
-floorplan (synthesized area of run T3) and its macros 12,053 um², so 52%
-needs 36,061 um² east of the partition column. With eight partitions and
-4 um channels in a die 1.6 times as tall as wide, both hold for a die of
-about 299 × 478 um, with partition cores of about 224 × 56 um (4.0 times as
-wide as tall) and an east region of about 75 um. The builds so far used a
-partition of 216.0 × 58.32 um (59.6% final) and a die of 293.3 × 501.1 um
-(1.71 times as tall as wide, 51.7% east at the floorplan). The outline is
-not frozen, because the RTL is not: the partition still holds 9,593 flops
-against 8,000, and the top's own area after its tree and repair has not
-been measured on a routed database.
+The RTL is frozen at commit acdce6c, and the outline is derived from the
+final areas of the runs on it. The partition's final cell area in run P10
+is 7,412.7 um² (taps, tree, repair and hold buffers included), so 58% needs
+a core of 12,781 um². The top's own cells in run T10 cover 10,092.7 um² and
+its memories 12,053.0 um², so 52% needs 42,588 um² east of the partition
+column. With the core margins of the current floorplan (1.08 um around the
+partition core, 2.16 um around the top core and a 4.32 um port-buffer strip
+west of the column), eight partitions and 4.32 um channels in a die 1.6
+times as tall as wide, both hold for a die of 316.4 × 506.3 um, with
+partition cores of 220.8 × 57.9 um and an east region 84.8 um wide. The
+builds of this revision use a partition core of 210.8 × 59.4 um (59.2%
+final in P10) and a die of 293.8 × 518.4 um (1.76 times as tall as wide,
+59.7% east of the column in T10). The outline has not been applied to the
+layout, since that changes every placement and the clock trees with it.
 
 4.10 Static IR drop
 -------------------
@@ -621,8 +622,10 @@ with ``tclk`` on its ``tclk`` pin alone. At the top, ``tclk`` reaches each
 partition's ``tclk`` pin through a branch that brings the partition's trees
 to the arrival of the top's own trees. The top sizes a chain of buffers
 ahead of each ``tclk`` pin at SS from the clock-tree paths of the
-partition's slow view, which hold for mode shift because the partition's
-three trees are balanced behind that pin. Hold buffers must stay under 8%
+partition's slow views: ``cclk`` and ``pclk`` from its functional view, and
+``tclk`` from a shift view that the partition writes at SS for this alone.
+``scan_en`` reaches each partition through a direct feed of its own, like
+``tclk``. Hold buffers must stay under 8%
 of the cell area in the partition and under 10% at the top. SLVT cells stay
 at or under 35% of the cells.
 

@@ -321,6 +321,26 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 124,675 with partitions
      - ``top_run4.rst``, sections 5 and 6
+   * - T10
+     - gmp_ingress
+     - 6_final and GDS on P10's views, flow of 8537da6 and 3d05fed
+     - -19.5 (sign-off); +0.2 (flow)
+     - -
+     - -244.5 at the line ports (sign-off, SS, tool fault)
+     - 0
+     - 0
+     - 125,190 with partitions
+     - ``top_run5.rst``, sections 1 and 2
+   * - T10b
+     - gmp_ingress
+     - T10 with the routed ECO stage of 94a3910, GDS
+     - -31.6 (sign-off); +2.9 (flow)
+     - -111.7 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault); +2.3 (flow, FF)
+     - 0
+     - 0
+     - 125,221 with partitions
+     - ``top_run5.rst``, sections 3 to 6
    * - B1
      - gmp_ingress
      - RTL bench

@@ -11,107 +11,103 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECO (run T9): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t9.png)
+![Top after routing and its ECOs (run T10b): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t10.png)
 
-![Partition after routing and its ECO (run P9)](runs/gmp_port_p9.png)
+![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T9 and P9, the runs of record of this
-revision. Their records are `runs/top_run4.rst` (section 5) and `runs/port_run4.rst`
-(section 5); every run is listed in `runs/runs.rst`.
+The pictures are the final databases of runs T10b and P10, the runs of record of this
+revision, built from the RTL of acdce6c with the flow of 94a3910. Their records are
+`runs/top_run5.rst` and `runs/port_run5.rst`; every run is listed in `runs/runs.rst`.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. Both levels are routed clean
-and reach GDS from `make`. The partition passes every check of `signoff run` except hold
-in mode shift (`SIGNOFF OPEN`, 25 checks passed); the top's sign-off figures are given below.
+The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
+`SIGNOFF PASS gmp_port: 26 passed`. The top is **not signed off**; its sign-off on run T10b
+is OPEN or FAILED on the items below. The RTL is **frozen** at acdce6c (section 4.9 of the
+plan gives the outline derived from it). Both levels are routed clean and reach GDS from
+`make`.
 
 What holds, with the run that showed it:
 
-- CI on a fresh clone of e88bf00 with an empty HOME (`.ci/run`, 18 minutes): `ci: 6 passed,
-  0 failed`. The testbench passes 12 of 12 runs (25 of 25 items, cell load 71.15 %,
-  latency 14 cycles), coverage is 99.56 % of lines and 99.07 % of branches, and the top's
-  mutants stand at 27 of 30 and 19 of 20.
-- Partition run P9 (RTL of e09e0ac, flow of aa0e6df): `signoff run signoff/gmp_port.toml`
-  passed placement, size, structure, grid, design, crossings, electrical, parasitics,
-  corners, equiv, bench (18 of 18), coverage, lvs, routing, exceptions, clocks,
-  constrained, sdc, drc, gatesim, rtl, mutants, power (16.45 mW) and ir, and wrote its
-  figures to `runs/signoff.csv`.
-  Functional setup (+8.5 ps at SS) and hold are met at SS, TT and FF; detailed route
-  converged to no violation. Slack fails in mode shift alone (see below).
-- Top run T9 (flow of 12a987f on P9's views): routed with no violation after the ECO,
-  which met setup and hold on the top's extracted route in the flow's own timing
-  (+0.1 ps setup at SS, +8.0 ps hold at FF). `signoff run signoff/gmp_ingress.toml`
-  passed 21 checks, among them drc (on 312 of 1,560 windows, as the command draws them),
-  lvs, routing, macros, grid, equiv, power, clocks, sdc and bench (25 of 25); structure
-  and crossings passed in a second run with the configuration of 5cdb395. Its misses are
-  listed below. Functional setup closes in flat timing of both levels (+8.5 ps at SS).
+- Partition run P10 (RTL of acdce6c, flow of 8537da6): sign-off passed placement, size,
+  structure, design, lvs, crossings, grid, parasitics, electrical, slack (setup +18.2 ps,
+  hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
+  power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
+  mutants. Its three clock trees are balanced behind the tclk pin in mode shift, which
+  closed the shift hold of P9 (-278.7 ps).
+- Top run T10b (flow of 94a3910 on P10's views): `signoff run signoff/gmp_ingress.toml --record`
+  passed 25 checks, among them drc (on 312 of 1,560 windows, as the command draws them), lvs,
+  routing, macros, grid, ir, equiv, power (304.8 mW), corners, parasitics, sdc, constrained,
+  exceptions, structure, crossings, bench (25 of 25), coverage, mutants, gatesim and rtl, and
+  wrote its figures to `runs/signoff.csv`. It ended `SIGNOFF FAIL` on clocks (one port
+  register, below) and on two rows of `signoff/pending` under which nothing failed any more
+  (electrical and levels: the partition's own run now passes), since removed; a run of those
+  two checks alone then passed both. Slack is OPEN on the two items listed below. Hold in mode shift is met at the top (T9: -81.7 ps).
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  and through the four chains of P9 alone, each exactly its length.
-- The four-state reset simulation passes on the synthesized netlists of both levels.
+  (T10b) and through the four chains of P10 alone, each exactly its length.
+- The four-state reset simulation passes on the synthesized netlists of both levels
+  (RTL of acdce6c).
+- CI on a fresh clone of 94a3910 with an empty HOME (`.ci/run`, 16 minutes): `ci: 6 passed,
+  0 failed`.
 
 What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Partition hold in mode shift | -278.7 ps (SS) from the read pointers into their synchronizers; word outputs -166.1 ps | under tclk the lclk tree reaches its sinks about 270 ps after the cclk and pclk trees; the top feeds each partition's tclk pin earlier by that difference, but the partition's constraints cannot carry it (sign-off takes a source latency only on a whole clock, and P8's single 240 ps budget broke functional setup through the repair) |
+| Top setup at SS | -31.6 ps, cell_ready into u_cell_out's pool (9 endpoints, sign-off, T10b) | the flow's timing of the same route reads +2.9 ps after an ECO that sized these paths for 25 ps to spare and could not reach it; the paths cross u_cell_out's gated clock branches |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off) | a fault of the sign-off command at the top (pending row starting 'tool:'): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +149.2 ps at SS (T10b with P10) |
+| Top port skew, cclk | u_cell_out.pool_read_q 67.2 ps from the mean at SS against 50 ps (51.4 at TT) | the electrical ECO gave this port register a clock buffer of its own, because it stood more than 60 um from its leaf buffer; the ECO should leave port registers alone |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
-| lclk tree | 336.5 to 451.3 ps, 114.8 ps spread (SS) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk skew through the hierarchy | 246.9 ps at SS (340.8 to 587.7 ps, flat) against 100 ps; the insertion of 587.7 ps meets 595 ps | the top's tree carries long delay chains that balance it to the partitions, and still reaches the partitions' registers about 210 ps before its own; gated branches are delayed by a pass of its own (ae65c27) |
-| Top setup at SS | -56.5 ps, cell_ready into u_cell_out (74 endpoints, sign-off) | the flow's ECO met setup in its own timing (+0.1 ps); the difference on these port paths is not analysed |
-| Top hold at the line ports | -270.7 ps (SS) on 512 line-port endpoints (sign-off) | no lclk register lies at the top, so its constraints count the line ports from the clock port while the partition's view holds them against its lclk tree; flat timing leaves the block's ports out, so no check closes them yet |
-| Top hold in mode shift, APB outputs | -81.7 ps (SS) on pready and prdata | the pclk tree sees tclk early in shift (see the tclk row) |
-| Top electrical | 70 pins over slew at SS, worst 1.924 ns on the test_mode net into the clock muxes; 16 prdata outputs unbuffered | test_mode is constant in both modes, so repair leaves its net alone |
-| Top gate-level simulation | every run fails at time 0 with seeds 1 and 3 | the slot-map assertion in port_regs.sv has no reset term and sees the random start state; mending it changes the RTL and reruns both levels |
-| Top static IR drop | 2.51 % on VDD and 4.21 % on VSS at a stamp RAM, against 2 % | the grid has not been strengthened around the stamp RAMs |
-| Top sign-off of the partition level | levels fails | the partition's own run is OPEN, so the top cannot take it as signed off |
-| Flat hold | func -115.5 ps, shift -510.7 ps at SS | the top delivers cclk to the partitions about 210 ps before its own registers, which its flow does not see through the partition's view; in shift the pclk tree runs far ahead of the others |
-| Top utilization | 59.44 % east of the partitions against 52 % | the tree, repair and 7,074 hold buffers grew the top's cells after the floorplan |
-| Shift balance of the ten trees | 476.5 ps at SS (pclk tree 285.1 ps, cclk tree 542.9 ps, the lclk trees 568.2 to 761.6 ps), flat | each partition's tclk pin is brought to its target, but the top's pclk tree sees tclk far earlier than the cclk tree |
-| Flat timing | setup in func +8.5 at SS; hold in func -115.5 / -95.5 / -81.2 and in shift -510.7 / -362.1 / -273.9 at SS / TT / FF | see `runs/top_run4.rst`, section 6 |
-| Mutant survivors | four at the top, five in the partition's draw | the top's four are described in `runs/bench_run1.rst` with the reasons they cannot show at the ports; the partition's five have no better test yet |
+| lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
+| cclk through the hierarchy | 691.3 to 961.4 ps at SS (270.1 ps spread) against 595 and 100 ps; pclk spread 184.9 ps (flat, T10b with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Shift balance of the ten trees | 167.1 ps at SS (984.2 to 1,151.3 ps), flat | the feeds of u_port0 to u_port2 stand up to 82 ps later than their targets (run T10) |
+| Flat timing | setup in func -17.9 at SS (8 endpoints); hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF | see `runs/top_run5.rst`, section 6; the worst shift paths are u_port0's line ports and paths from the top into the partitions |
+| Top utilization | 59.79 % east of the partitions against 52 % | the tree, repair and 7,619 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs |
+
+The flat figures of run T9 in earlier revisions were read with parasitics on u_port7 alone
+(each partition's SPEF replaced the last), and are void; `scripts/flat_timing.tcl` now reads
+every SPEF into one set and fails on any unannotated driver other than the tree's dummy
+loads.
 
 The table below gives each target of the specification against the measured result, with
 the run and commit that produced it. Slack is in ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | CI, e88bf00 |
-| Uncontended latency | at most 15 cclk cycles | 14 | CI, e88bf00 |
-| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | CI, e88bf00 |
-| Coverage, lines / branches | 90 % / 90 % | 99.56 % / 99.07 % | CI, e88bf00 |
-| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI, e88bf00 |
-| Mutants caught, partition | 85 % / 70 % | passed (5 survivors listed) | P9 sign-off |
-| Setup at SS, partition, func | 0 or more | +8.5 (sign-off) | P9, aa0e6df |
-| Hold at SS / TT / FF, partition, func | 0 or more | met at all three (sign-off); +20.7 / +13.8 / +7.4 (`hold_report.tcl`) | P9 |
-| Hold at SS / TT / FF, partition, shift | 0 or more | -278.7 / -215.9 / -176.9 (`hold_report.tcl`) | P9 |
-| Hold buffers, partition | under 8 % of cell area | 3.22 % | P9, `hold_report.tcl` |
-| SLVT share, partition | at most 35 % | 16.6 % of cells | P9 final netlist |
-| Utilization, partition | 58 % | 59.00 % | P9, `utilization.tcl` |
-| Partition flops | at most 8,000 | 9,593 | P9 |
-| Longest scan chain, partition | at most 2,000 | 2,399 | P9 |
-| lclk insertion delay / skew, SS | 350 / 80 ps | 336.5 to 451.3 / 114.8 ps | P9, `clock_report.tcl` |
-| cclk, pclk in the partition, SS | 595 ps, 100 ps skew through the hierarchy | 148.2 / 142.4 ps latest, 31.7 / 23.6 ps spread | P9, `clock_report.tcl` |
-| Static IR drop, partition | 1 % | pass (sign-off ir) | P9 |
-| Detailed route, partition | no violation | 0 after five passes (11.0 min) | P9 |
-| Scan shift simulation, partition | pass | 4 of 4 chains, exactly their length | P9 final netlist, `scan_shift_sim.py` |
-| Four-state reset | no unknown control output | pass (4 control outputs known from 80.3 ns) | synthesis of e09e0ac, `fourstate_sim.py` |
-| Setup at SS, top, func | 0 or more | -56.5 (sign-off); +0.1 in the flow's extracted timing | T9, 12a987f |
-| Hold at SS / TT / FF, top, func | 0 or more | -270.7 / -208.3 / -176.3 at the line ports (sign-off); +13.1 / +12.6 / +5.4 (`hold_report.tcl`) | T9 |
-| Hold at SS / TT / FF, top, shift | 0 or more | -79.8 / -66.2 / -57.8 (`hold_report.tcl`) | T9 |
-| Hold buffers, top | under 10 % of cell area | 7.22 % | T9, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 18.0 % of cells | T9 final netlist |
-| Utilization, top (east of partitions) | 52 % | 59.44 % | T9, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T9 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T9, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 340.8 to 587.7 ps (insertion met, 246.9 ps spread) | T9 with P9, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 224.9 to 330.1 ps (105.2 ps spread); u_port7 311.8 to 424.6 ps | T9 with P9, flat timing |
-| SRAM clock pins, SS | reported apart | 349.8 to 480.3 ps at SS, 205.5 to 277.1 ps at FF | T9 with P9, flat timing |
-| Static IR drop, top | 2 % | 2.51 % VDD, 4.21 % VSS (sign-off ir) | T9 |
-| Detailed route, top | no violation | 0 after seven passes (19.1 min), 0 after the ECO | T9 |
-| DRC and LVS, top | pass | pass (sign-off drc on 312 of 1,560 windows, lvs) | T9 |
-| DRC and LVS, partition | pass | pass (sign-off drc and lvs) | P9 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func +8.5 at SS; hold in func -115.5 / -95.5 / -81.2 and in shift -510.7 / -362.1 / -273.9 at SS / TT / FF | T9 with P9, `flat_timing.tcl` |
-| Scan shift simulation, top | pass | pass, 38 of 38 chains return the pattern after exactly their length (longest 2,399) | T9 with P9 final netlists, `scan_shift_sim.py` |
+| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | sign-off bench, P10 and T10b |
+| Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T10b |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | T10b sign-off |
+| Coverage, lines / branches | 90 % / 90 % | 99.56 % / 99.07 % | T10b sign-off |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | T10b sign-off |
+| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off |
+| Setup at SS, partition, func | 0 or more | +18.2 (sign-off) | P10, acdce6c |
+| Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`) | P10 |
+| Hold buffers, partition | under 8 % of cell area | 3.24 % | P10, `hold_report.tcl` |
+| SLVT share, partition | at most 35 % | 17.4 % of cells | P10 final netlist |
+| Utilization, partition | 58 % | 59.19 % | P10, `utilization.tcl` |
+| Partition flops | at most 8,000 | 9,593 | P10 |
+| Longest scan chain, partition | at most 2,000 | 2,399 | P10 |
+| lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
+| cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
+| Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T10b |
+| Setup at SS, top, func | 0 or more | -31.6 (sign-off); +2.9 in the flow's extracted timing | T10b, 94a3910 |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault); +10.5 / +14.9 / +2.3 (`hold_report.tcl`) | T10b |
+| Hold, top, shift | 0 or more | met (sign-off); +10.5 / +14.9 / +2.1 (`hold_report.tcl`) | T10b |
+| Hold buffers, top | under 10 % of cell area | 7.68 % | T10b, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 17.9 % of cells | T10b final netlist |
+| Utilization, top (east of partitions) | 52 % | 59.79 % | T10b, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T10b |
+| Longest scan chain, top | at most 2,000 | 1,950 | T10b, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 691.3 to 961.4 ps (270.1 ps spread) | T10b with P10, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T10b with P10, flat timing |
+| SRAM clock pins | reported apart | 641.4 to 805.6 ps at SS, 386.1 to 487.7 ps at FF | T10b with P10, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO | P10, T10b |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows) | P10, T10b |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func -17.9 at SS; hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF; line ports met | T10b with P10, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T10b, `scan_shift_sim.py` |
+| Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
+| Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
 
 ## Using it
 
@@ -123,11 +119,11 @@ pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
-| `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` |
+| `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` (Liberty for SS, TT and FF, and a shift view at SS whose tclk latency the top balances to) |
 | `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
 | `make top` | The top from RTL to GDS, reading the partition's views |
 | `make port-reports`, `make top-reports` | The project's measurements of each level: flops, SLVT share, chains, utilization, hold buffers, and the partition's clock trees |
-| `make flat-timing` | Flat timing of both levels' final netlists in sta, setup at SS and hold at SS, TT and FF in both modes, with each clock's insertion and spread through the hierarchy |
+| `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
 | `make bench` | The testbench on the RTL through `signoff` |
 
@@ -136,13 +132,12 @@ with its violations counted, as runs P3 and P4 did; left empty, as in every late
 routing must converge. `THREADS` (default 8) sets every tool's thread count, and runs
 repeat exactly at a fixed count.
 
-The test command is `make ci`. From a clean clone of e88bf00, with an empty HOME and an
+The test command is `make ci`. From a clean clone of 94a3910, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
-in 18 minutes: bench 12 of 12 runs, coverage 99.56 % of lines and 99.07 % of branches,
-mutants 27 of 30 and 19 of 20, the partition placed with its floorplan and scan checks
-(the chain-length miss open as listed), and `signoff run --early` on both levels. The
-same run on 12a987f gave the same results in 21 minutes. After e88bf00 only records
-changed.
+in 16 minutes: model tests, the top's bench with coverage and mutants, the partition's
+design, the partition placed with its floorplan and scan checks (the chain-length miss
+open as listed), and `signoff run --early` on both levels. After 94a3910 only records and
+documents changed.
 
 ## Layout of the repository
 
