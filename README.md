@@ -63,6 +63,7 @@ What is open, each with its figure in `signoff/pending`:
 | Shift balance of the ten trees | 167.1 ps at SS (984.2 to 1,151.3 ps), flat | the feeds of u_port0 to u_port2 stand up to 82 ps later than their targets (run T10) |
 | Flat timing | setup in func -17.9 at SS (8 endpoints); hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF | see `runs/top_run5.rst`, section 6; the worst shift paths are u_port0's line ports and paths from the top into the partitions |
 | Top utilization | 59.79 % east of the partitions against 52 % | the tree, repair and 7,619 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs |
 
 The flat figures of run T9 in earlier revisions were read with parasitics on u_port7 alone
@@ -107,6 +108,7 @@ the run and commit that produced it. Slack is in ps.
 | Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func -17.9 at SS; hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF; line ports met | T10b with P10, `flat_timing.tcl` |
 | Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T10b, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
+| Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T10b sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
 
 ## Using it
