@@ -4,8 +4,7 @@ gmp_port, fifth record: three trees behind the tclk pin
 
 Run P10 took the partition through the whole flow on the RTL of acdce6c,
 which gives ``gmp_port`` its own ``cclk`` and ``pclk`` multiplexers on the
-``tclk`` pin, with the flow of 6f81892 and the routed shift pass of the
-commit after it.
+``tclk`` pin, with the flow of 8537da6.
 
 1 Cause and change
 ==================

@@ -10,7 +10,7 @@ project's build folder. Its flow differs from T9's in five ways:
 - placement buffers ``test_mode`` and every output port (ca3fc3d),
 - the shift pass repairs the top's data ports too, and after the ECO it
   leaves the nets near a setup miss alone and mends only hold below zero
-  (acdce6c, 6f81892 and the commit after it),
+  (acdce6c, 6f81892 and 8537da6),
 - ``scan_en`` gets direct feeds to the partitions like ``tclk`` (3d05fed),
 - the partitions' ``tclk`` pins are balanced to the ``tclk`` latency of the
   partition's shift view.
