@@ -132,7 +132,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set delay_count 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack -max
@@ -144,22 +143,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set count [expr {max(1, int(($reference - $arrival) / $delay_estimate / 2.0 + 0.5))}]
-    set clk_iterm [$gate findITerm CLK]
-    set source    [$clk_iterm getNet]
-    lassign [$clk_iterm getAvgXY] ok x y
-    $clk_iterm disconnect
-    for {set i 0} {$i < $count} {incr i} {
-      set name   clock_delay_[incr delay_count]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_cell] $name]
-      set net    [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set source $net
-    }
-    $clk_iterm connect $source
+    insert_delay_chain [$gate findITerm CLK] $count [[ord::get_db] findMaster $delay_cell] clock_delay
     puts [format "cts: round %d %s %.1f ps before %.1f ps, %d buffers" $round [$gate getName] $arrival $reference $count]
     incr delayed
   }
@@ -168,7 +152,8 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   detailed_placement
 }
-puts "cts: $delay_count delay buffers ahead of clock gates"
+set delay_total [expr {[info exists delay_chain_count(clock_delay)] ? $delay_chain_count(clock_delay) : 0}]
+puts "cts: $delay_total delay buffers ahead of clock gates"
 
 # ------------------------------------------------------------------------------
 # Memory clocks on the register tree
