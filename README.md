@@ -48,7 +48,7 @@ What holds, with the run that showed it:
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
 - CI on a fresh clone of 94a3910 with an empty HOME (`.ci/run`, 16 minutes): `ci: 6 passed,
-  0 failed`.
+  0 failed`, and again on cb32438 (15 minutes).
 
 What is open, each with its figure in `signoff/pending`:
 
@@ -138,8 +138,9 @@ The test command is `make ci`. From a clean clone of 94a3910, with an empty HOME
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
 in 16 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
-open as listed), and `signoff run --early` on both levels. After 94a3910 only records and
-documents changed.
+open as listed), and `signoff run --early` on both levels. The same run on cb32438, whose
+only flow change is a refactor of the top's tree stage that rebuilt a byte-identical
+database, gave the same result in 15 minutes.
 
 ## Layout of the repository
 
