@@ -19,6 +19,71 @@ if {$routed_clean} {
   repair_design -slew_margin 15 -cap_margin 15
   set_case_analysis 0 [get_ports test_mode]
 
+  # Hold buffers that hold more than hold needs. Sign-off of run T10b read
+  # -31.6 ps at SS on paths from cell_ready into u_cell_out's pool, each
+  # through HB4 hold buffers of 105 to 113 ps at SS, whose hold slack at the
+  # pin after them was 39 to 48 ps: earlier stages put them in, and the
+  # sizing below may not touch them, since the HB cells are barred outside
+  # hold repair. Each hold buffer on a path within 40 ps of a setup miss at
+  # SS becomes the smallest of BUFx2 and the HB cells that leaves it at least
+  # hold_margin plus the port gap of hold slack after it.
+  # The port gap: the flow counts port budgets from one reference register
+  # for both corners, sign-off from the register nearest each corner's own
+  # mean, so a port path reads better here than there by up to the largest
+  # distance of a reference from its corner's mean (21.5 ps at SS on T10b).
+  sta::worst_slack -max
+  set port_gap 0.0
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    foreach corner $corners {
+      set offset [expr {abs([clock_arrival $::clock_arrival::chosen($key) $clock $corner]
+                            - [mean_clock_arrival $clock $corner])}]
+      set port_gap [expr {max($port_gap, $offset)}]
+    }
+  }
+  set hold_required [expr {$hold_margin + $port_gap}]
+  puts [format "eco_electrical: port gap %.1f ps, hold kept at %.1f ps after a trimmed buffer" $port_gap $hold_required]
+
+  set trim_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set hold_buffers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max 40 -group_path_count 10000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {[$pin is_driver] && [string match HB* [get_property $inst ref_name]]} {
+        dict set hold_buffers [get_full_name $inst] 1
+      }
+    }
+  }
+  set trimmed 0
+  foreach name [dict keys $hold_buffers] {
+    set inst     [get_cells $name]
+    set original [get_property $inst ref_name]
+    set output   [get_pins $name/Y]
+    set kept     $original
+    foreach cell $trim_cells {
+      if {$cell eq $original} {
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      # Incremental timing after replace_cell left stale required times
+      # (a slack of -1,713 ps on a path that met by 49 ps), so arrivals and
+      # requireds are found afresh for each trial.
+      sta::arrivals_invalid
+      if {[get_property $output slack_min] >= $hold_required} {
+        set kept $cell
+        break
+      }
+    }
+    if {$kept eq $original} {
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+      sta::arrivals_invalid
+    } else {
+      incr trimmed
+      puts "eco_electrical: $name $original to $kept"
+    }
+  }
+  puts "eco_electrical: $trimmed of [dict size $hold_buffers] hold buffers near a setup miss made smaller"
+
   # Sign-off read setup 19.5 ps worse than the ECO's own timing on the paths
   # into u_cell_out's pool (run T10), so these are sized with 25 ps to spare.
   repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization [expr {$max_utilization + 5}] \
@@ -28,6 +93,26 @@ if {$routed_clean} {
   # A leaf net of run T10 stretched 122 um to one flop of u_ingress_regs,
   # whose clock slew was 75.8 ps at TT against 60 ps. Registers more than
   # 60 um from their clock buffer get a buffer of their own beside them.
+  # Port registers stay on their leaf nets: the buffer of run T10b put
+  # u_cell_out.pool_read_q 67.2 ps after the mean arrival at the port
+  # registers at SS, which sign-off holds within 50 ps of it.
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set full [get_full_name $pin]
+    set cut  [string last / $full]
+    if {$cut > 0} {
+      dict set port_registers [string range $full 0 [expr {$cut - 1}]] 1
+    }
+  }
+  puts "eco_electrical: [dict size $port_registers] instances on port paths keep their clock buffer"
+
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set far_nets 0
@@ -53,9 +138,13 @@ if {$routed_clean} {
       if {[$iterm isOutputSignal] || !([string match SDFH* $master] || [string match ICG* $master])} {
         continue
       }
+      set clock_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[dict exists $port_registers [get_full_name [$clock_pin instance]]]} {
+        continue
+      }
       lassign [$iterm getAvgXY] ok x y
       if {abs($x - $x0) + abs($y - $y0) > 60 * $dbu} {
-        lappend far_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend far_pins $clock_pin
         incr sum_x $x
         incr sum_y $y
       }

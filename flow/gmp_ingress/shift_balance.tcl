@@ -52,14 +52,20 @@ foreach inst [$block getInsts] {
 # pin of u_port0 4.8 ns after the port through a chain of about 40 buffers
 # (run T9, flat), so shift setup missed by 2.2 ns there.
 # Each partition pin of the two gets a feed of its own from the port instead:
-# a strong buffer beside the port, repeaters every 60 um along the column's
-# east side, and for tclk the delay chain below.
-set repeater     [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set repeat_pitch [expr {60 * $dbu}]
-set core         [$block getCoreArea]
+# a strong buffer beside the port, repeaters along the column's east side,
+# and for tclk the delay chain below.
+# On tclk, RVT BUFx8 repeaters every 60 um took 55 to 65 ps a stage at SS in
+# the routed run T10b, nearly all of it cell delay, so the pin of u_port0,
+# 510 um from the port, saw tclk at 574 ps against a target of 449 ps, and
+# u_port1 at 512 against 431; no chain can take delay out. Its feeds use SLVT
+# BUFx12f repeaters every 100 um, which leave every pin short of its target
+# for the chains to make up. scan_en keeps the repeaters of run T10b.
+set core [$block getCoreArea]
 
-proc feed_partition_pins {port_name} {
-  global block partitions repeater repeat_pitch core dbu
+proc feed_partition_pins {port_name repeater_name pitch_um} {
+  global block partitions core dbu
+  set repeater     [[ord::get_db] findMaster $repeater_name]
+  set repeat_pitch [expr {round($pitch_um * $dbu)}]
   set port_term [$block findBTerm $port_name]
   set port_box  [[lindex [$port_term getBPins] 0] getBBox]
   set x0        [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -140,8 +146,8 @@ proc feed_partition_pins {port_name} {
   puts "shift_balance: $count repeaters on the partitions' own $port_name feeds"
 }
 
-feed_partition_pins tclk
-feed_partition_pins scan_en
+feed_partition_pins tclk    BUFx12f_ASAP7_75t_SL 100
+feed_partition_pins scan_en BUFx8_ASAP7_75t_R    60
 detailed_placement
 
 # ------------------------------------------------------------------------------
