@@ -233,6 +233,7 @@ module gmp_ingress_tb;
   logic      jc_late        [PORTS] = '{default: 1'b0};
   logic      jc_on_mfs      [PORTS] = '{default: 1'b0};
   jc_byte_t  jc_queue       [PORTS][$];
+  jc_byte_t  jc_ghost       [PORTS][$];
 
   beat_t     sent_beat      [PORTS];
   logic      sent_pending   [PORTS] = '{default: 1'b0};
@@ -244,6 +245,7 @@ module gmp_ingress_tb;
   int        jc_on_own_beat = 0;
   int        jc_before_mfs  = 0;
   int        jc_with_mfs    = 0;
+  int        ghosts_sent    = 0;
 
   // A queued JC byte takes an idle cycle of its own in one case out of five,
   // and otherwise goes with whatever beat the cycle carries. Unless held for
@@ -336,6 +338,15 @@ module gmp_ingress_tb;
       jc.index = (line_junk[p] && $urandom_range(1)) ? 3'd6 + 3'($urandom_range(1)) : 3'd0;
       jc.value = 8'($urandom);
       jc_junk  = line_junk[p] && $urandom_range(7) == 0;
+
+      // Ghost byte: a JC byte of a real number and slot with line_jc_valid
+      // low, which the port must ignore. It takes a cycle that the real
+      // queue leaves free and never the line_mfs beat.
+      if (!jc_junk && framer_running[p] && jc_queue[p].size() == 0 &&
+          jc_ghost[p].size() > 0 && !(beat.valid && beat.mfs)) begin
+        jc = jc_ghost[p].pop_front();
+        ghosts_sent++;
+      end
     end
     if (jc_send || jc_junk) begin
       sent_jc[p]       = jc;
@@ -768,6 +779,7 @@ module gmp_ingress_tb;
   logic [511:0] held_data          = '0;
 
   int           cells_checked      = 0;
+  int           top_stamp_cells    = 0;
   int           cells_lost         = 0;
   int           transfers          = 0;
   int           ring_skips         [PORTS];
@@ -1074,6 +1086,8 @@ module gmp_ingress_tb;
     if (entry.epoch > latest_epoch[p])
       latest_epoch[p] = entry.epoch;
     accepted_cells[p][t]++;
+    if (stamp[15])
+      top_stamp_cells++;
 
     // Restarts, wraps and the cells seen of each tributary
     if (entry.index == 0)
@@ -1363,6 +1377,17 @@ module gmp_ingress_tb;
 
   task automatic queue_jc(input int p, input int slot, input int index, input logic [7:0] value);
     jc_queue[p].push_back('{slot: slot, index: 3'(index), value: value});
+  endtask
+
+  task automatic queue_ghost(input int p, input int slot, input int index, input logic [7:0] value);
+    jc_ghost[p].push_back('{slot: slot, index: 3'(index), value: value});
+  endtask
+
+  task automatic wait_ghosts_sent(input logic [PORTS-1:0] ports);
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        while (jc_ghost[p].size() > 0)
+          @(posedge lclk[p]);
   endtask
 
   localparam int JC_GOOD      = 0;
@@ -1736,6 +1761,8 @@ module gmp_ingress_tb;
   endtask
 
   task automatic run_multislot();
+    int sum;
+
     plan_map(0, '1, '0);
     // The 22-slot tributary starts at slot 8, so the one byte it has at risk
     // (row 4 of its first slot) sits in the middle of the slot store.
@@ -1785,6 +1812,22 @@ module gmp_ingress_tb;
     if (seq_wraps[0][0] == 0)
       report_error($sformatf("port 0 trib 0 did not pass sequence 127 to 1 in %0d cells",
                              accepted_cells[0][0]));
+
+    // Short multiframes on port 0 alone, each raising the sum of its
+    // 32-slot tributary by 1000, until the stamps have bit 15 set
+    sum = int'(sum_ref[0][0]);
+    for (int m = 0; m < 40 && phase[0][0] < 16'h8000; m++) begin
+      sum = (sum + 1000) % 1024;
+      queue_cnd(0, 0, sum, JC_GOOD);
+      finish_traffic(port_bit(0));
+    end
+    for (int i = 0; i < 4000 && top_stamp_cells < 4; i++)
+      @(posedge cclk);
+    if (top_stamp_cells < 4)
+      report_error($sformatf("port 0 trib 0: %0d cells with a stamp above 7fff left the block, at phase %04h",
+                             top_stamp_cells, phase[0][0]));
+    $display("multislot: %0d cells with a stamp above 7fff, port 0 trib 0 at phase %04h",
+             top_stamp_cells, phase[0][0]);
   endtask
 
   // ==========================================================================
@@ -1801,6 +1844,9 @@ module gmp_ingress_tb;
 
   task automatic run_jc_errors();
     logic [23:0] bytes;
+    logic [15:0] cnd_bytes;
+    int          ghost_slot;
+    int          ghosts_planned;
 
     for (int p = 0; p < 3; p++)
       plan_map(p, '1, 32'h0101_0101);
@@ -1852,6 +1898,31 @@ module gmp_ingress_tb;
     queue_cnd(3, 3, 55, JC_BAD_CRC);
     queue_cnd(3, 3, 56, JC_GOOD);
     wait_jc_sent(8'h0F);
+
+    // Ghost bytes on the last slot of a tributary. The Cm and SigmaCnD with
+    // bad CRCs on every port must not count, and the good Cm for tributary
+    // 24 of port 1 must not apply.
+    ghosts_planned = ghosts_sent;
+    for (int p = 0; p < 4; p++) begin
+      ghost_slot = p < 3 ? 15 : 3;
+      bytes      = cm_jc_bytes(14'd6000, 2'b00);
+      cnd_bytes  = cnd_jc_bytes(10'd321);
+      queue_ghost(p, ghost_slot, 1, bytes[23:16]);
+      queue_ghost(p, ghost_slot, 2, bytes[15:8]);
+      queue_ghost(p, ghost_slot, 3, ~bytes[7:0]);
+      queue_ghost(p, ghost_slot, 4, cnd_bytes[15:8]);
+      queue_ghost(p, ghost_slot, 5, cnd_bytes[7:0] ^ 8'h02);
+      ghosts_planned += 5;
+    end
+    bytes = cm_jc_bytes(14'd4321, 2'b00);
+    queue_ghost(1, 31, 1, bytes[23:16]);
+    queue_ghost(1, 31, 2, bytes[15:8]);
+    queue_ghost(1, 31, 3, bytes[7:0]);
+    ghosts_planned += 3;
+    wait_ghosts_sent(8'h0F);
+    if (ghosts_sent != ghosts_planned)
+      report_error($sformatf("%0d of %0d ghost JC bytes were sent", ghosts_sent, ghosts_planned));
+    $display("jc_errors: %0d ghost JC bytes with line_jc_valid low", ghosts_sent);
 
     if (expect_cm_errors[0] != 2 || expect_cm_errors[1] != 1 || expect_cm_errors[2] != 1 ||
         expect_cm_errors[3] != 1 || expect_cnd_errors[0] != 0 || expect_cnd_errors[1] != 1 ||
@@ -1976,6 +2047,11 @@ module gmp_ingress_tb;
 
     // Multiframe 4
     wait_rounds(2, 5);
+
+    // No run takes a multiframe past round 3041, so the last words up to
+    // position P and the positions past it go unchecked. The 97,500 line
+    // cycles of a full multiframe cost about 30 s of simulation, more than
+    // the time limit of all runs together.
   endtask
 
   // ==========================================================================
@@ -2293,11 +2369,15 @@ module gmp_ingress_tb;
     wait_cclk(60);
     purge_lost(5);
 
-    // Enabled again with a new map, its counters start from 0
-    plan_map(5, 32'h0000_FFFF, 32'h0000_0101);
+    // Enabled again with a new map, its counters start from 0. The map's
+    // 22-slot tributary starts at slot 2, where its odd rounds keep row 1
+    // of slot 9 in the slot store, on a lane the alternate store leaves out.
+    plan_map(5, 32'h00FF_FFFF, 32'h0000_0005);
+    plan_cm[5][2] = 13500;
     configure_ports(port_bit(5));
     expect_register(port_address(5, REG_CM_ERRORS), 32'h0);
     expect_register(port_address(5, REG_CND_ERRORS), 32'h0);
+    start_traffic(port_bit(5));
 
     // Port 2 disabled in mid-traffic, then four ODU0s where its four-slot
     // tributary 4 held a partial cell and residue bytes, enabled at once

@@ -332,6 +332,45 @@ def test_two_cnd_values_in_one_multiframe():
     assert port.phase[0] == (50 - 100) % 1024
 
 
+def test_cnd_steps_carry_stamp_past_top_bit():
+    # A 32-slot tributary at Cm = P gains 160 a round, and each short
+    # multiframe after the first adds a SigmaCnD change of 1000.
+    steps = 25
+    d = 90
+    round_number = 3
+    beats = setup_rounds(31, model.P)
+    for _ in range(steps + 1):
+        beats += round_beats(round_number, mfs=True)
+        beats += with_sideband(round_beats(round_number + 1), cnd_sideband(31, d))
+        round_number += 2
+        d = (d + 1000) % 1024
+    beats += round_beats(round_number, mfs=True)
+
+    port = model.run_port(beats, *slot_map(0, 32))
+    data_rounds = round_number - 2
+    assert port.phase[0] == (160 * data_rounds + 1000 * steps) % model.PHASE_MODULUS
+    stamps = [cell.stamp for cell in port.cells[0]]
+    assert stamps == sorted(stamps)
+    assert stamps[-1] >= 0x8000
+
+
+def test_late_line_mfs_carries_nothing_past_p():
+    # With Cm = P an ODU0 takes every word up to P, two words of round 3046
+    # included, and nothing more until a line_mfs three rounds late.
+    port = model.PortModel(*slot_map(0, 1))
+    beats = setup_rounds(0, model.P)
+    for round_number in range(3, 3 + model.ROUNDS_PER_MULTIFRAME + 3):
+        beats += round_beats(round_number, mfs=round_number == 3)
+    for cycle in beats:
+        port.cycle(*cycle)
+    assert port.pos == model.ROUNDS_PER_MULTIFRAME + 3
+    assert port.phase[0] == model.P
+
+    for cycle in round_beats(3053, mfs=True):
+        port.cycle(*cycle)
+    assert port.phase[0] == model.P + 5
+
+
 def test_cm_errors_keep_current_cm():
     beats = setup_rounds(0, 7616)
     jc1, jc2, jc3 = model.jc_cm_bytes(100)
