@@ -159,17 +159,70 @@ if {$routed_clean} {
   }
   puts "eco_electrical: $far_nets clock nets with registers over 60 um from their buffer"
 
+  # Scan inputs on nets near a setup miss get a buffer of their own. The
+  # shift pass leaves those nets alone (see the list below), and in run T11
+  # it could not mend the hold of such chain links (-9.0 ps at FF).
+  set scan_branches 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set scan_pins {}
+    set driver    ""
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        set driver $pin
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_pins $pin
+      }
+    }
+    if {$driver eq "" || ![llength $scan_pins] || [llength $scan_pins] == [llength [$net getITerms]] - 1} {
+      continue
+    }
+    set slack [get_property $driver slack_max]
+    if {[string is double -strict $slack] && $slack < 60} {
+      incr scan_branches
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [$net getName]] -load_pins $scan_pins \
+        -buffer_name scan_branch_$scan_branches -net_name scan_branch_$scan_branches
+    }
+  }
+  puts "eco_electrical: $scan_branches scan inputs on nets near a setup miss buffered apart"
+
   legalize_routed_change
   end_routed_change 5_3_eco_electrical
 }
 
-# Nets near a setup miss, for the shift pass (as in eco.tcl)
+# Nets near a setup miss, for the shift pass. Every path through a net
+# counts here, not only each endpoint's worst path as in eco.tcl: in run T11
+# the shift pass put a 111 ps hold buffer on the second path from cell_ready
+# into u_cell_out.pool_count_q[0], which that list had left out, and sign-off
+# read the endpoint at -76.6 ps. A net is kept when its driver's setup slack
+# is under 60 ps.
 set setup_nets [dict create]
-foreach path_end [find_timing_paths -path_delay max -slack_max 60 -group_path_count 100000 -endpoint_path_count 1] {
-  foreach pin [[$path_end path] pins] {
-    set net [$pin net]
-    if {$net ne "NULL"} {
-      dict set setup_nets [get_full_name $net] 1
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [sta::find_pin [$bterm getName]]
+    }
+  }
+  foreach pin $drivers {
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 60} {
+      dict set setup_nets [get_full_name [sta::find_net [$net getName]]] 1
+      break
     }
   }
 }
