@@ -175,12 +175,43 @@ Two survive, with arguments that are not machine proofs:
 Both also survived a scratch stress run with no idle cycles and large
 tributaries at slots 0 to 10 next to one-slot tributaries, at Cm = P, 14,000
 and 13,500, which caught the alternate-store mutants 28, 90 and 96 within
-0.3 us. A draw with ``--seed 2`` caught 26 of 30 and 17 of 20, with
-survivors on ``in_jc_valid`` (the bench drives only ignored indices while
-the valid is low), the stamp's top bit (stamps never reach 0x8000),
-``slot_lookup.sv:197`` and ``:200`` (no multiframe reaches positions past P)
-and two more copies in ``byte_pack.sv``. They are weaknesses of the bench,
-not yet mended.
+0.3 us.
+
+A draw with ``--seed 2`` on the RTL of acdce6c caught 26 of 30 and 17 of 20.
+Three of its survivors now fail checks written from the interface
+specification (74ad644), and the same draw catches 28 of 30 and 18 of 20:
+
+- ``line_input.sv:29`` (``in_jc_valid`` stuck at 1) fails ``jc_errors``, which
+  now puts JC bytes of real numbers and slots on ports 0 to 3 with
+  ``line_jc_valid`` low: a Cm and a SigmaCnD with bad CRCs on each port, and
+  a good Cm of 4321 for tributary 24 of port 1 (section 4.5). The mutant
+  reads CM_ERRORS 3 where 2 is expected.
+- ``byte_pack.sv:480`` (bit 15 of the fetch phase stuck at 0) fails
+  ``multislot``, which raises the SigmaCnD of port 0's 32-slot tributary by
+  1000 a multiframe until its stamps pass 0x7FFF, and fails unless four such
+  cells are checked (sections 4.6 and 5.1). The mutant sends stamp 0x034e
+  for 0x834e.
+- ``byte_pack.sv:82`` on row 1 of slot 9 fails ``apb``, where port 5 is
+  enabled again with a 22-slot tributary at slot 2 (Cm 13,500) and carries
+  traffic: one payload byte of each odd round differs.
+
+Four survive:
+
+- ``slot_lookup.sv:200`` and ``:197`` change words of rounds 3,042 and later,
+  at positions up to and past P. They are not equivalent, but only a
+  multiframe of at least 3,044 rounds (about 97,500 line cycles, through a
+  late ``line_mfs``) reaches them, and a trial of that run took 31.5 s of
+  simulation, more than the 40 s of all runs together allows next to the
+  others and over the 12 s of CPU that the mutant check grants a run. They
+  remain a gap of the bench, noted in the ``multiframe`` run.
+- ``byte_pack.sv:189`` (row 4 of block 1 in lane 2) and ``byte_pack.sv:82``
+  inverted on row 3 of slot 23 are further copies of the two partition
+  survivors argued above, by the same arguments, which are not machine
+  proofs.
+
+The default draws are unchanged by the new checks: 30 of 30 and 18 of 20 in
+the partition, 27 of 30 and 19 of 20 at the top. The twelve runs take 11.3 s
+against 10.8 s.
 
 With the line running through a core reset, FIFO_DROPS counted 5 to 22 per
 port: the line side writes into the FIFO while ``crst_n`` is low, and words
