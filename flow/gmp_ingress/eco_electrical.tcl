@@ -6,6 +6,11 @@ source $::env(COMMON_DIR)/design.tcl
 open_stage 5_3_eco
 load_parasitics 5_3_eco
 
+# Nets near a setup miss are left alone by the shift pass. Near means under
+# 130 ps of setup slack at SS, since one HB4 cell of that pass adds up to
+# 112 ps there (run T11b).
+set kept_slack 130
+
 # Sign-off of run T10 found 37 pins over the 320 ps slew limit at SS. Five are
 # the clock muxes' select and test-clock inputs (up to 0.90 ns), whose gates
 # stand by the north pins 255 um away and which repair leaves alone while
@@ -181,7 +186,7 @@ if {$routed_clean} {
       continue
     }
     set slack [get_property $driver slack_max]
-    if {[string is double -strict $slack] && $slack < 60} {
+    if {[string is double -strict $slack] && $slack < $kept_slack} {
       incr scan_branches
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [$net getName]] -load_pins $scan_pins \
         -buffer_name scan_branch_$scan_branches -net_name scan_branch_$scan_branches
@@ -197,8 +202,9 @@ if {$routed_clean} {
 # counts here, not only each endpoint's worst path as in eco.tcl: in run T11
 # the shift pass put a 111 ps hold buffer on the second path from cell_ready
 # into u_cell_out.pool_count_q[0], which that list had left out, and sign-off
-# read the endpoint at -76.6 ps. A net is kept when its driver's setup slack
-# is under 60 ps.
+# read the endpoint at -76.6 ps. With 60 ps as the bound (run T11b) it put
+# one of 112 ps on a path into pool_count_q[1] that had about 80 ps, so a net
+# is kept when its driver's setup slack is under kept_slack.
 set setup_nets [dict create]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
@@ -220,7 +226,7 @@ foreach net [[ord::get_db_block] getNets] {
       continue
     }
     set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 60} {
+    if {[string is double -strict $slack] && $slack < $kept_slack} {
       dict set setup_nets [get_full_name [sta::find_net [$net getName]]] 1
       break
     }
@@ -229,7 +235,7 @@ foreach net [[ord::get_db_block] getNets] {
 set file [open $build_dir/5_3_eco_electrical.setup_nets w]
 puts $file [join [dict keys $setup_nets] \n]
 close $file
-puts "eco_electrical: [dict size $setup_nets] nets within 60 ps of a setup miss"
+puts "eco_electrical: [dict size $setup_nets] nets within $kept_slack ps of a setup miss"
 
 save_stage 5_3_eco_electrical
 write_extraction 5_3_eco_electrical

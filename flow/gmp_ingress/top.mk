@@ -82,7 +82,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp
 endef
 
 TOP_SHIFT_AFTER_CTS := FLOW_MODE=shift INPUT_STAGE=4_2_cts_repair OUTPUT_STAGE=4_3_cts_shift
-TOP_SHIFT_AFTER_ECO := FLOW_MODE=shift INPUT_STAGE=5_3_eco_electrical OUTPUT_STAGE=5_4_eco_shift
+TOP_SHIFT_AFTER_ECO := FLOW_MODE=shift INPUT_STAGE=5_3_eco_electrical OUTPUT_STAGE=5_4_shift_pass
 
 $(eval $(call top_stage,2_1_floorplan,flow/common/floorplan.tcl,synth.v,$(TOP_VIEWS) flow/common/scan_swap.tcl flow/gmp_ingress/floorplan.tcl flow/gmp_ingress/pins.tcl))
 $(eval $(call top_stage,2_2_pdn,flow/common/pdn.tcl,2_1_floorplan.odb,flow/gmp_ingress/pdn.tcl))
@@ -94,7 +94,8 @@ $(eval $(call top_stage,5_1_grt,flow/common/grt.tcl,4_3_cts_shift.odb,))
 $(eval $(call top_stage,5_2_route,flow/common/drt.tcl,5_1_grt.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_3_eco_electrical,flow/gmp_ingress/eco_electrical.tcl,5_3_eco.odb,,DRT_END_ITER=$(DRT_END_ITER)))
-$(eval $(call top_stage,5_4_eco_shift,flow/common/shift_hold.tcl,5_3_eco_electrical.odb,,$(TOP_SHIFT_AFTER_ECO)))
+$(eval $(call top_stage,5_4_shift_pass,flow/common/shift_hold.tcl,5_3_eco_electrical.odb,,$(TOP_SHIFT_AFTER_ECO)))
+$(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift_pass.odb,,FLOW_MODE=shift))
 $(eval $(call top_stage,6_final,flow/common/final.tcl,5_4_eco_shift.odb,))
 
 # ------------------------------------------------------------------------------
