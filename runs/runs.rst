@@ -341,6 +341,36 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,221 with partitions
      - ``top_run5.rst``, sections 3 to 6
+   * - T11
+     - gmp_ingress
+     - T10b from its shift tree stage, faster tclk feeds, ECO trims hold buffers (c1dca35), GDS
+     - -76.6 (sign-off); -64.4 (flow, final)
+     - -300.2 (sign-off)
+     - +2.5 (flow, FF); shift +2.5
+     - 0
+     - 0
+     - 125,206 with partitions
+     - ``top_run6.rst``, section 3; sign-off stopped after gatesim
+   * - T11b
+     - gmp_ingress
+     - T11 from its ECO, shift pass kept 60 ps from setup misses (06c9447), GDS
+     - -31.4 (sign-off)
+     - -102.7 (sign-off)
+     - -244.5 at the line ports (sign-off, tool fault); shift output hold -0.2 (sign-off, FF)
+     - 0
+     - 0
+     - 125,203 with partitions (ECO stage)
+     - ``top_run6.rst``, section 4; SIGNOFF FAIL
+   * - T11c
+     - gmp_ingress
+     - T11b with the bound at 130 ps and the output-port shift stage (3ccdc8d), GDS
+     - -16.2 (sign-off and flow)
+     - -47.8 (sign-off)
+     - -244.5 at the line ports (sign-off, tool fault); +2.1 (flow, FF); shift +0.7
+     - 0
+     - 0
+     - 125,212 with partitions
+     - ``top_run6.rst``, sections 5 to 8; SIGNOFF OPEN
    * - B1
      - gmp_ingress
      - RTL bench

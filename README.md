@@ -11,21 +11,23 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T10b): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t10.png)
+![Top after routing and its ECOs (run T11c): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t11c.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T10b and P10, the runs of record of this
-revision, built from the RTL of acdce6c with the flow of 94a3910. Their records are
-`runs/top_run5.rst` and `runs/port_run5.rst`; every run is listed in `runs/runs.rst`.
+The pictures are the final databases of runs T11c and P10, the runs of record of this
+revision, built from the RTL of acdce6c with the flow of 3ccdc8d (top) and 8537da6
+(partition). Their records are `runs/top_run6.rst` and `runs/port_run5.rst`; every run is
+listed in `runs/runs.rst`.
 
 ## Status
 
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
-`SIGNOFF PASS gmp_port: 26 passed`. The top is **not signed off**; its sign-off on run T10b
-is OPEN or FAILED on the items below. The RTL is **frozen** at acdce6c (section 4.9 of the
-plan gives the outline derived from it). Both levels are routed clean and reach GDS from
-`make`.
+`SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
+1.6d. The top is **not signed off**: its sign-off on run T11c ended `SIGNOFF OPEN
+gmp_ingress: 28 passed; open: slack`, on the two items below. The RTL is **frozen** at
+acdce6c (section 4.9 of the plan gives the outline derived from it). Both levels are routed
+clean and reach GDS from `make`.
 
 What holds, with the run that showed it:
 
@@ -33,55 +35,49 @@ What holds, with the run that showed it:
   structure, design, lvs, crossings, grid, parasitics, electrical, slack (setup +18.2 ps,
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
-  mutants. Its three clock trees are balanced behind the tclk pin in mode shift, which
-  closed the shift hold of P9 (-278.7 ps).
-- Top run T10b (flow of 94a3910 on P10's views): `signoff run signoff/gmp_ingress.toml --record`
-  passed 25 checks, among them drc (on 312 of 1,560 windows, as the command draws them), lvs,
-  routing, macros, grid, ir, equiv, power (304.8 mW), corners, parasitics, sdc, constrained,
-  exceptions, structure, crossings, bench (25 of 25), coverage, mutants, gatesim and rtl, and
-  wrote its figures to `runs/signoff.csv`. It ended `SIGNOFF FAIL` on clocks (one port
-  register, below) and on two rows of `signoff/pending` under which nothing failed any more
-  (electrical and levels: the partition's own run now passes), since removed; a run of those
-  two checks alone then passed both. Slack is OPEN on the two items listed below. Hold in mode shift is met at the top (T9: -81.7 ps).
+  mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
+- Top run T11c (flow of 3ccdc8d on P10's views): `signoff run signoff/gmp_ingress.toml --record`
+  passed 28 checks, among them drc (on 312 of 1,560 windows, as the command draws them), lvs,
+  routing, macros, grid, ir, equiv, power (304.8 mW), corners, parasitics, electrical, clocks
+  (port skew included), sdc, constrained, exceptions, structure, crossings, bench (25 of 25),
+  coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
+  Hold in mode shift is met at every corner. The setup paths from cell_ready into
+  u_cell_out's pool, open since T10, now pass.
+- The ten tclk trees are balanced within 58.0 ps at SS (85.1 ps at FF) in flat timing of
+  T11c, against 100 ps (T10b: 167.1 ps), since the partitions' tclk feeds use SLVT
+  repeaters every 100 um.
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T10b) and through the four chains of P10 alone, each exactly its length.
+  (T11c) and through the four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone of 94a3910 with an empty HOME (`.ci/run`, 16 minutes): `ci: 6 passed,
-  0 failed`, and again on cb32438 (15 minutes).
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 94a3910
+  (16 minutes) and on cb32438 (15 minutes).
 
 What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top setup at SS | -31.6 ps, cell_ready into u_cell_out's pool (9 endpoints, sign-off, T10b) | the flow's timing of the same route reads +2.9 ps after an ECO that sized these paths for 25 ps to spare and could not reach it; the paths cross u_cell_out's gated clock branches |
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off) | a fault of the sign-off command at the top (pending row starting 'tool:'): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +149.2 ps at SS (T10b with P10) |
-| Top port skew, cclk | u_cell_out.pool_read_q 67.2 ps from the mean at SS against 50 ps (51.4 at TT) | the electrical ECO gave this port register a clock buffer of its own, because it stood more than 60 um from its leaf buffer; the ECO should leave port registers alone |
+| Top setup at SS | -16.2 ps, u_port1's outputs into u_slice1 (7 endpoints, sign-off and the flow, T11c) | the ECO read +22.3 ps before its rerouted nets were extracted; on the final route one NAND2 after the output's buffer tree takes 124 ps. No ECO has been made for it |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.0 / +47.5 / +26.7 ps at SS / TT / FF, setup +149.7 ps at SS (T11c with P10) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 691.3 to 961.4 ps at SS (270.1 ps spread) against 595 and 100 ps; pclk spread 184.9 ps (flat, T10b with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Shift balance of the ten trees | 167.1 ps at SS (984.2 to 1,151.3 ps), flat | the feeds of u_port0 to u_port2 stand up to 82 ps later than their targets (run T10) |
-| Flat timing | setup in func -17.9 at SS (8 endpoints); hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF | see `runs/top_run5.rst`, section 6; the worst shift paths are u_port0's line ports and paths from the top into the partitions |
-| Top utilization | 59.79 % east of the partitions against 52 % | the tree, repair and 7,619 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 706.2 to 971.0 ps at SS (264.8 ps spread) against 595 and 100 ps; pclk spread 197.4 ps (flat, T11c with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Flat timing | setup in func -14.5 at SS (6 endpoints); hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF | see `runs/top_run6.rst`, section 8. The misses run from the partitions' FIFO word registers into the slices; the partition's fast view gives the late clock-to-output with the partition's 5% late derate (226.1 against 196.3 ps early on one output), which hides up to about 28 ps of hold from the top's repair |
+| Top utilization | 59.76 % east of the partitions against 52 % | the tree, repair and 7,437 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs |
-
-The flat figures of run T9 in earlier revisions were read with parasitics on u_port7 alone
-(each partition's SPEF replaced the last), and are void; `scripts/flat_timing.tcl` now reads
-every SPEF into one set and fails on any unannotated driver other than the tree's dummy
-loads.
+| Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
 the run and commit that produced it. Slack is in ps.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | sign-off bench, P10 and T10b |
-| Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T10b |
-| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | T10b sign-off |
-| Coverage, lines / branches | 90 % / 90 % | 99.56 % / 99.07 % | T10b sign-off |
-| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | T10b sign-off |
-| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off |
+| Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | sign-off bench, P10 and T11c |
+| Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T11c |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | T11c sign-off, testbench of 74ad644 |
+| Coverage, lines / branches | 90 % / 90 % | 99.56 % / 99.07 % | T11c sign-off |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | T11c sign-off |
+| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off, testbench of 74ad644 |
 | Setup at SS, partition, func | 0 or more | +18.2 (sign-off) | P10, acdce6c |
 | Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`) | P10 |
 | Hold buffers, partition | under 8 % of cell area | 3.24 % | P10, `hold_report.tcl` |
@@ -91,24 +87,25 @@ the run and commit that produced it. Slack is in ps.
 | Longest scan chain, partition | at most 2,000 | 2,399 | P10 |
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
-| Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T10b |
-| Setup at SS, top, func | 0 or more | -31.6 (sign-off); +2.9 in the flow's extracted timing | T10b, 94a3910 |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault); +10.5 / +14.9 / +2.3 (`hold_report.tcl`) | T10b |
-| Hold, top, shift | 0 or more | met (sign-off); +10.5 / +14.9 / +2.1 (`hold_report.tcl`) | T10b |
-| Hold buffers, top | under 10 % of cell area | 7.68 % | T10b, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 17.9 % of cells | T10b final netlist |
-| Utilization, top (east of partitions) | 52 % | 59.79 % | T10b, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T10b |
-| Longest scan chain, top | at most 2,000 | 1,950 | T10b, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 691.3 to 961.4 ps (270.1 ps spread) | T10b with P10, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T10b with P10, flat timing |
-| SRAM clock pins | reported apart | 641.4 to 805.6 ps at SS, 386.1 to 487.7 ps at FF | T10b with P10, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO | P10, T10b |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows) | P10, T10b |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func -17.9 at SS; hold in func +10.5 / +3.1 / -6.7 and in shift -105.6 / -99.2 / -94.2 at SS / TT / FF; line ports met | T10b with P10, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T10b, `scan_shift_sim.py` |
+| Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
+| Setup at SS, top, func | 0 or more | -16.2 (sign-off and the flow's timing of the final database) | T11c, 3ccdc8d |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault); +17.8 / +18.4 / +2.1 (`hold_report.tcl`) | T11c |
+| Hold, top, shift | 0 or more | met (sign-off); +17.8 / +9.6 / +0.7 (`hold_report.tcl`) | T11c |
+| Hold buffers, top | under 10 % of cell area | 7.50 % | T11c, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 18.0 % of cells | T11c final netlist |
+| Utilization, top (east of partitions) | 52 % | 59.76 % | T11c, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T11c |
+| Longest scan chain, top | at most 2,000 | 1,950 | T11c, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 706.2 to 971.0 ps (264.8 ps spread) | T11c with P10, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T11c with P10, flat timing |
+| tclk across the ten trees in shift | 100 ps | 58.0 ps at SS, 59.0 at TT, 85.1 at FF | T11c with P10, flat timing |
+| SRAM clock pins | reported apart | 655.0 to 805.0 ps at SS, 397.4 to 490.3 ps at FF | T11c with P10, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO | P10, T11c |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows) | P10, T11c |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func -14.5 at SS; hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF; line ports met in func | T11c with P10, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T11c, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
-| Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T10b sign-off |
+| Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
 
 ## Using it
