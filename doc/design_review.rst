@@ -177,14 +177,17 @@ of the IR-drop limit, the polarity of the lockup latches, and ``scan_en``
 being held only in mode func.
 
 On acdce6c, the frozen RTL, every testbench run named in the tables passes
-(twelve of twelve, 25 of 25 items, in the sign-off of runs P10 and T10b),
-together with the model tests of ``tests/test_gmp_model.py``. R8 rests on
-the memory pins' hold at the top, which the sign-off of the routed top of
-run T10b checks through the SRAM views and passes, and which flat timing
-reports apart (641.4 to 805.6 ps at SS and 386.1 to 487.7 ps at FF against 691.3 to 961.4 ps at SS for the cclk registers; the memory inputs' own hold has not been read out apart). R9 is answered by the outline
-derived at RTL freeze (plan, section 4.9, a die of 316.4 × 506.3 um), which
-has not been applied: the builds of this revision reach 59.19% in the
-partition (run P10) and 59.79% at the top (run T10b) against 58% and 52%.
+(twelve of twelve, 25 of 25 items, in the sign-off of runs P10 and T11c on
+the testbench of 74ad644), together with the model tests of
+``tests/test_gmp_model.py``. R8 rests on the memory pins' hold at the top,
+which the sign-off of the routed top of run T11c checks through the SRAM
+views and passes, and which flat timing reports apart (655.0 to 805.0 ps at
+SS and 397.4 to 490.3 ps at FF against 706.2 to 971.0 ps at SS for the cclk
+registers; the memory inputs' own hold has not been read out apart). R9 is
+answered by the outline derived at RTL freeze (plan, section 4.9, a die of
+316.4 × 506.3 um), which has not been applied: the builds of this revision
+reach 59.19% in the partition (run P10) and 59.76% at the top (run T11c)
+against 58% and 52%.
 R11 remains open, because the partition holds 9,593 flops against 8,000
 and its chains 2,399 flops against 2,000.
 
