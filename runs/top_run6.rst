@@ -107,10 +107,26 @@ timing:
      - +1.7
      - -9.0
      - 442 s
+   * - 5_3_eco_electrical (T11c)
+     - +22.3
+     - +14.0
+     - +6.7
+     - 1,048 s
+   * - 5_4_shift_pass (shift, T11c)
+     - +564.3
+     - +15.1
+     - +0.7
+     - 426 s
+   * - 5_4_eco_shift (shift ports, T11c)
+     - +564.3
+     - +15.1
+     - +0.7
+     - 229 s
 
 Global route had no overflow (869,727 um of wire). The router's passes left
 14,051, 1,380, 675, 10 and 0 violations in 13.2 minutes. The final stage's
-own summary is timed before extraction and is not quoted.
+own summary is timed before extraction and is not quoted, and each ECO
+stage's figures come before its rerouted nets are extracted.
 
 3 Run T11
 =========
