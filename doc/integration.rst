@@ -217,6 +217,12 @@ The limits that integration must plan around are the following.
   to the partition's internal clock latency, which the top's budget does
   not give yet. Until the two levels' budgets agree, the hand-off views
   must not be used for chip timing.
+* The partition's fast timing model gives each output the late
+  clock-to-output of the partition's own timing, 5% late derate included
+  (226.1 ps on ``wd_data[31]`` at 5 fF, against 196.3 ps on the early
+  path), because the model holds one table per arc. Hold at the fast corner
+  on paths from partition outputs must therefore be judged flat, from the
+  partition's netlist and parasitics.
 * The partition has more flops (about 9,500) than its four scan chains of
   2,000 allow, so its chains are about 2,400 long. The tester's shift time
   grows accordingly.
