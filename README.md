@@ -50,8 +50,8 @@ What holds, with the run that showed it:
   (T11c) and through the four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 94a3910
-  (16 minutes) and on cb32438 (15 minutes).
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 6ec91fa
+  (16 minutes), with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
 
@@ -131,13 +131,12 @@ with its violations counted, as runs P3 and P4 did; left empty, as in every late
 routing must converge. `THREADS` (default 8) sets every tool's thread count, and runs
 repeat exactly at a fixed count.
 
-The test command is `make ci`. From a clean clone of 94a3910, with an empty HOME and an
+The test command is `make ci`. From a clean clone of 6ec91fa, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
 in 16 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
-open as listed), and `signoff run --early` on both levels. The same run on cb32438, whose
-only flow change is a refactor of the top's tree stage that rebuilt a byte-identical
-database, gave the same result in 15 minutes.
+open as listed), and `signoff run --early` on both levels. The commits after it change
+records and documents only.
 
 ## Layout of the repository
 
