@@ -59,13 +59,13 @@ targets (T10b: up to 82 ps after), with 19 repeaters and 57 chain buffers.
 The flow's own timing counts port budgets from one reference register for
 both corners, while sign-off picks the register nearest each corner's own
 mean. On T10b the flow's reference stood 21.5 ps before the mean at SS,
-which explains most of the difference between the flow's +2.9 ps and
-sign-off's -31.6 ps. The paths also ran through two HB4 hold buffers of 105
+which explains most of the difference between the flow's timing of the
+final database (-5.1 ps on ``pool_count_q[1]``) and sign-off's -31.6 ps. The paths also ran through two HB4 hold buffers of 105
 and 113 ps at SS with 39 to 48 ps of hold slack after them. The ECO now
 replaces such cells by the smallest of BUFx2 and the HB cells that keeps
 ``hold_margin`` plus that reference gap (8.9 ps on T11) of hold slack. On
-T11 it reduced 22 of 32, and the flow's setup at SS went from 0.0 ps to
-+22.3 ps.
+T11 it reduced 22 of 32, and the stage ended at +22.3 ps by its own timing
+(0.0 ps after ``5_3_eco``), which section 2 qualifies.
 
 2 Stages
 ========
