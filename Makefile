@@ -126,15 +126,20 @@ $(eval $(call port_stage,6_final,final,5_4_eco_shift.odb))
 # ------------------------------------------------------------------------------
 PORT_FINAL   := $(PORT_BUILD)/final
 PORT_CORNERS := slow typical fast
-PORT_VIEWS   := $(foreach corner,$(PORT_CORNERS),$(PORT_FINAL)/gmp_port_$(corner).lib) \
+PORT_VIEWS   := $(foreach corner,$(PORT_CORNERS),$(PORT_FINAL)/gmp_port_$(corner).lib $(PORT_FINAL)/gmp_port_$(corner)_min.lib) \
                 $(PORT_FINAL)/gmp_port_slow_shift.lib
 
 $(PORT_BUILD)/views.stamp: $(PORT_BUILD)/6_final.odb FORCE
-	$(call write_stamp,$(PORT_BUILD)/6_final.odb flow/common/design.tcl flow/common/views.tcl,$(PORT_VT))
+	$(call write_stamp,$(PORT_BUILD)/6_final.odb flow/common/design.tcl flow/common/views.tcl scripts/min_view.py,$(PORT_VT))
 
 $(PORT_FINAL)/gmp_port_%.lib: $(PORT_BUILD)/views.stamp
 	$(PORT_ENV) VIEW_CORNER=$* $(OPENROAD) flow/common/views.tcl > $(PORT_BUILD)/logs/6_views_$*.log 2>&1 \
 	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*.log; exit 1; }
+
+# The view for hold: each clock-to-output arc moved to the earliest arrival,
+# which views.tcl writes beside the model (scripts/min_view.py).
+$(PORT_FINAL)/gmp_port_%_min.lib: $(PORT_FINAL)/gmp_port_%.lib
+	python3 scripts/min_view.py $< $(PORT_FINAL)/gmp_port_$*.min_arrivals $@
 
 # The shift view, at SS alone, gives the top the tclk latency behind the pin.
 $(PORT_FINAL)/gmp_port_%_shift.lib: $(PORT_BUILD)/views.stamp

@@ -39,7 +39,17 @@ and runs the sign-off checks. The views are listed in the following table.
      - Pins, obstructions and supply pins
    * - Timing model
      - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
-     - One per corner
+     - One per corner, each written in a session with that corner alone.
+       Each clock-to-output arc gives the latest arrival of all paths to
+       the output, for setup
+   * - Timing model for hold (partition)
+     - ``gmp_port_slow_min.lib``, ``gmp_port_typical_min.lib``,
+       ``gmp_port_fast_min.lib``
+     - The same model with each clock-to-output arc moved to the earliest
+       arrival (``scripts/min_view.py``), for hold. A timer that takes a
+       min and a max library per corner reads both; one that takes a
+       single library reads the model at SS and the ``_min`` view at TT
+       and FF, as sign-off does
    * - Netlist
      - ``<level>.v``
      - After scan insertion and the final ECO
@@ -217,12 +227,18 @@ The limits that integration must plan around are the following.
   to the partition's internal clock latency, which the top's budget does
   not give yet. Until the two levels' budgets agree, the hand-off views
   must not be used for chip timing.
-* The partition's fast timing model gives each output the late
-  clock-to-output of the partition's own timing, 5% late derate included
-  (226.1 ps on ``wd_data[31]`` at 5 fF, against 196.3 ps on the early
-  path), because the model holds one table per arc. Hold at the fast corner
-  on paths from partition outputs must therefore be judged flat, from the
-  partition's netlist and parasitics.
+* The partition's timing models are written without the partition's
+  derates and port loads, which write_timing_model sets aside (the model
+  came out the same with the derates removed by hand), so the top's 5%
+  derates apply once. Each model holds one table per arc: the
+  clock-to-output arcs give the latest arrival at the output, the ``_min``
+  views the earliest. The ``_min`` views are 7 to 14 ps earlier than the
+  model at FF and 14 to 28 ps at SS (partition run P10). The setup and hold
+  checks at the partition's inputs are written without the derates of the
+  paths behind them, so hold at the partition's inputs reads a few per cent
+  of its internal clock latency better at the top than flat. Both must
+  therefore be judged flat as well, from the partition's netlist and
+  parasitics.
 * The partition has more flops (about 9,500) than its four scan chains of
   2,000 allow, so its chains are about 2,400 long. The tester's shift time
   grows accordingly.

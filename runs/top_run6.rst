@@ -280,6 +280,14 @@ an arc. The top's repair at FF therefore sees these paths up to about 28 ps
 better than flat timing does. In shift, ``u_port7``'s ``tclk`` pin, 22.7 ps
 before its target on the final route, adds to it.
 
+Correction, from run T12: the view holds no derate. write_timing_model sets
+the derates and port loads aside (a view written with the derates removed
+came out the same), and gives each clock-to-output arc the latest arrival
+of all paths to the output: on ``wd_data[31]`` at FF without derates and
+port load, 208.5 ps latest against 200.1 ps earliest. The top's own derate
+of 0.95 then applies to the latest arrival. T12 adds views for hold that
+hold the earliest arrival.
+
 .. list-table::
    :header-rows: 1
 

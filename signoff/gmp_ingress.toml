@@ -34,12 +34,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 name  = "fakeregfile_32x46"
 model = ["tb/models/fakeregfile_32x46.sv"]
 
-# The line-port partition, hardened once and placed eight times.
+# The line-port partition, hardened once and placed eight times. Sign-off
+# reads one view a corner, and a view holds one clock-to-output table an arc:
+# SS reads the model, whose arcs give the latest arrival (setup binds there),
+# TT and FF the _min views, which give the earliest (hold binds there; setup
+# at TT and FF passed T11c by 152 and 232 ps, more than the 7 to 19 ps by
+# which the _min views are earlier). Flat timing judges both sides at SS.
 [[macro]]
 name = "gmp_port"
 lef  = "build/gmp_port/final/gmp_port.lef"
 gds  = "build/gmp_port/final/gmp_port.gds"
-lib  = { slow = "build/gmp_port/final/gmp_port_slow.lib", typical = "build/gmp_port/final/gmp_port_typical.lib", fast = "build/gmp_port/final/gmp_port_fast.lib" }
+lib  = { slow = "build/gmp_port/final/gmp_port_slow.lib", typical = "build/gmp_port/final/gmp_port_typical_min.lib", fast = "build/gmp_port/final/gmp_port_fast_min.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -69,10 +69,12 @@ set kit_corners {slow SS typical TT fast FF}
 
 suppress_message STA 1212
 suppress_message STA 1111
+# An entry of macro_liberty may carry -min or -max before its file: a view
+# for hold or for setup alone.
 define_corners {*}$corners
 foreach corner $corners {
   foreach file [corner_liberty [dict get $kit_corners $corner]] {
-    read_liberty -corner $corner $file
+    read_liberty -corner $corner {*}$file
   }
 }
 

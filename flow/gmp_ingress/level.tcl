@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # The memories have one typical view, which every corner reads. The partition
-# has one Liberty view per corner, each written in a session of its own.
+# has two Liberty views per corner, written in a session of their own: the
+# model, whose clock-to-output arcs hold the latest arrival, for setup, and
+# the _min view, which holds the earliest, for hold.
 set memory_names {fakeram_256x64 fakeregfile_32x46}
 set view_dir     $::env(PARTITION_VIEWS)
 
@@ -17,7 +19,8 @@ foreach {kit_corner view_corner} {SS slow TT typical FF fast} {
   foreach name $memory_names {
     lappend files $platform/lib/NLDM/$name.lib
   }
-  lappend files $view_dir/gmp_port_$view_corner.lib
+  lappend files [list -max $view_dir/gmp_port_$view_corner.lib]
+  lappend files [list -min $view_dir/gmp_port_${view_corner}_min.lib]
   dict set macro_liberty $kit_corner $files
 }
 
