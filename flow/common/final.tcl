@@ -3,7 +3,8 @@
 # ==============================================================================
 
 source $::env(COMMON_DIR)/design.tcl
-open_stage 5_4_eco_shift
+# A level may add a stage after the shift ECO and name it in INPUT_STAGE.
+open_stage [expr {[info exists ::env(INPUT_STAGE)] ? $::env(INPUT_STAGE) : "5_4_eco_shift"}]
 
 # The padding holds up to the route only (see begin_routed_change), and the
 # ECO's cells may stand next to their neighbours.

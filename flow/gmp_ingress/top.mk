@@ -96,7 +96,9 @@ $(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,,DRT_END_ITER=
 $(eval $(call top_stage,5_3_eco_electrical,flow/gmp_ingress/eco_electrical.tcl,5_3_eco.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_4_shift_pass,flow/common/shift_hold.tcl,5_3_eco_electrical.odb,,$(TOP_SHIFT_AFTER_ECO)))
 $(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift_pass.odb,,FLOW_MODE=shift))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_4_eco_shift.odb,))
+$(eval $(call top_stage,5_5_eco_setup,flow/gmp_ingress/eco_setup.tcl,5_4_eco_shift.odb,,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_setup))
+$(eval $(call top_stage,5_6_eco_setup,flow/gmp_ingress/eco_setup.tcl,5_5_eco_setup.odb,,INPUT_STAGE=5_5_eco_setup OUTPUT_STAGE=5_6_eco_setup))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_6_eco_setup.odb,,INPUT_STAGE=5_6_eco_setup))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -172,7 +174,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_4_eco_shift.odb
+top-eco:       $(TOP_BUILD)/5_6_eco_setup.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
