@@ -11,6 +11,39 @@ load_parasitics 5_3_eco
 # 112 ps there (run T11b).
 set kept_slack 130
 
+# The timer's pin of a database terminal.
+proc iterm_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The timer's pins that drive a net: cell outputs and the block's inputs.
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [iterm_pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [sta::find_pin [$bterm getName]]
+    }
+  }
+  return [lsearch -all -inline -not -regexp $drivers {^(NULL)?$}]
+}
+
+# A net is near a setup miss when one of its drivers has less than
+# kept_slack of setup slack.
+proc near_setup_miss {net} {
+  foreach pin [net_drivers $net] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $::kept_slack} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sign-off of run T10 found 37 pins over the 320 ps slew limit at SS. Five are
 # the clock muxes' select and test-clock inputs (up to 0.90 ns), whose gates
 # stand by the north pins 255 um away and which repair leaves alone while
@@ -143,7 +176,7 @@ if {$routed_clean} {
       if {[$iterm isOutputSignal] || !([string match SDFH* $master] || [string match ICG* $master])} {
         continue
       }
-      set clock_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set clock_pin [iterm_pin $iterm]
       if {[dict exists $port_registers [get_full_name [$clock_pin instance]]]} {
         continue
       }
@@ -173,20 +206,20 @@ if {$routed_clean} {
       continue
     }
     set scan_pins {}
-    set driver    ""
+    set loads     0
     foreach iterm [$net getITerms] {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[$iterm isOutputSignal]} {
-        set driver $pin
-      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend scan_pins $pin
+        continue
+      }
+      incr loads
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend scan_pins [iterm_pin $iterm]
       }
     }
-    if {$driver eq "" || ![llength $scan_pins] || [llength $scan_pins] == [llength [$net getITerms]] - 1} {
+    if {![llength $scan_pins] || [llength $scan_pins] == $loads} {
       continue
     }
-    set slack [get_property $driver slack_max]
-    if {[string is double -strict $slack] && $slack < $kept_slack} {
+    if {[near_setup_miss $net]} {
       incr scan_branches
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [$net getName]] -load_pins $scan_pins \
         -buffer_name scan_branch_$scan_branches -net_name scan_branch_$scan_branches
@@ -207,29 +240,8 @@ if {$routed_clean} {
 # is kept when its driver's setup slack is under kept_slack.
 set setup_nets [dict create]
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      lappend drivers [sta::find_pin [$bterm getName]]
-    }
-  }
-  foreach pin $drivers {
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $kept_slack} {
-      dict set setup_nets [get_full_name [sta::find_net [$net getName]]] 1
-      break
-    }
+  if {![$net isSpecial] && [near_setup_miss $net]} {
+    dict set setup_nets [get_full_name [sta::find_net [$net getName]]] 1
   }
 }
 set file [open $build_dir/5_3_eco_electrical.setup_nets w]
