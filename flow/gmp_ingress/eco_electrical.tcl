@@ -244,6 +244,23 @@ foreach net [[ord::get_db_block] getNets] {
     dict set setup_nets [get_full_name [sta::find_net [$net getName]]] 1
   }
 }
+# The memory clock buffers that cts.tcl adds carry their output net's name.
+# The SPEF reader cannot resolve their pins (STA-1652 on each memory clock
+# net), so those nets went without parasitics in the timing of every stage
+# that reads an extraction of this level, this one included. They take the
+# suffix that final.tcl gives such instances, before this stage's database
+# and extraction are written, so that the shift passes and the setup ECO
+# read the memory clock nets' parasitics.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+puts "eco_electrical: $renamed instances named like a net take the suffix _cell"
+
 set file [open $build_dir/5_3_eco_electrical.setup_nets w]
 puts $file [join [dict keys $setup_nets] \n]
 close $file

@@ -11,8 +11,9 @@
 # stopped on the router's guides, RSZ-0074, run P6), reroutes the changed
 # nets and reads the new extraction. Rerouting moves other paths by a few
 # ps, so the stage runs twice (INPUT_STAGE, OUTPUT_STAGE). On the database of
-# run T11c one round took setup at SS from -16.2 to -5.4 ps after extraction
-# (two cells sized, eleven pin swaps), the new worst on other endpoints.
+# run T11c the first round took setup at SS from -16.2 to -5.4 ps after
+# extraction (two cells sized, eleven pin swaps), the worst then on
+# u_cell_out's output register, and the second to -1.4 ps (ten pin swaps).
 
 source $::env(COMMON_DIR)/design.tcl
 set input  $::env(INPUT_STAGE)
@@ -24,7 +25,11 @@ set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
 puts [format "eco_setup: extracted setup slack %.1f ps, hold slack %.1f ps in func" $setup_slack $hold_slack]
 
-set setup_margin 10
+# On T11c each round's own timing read +10 ps at a margin of 10, and the
+# new extraction 12 to 15 ps less (-5.4, then -1.4 ps), partly because the
+# memory clock nets were then read without parasitics (see eco_electrical);
+# the margin is 15.
+set setup_margin 15
 if {$setup_slack < $setup_margin} {
   begin_routed_change
   # Hold buffers keep their size: the HB cells are barred outside hold
