@@ -117,7 +117,7 @@ $(eval $(call port_stage,4_2_cts_repair,cts_repair,4_1_cts.odb))
 $(eval $(call port_stage,4_3_cts_shift,shift_hold,4_2_cts_repair.odb,flow/gmp_port/shift_balance.tcl,$(SHIFT_AFTER_CTS)))
 $(eval $(call port_stage,5_1_grt,grt,4_3_cts_shift.odb))
 $(eval $(call port_stage,5_2_route,drt,5_1_grt.odb,,DRT_END_ITER=$(DRT_END_ITER)))
-$(eval $(call port_stage,5_3_eco,eco,5_2_route.odb,,DRT_END_ITER=$(DRT_END_ITER)))
+$(eval $(call port_stage,5_3_eco,eco,5_2_route.odb,flow/common/reroute.tcl,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call port_stage,5_4_eco_shift,shift_hold,5_3_eco.odb,,$(SHIFT_AFTER_ECO)))
 $(eval $(call port_stage,6_final,final,5_4_eco_shift.odb))
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(COMMON_DIR)/design.tcl
+source $::env(COMMON_DIR)/reroute.tcl
 open_stage 5_2_route
 load_parasitics 5_2_route
 
@@ -34,7 +35,7 @@ if {$routed_clean && ($setup_slack < 0 || $hold_slack < 0 || $slew_violations > 
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   repair_hold [expr {$max_utilization + 5}]
   legalize_routed_change
-  end_routed_change 5_3_eco
+  end_routed_change_checked 5_3_eco
 }
 
 # ------------------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(COMMON_DIR)/design.tcl
+source $::env(COMMON_DIR)/reroute.tcl
 open_stage 5_3_eco
 load_parasitics 5_3_eco
 
@@ -228,7 +229,7 @@ if {$routed_clean} {
   puts "eco_electrical: $scan_branches scan inputs on nets near a setup miss buffered apart"
 
   legalize_routed_change
-  end_routed_change 5_3_eco_electrical
+  end_routed_change_checked 5_3_eco_electrical
 }
 
 # Nets near a setup miss, for the shift pass. Every path through a net

@@ -16,6 +16,7 @@
 # u_cell_out's output register, and the second to -1.4 ps (ten pin swaps).
 
 source $::env(COMMON_DIR)/design.tcl
+source $::env(COMMON_DIR)/reroute.tcl
 set input  $::env(INPUT_STAGE)
 set output $::env(OUTPUT_STAGE)
 open_stage $input
@@ -49,7 +50,7 @@ if {$setup_slack < $setup_margin} {
     repair_hold [expr {$max_utilization + 5}]
   }
   legalize_routed_change
-  end_routed_change $output
+  end_routed_change_checked $output
 } else {
   puts "eco_setup: no setup miss within $setup_margin ps, no change"
 }

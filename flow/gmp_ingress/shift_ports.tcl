@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(COMMON_DIR)/design.tcl
+source $::env(COMMON_DIR)/reroute.tcl
 open_stage 5_4_shift_pass
 load_parasitics 5_4_shift_pass
 
@@ -46,7 +47,7 @@ if {[llength $nets] > 0} {
       -buffer_name shift_port_$count -net_name shift_port_$count
   }
   legalize_routed_change
-  end_routed_change 5_4_eco_shift
+  end_routed_change_checked 5_4_eco_shift
 }
 puts "shift_ports: [llength $nets] output ports buffered"
 
