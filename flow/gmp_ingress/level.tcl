@@ -4,8 +4,13 @@
 
 # The memories have one typical view, which every corner reads. The partition
 # has two Liberty views per corner, written in a session of their own: the
-# model, whose clock-to-output arcs hold the latest arrival, for setup, and
-# the _min view, which holds the earliest, for hold.
+# model, whose clock-to-output arcs hold the latest arrival, and the _min
+# view, which holds the earliest. The flow reads the model alone. Run T12
+# read the _min view for min analysis as well (read_liberty -min); its
+# placement and tree then differed from T11c's, its routed database had 347
+# slew violations, and the first ECO's 218 buffers left 155 route violations
+# by the memories' edges that a second route did not clear. Sign-off reads
+# the _min views at TT and FF.
 set memory_names {fakeram_256x64 fakeregfile_32x46}
 set view_dir     $::env(PARTITION_VIEWS)
 
@@ -19,8 +24,7 @@ foreach {kit_corner view_corner} {SS slow TT typical FF fast} {
   foreach name $memory_names {
     lappend files $platform/lib/NLDM/$name.lib
   }
-  lappend files [list -max $view_dir/gmp_port_$view_corner.lib]
-  lappend files [list -min $view_dir/gmp_port_${view_corner}_min.lib]
+  lappend files $view_dir/gmp_port_$view_corner.lib
   dict set macro_liberty $kit_corner $files
 }
 

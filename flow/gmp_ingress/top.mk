@@ -15,7 +15,7 @@ TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # abstract of an earlier partition database written into another folder.
 PARTITION_VIEWS ?= $(BUILD)/gmp_port/final
 TOP_VIEWS       := $(PARTITION_VIEWS)/gmp_port.lef \
-                   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/gmp_port_$(corner).lib $(PARTITION_VIEWS)/gmp_port_$(corner)_min.lib) \
+                   $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/gmp_port_$(corner).lib) \
                    $(PARTITION_VIEWS)/gmp_port_slow_shift.lib
 
 # One free site on each cell's right, as in the partition.
