@@ -233,7 +233,10 @@ The limits that integration must plan around are the following.
   derates apply once. Each model holds one table per arc: the
   clock-to-output arcs give the latest arrival at the output, the ``_min``
   views the earliest. The ``_min`` views are 7 to 14 ps earlier than the
-  model at FF and 14 to 28 ps at SS (partition run P10). The setup and hold
+  model at FF and 14 to 28 ps at SS (partition run P10), but on the one
+  output compared (``wd_data[31]``) they are still about 6 ps late for
+  hold at FF against an earliest arrival taken without derates and port
+  load; the cause has not been found. The setup and hold
   checks at the partition's inputs are written without the derates of the
   paths behind them, so hold at the partition's inputs reads a few per cent
   of its internal clock latency better at the top than flat. Both must

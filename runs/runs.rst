@@ -371,6 +371,26 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,212 with partitions
      - ``top_run6.rst``, sections 5 to 8; SIGNOFF OPEN
+   * - T12
+     - gmp_ingress
+     - from the floorplan, the partition's ``_min`` views in the flow's min analysis, setup ECO stages (f767b30, 42e239a)
+     - -3.9 (flow, global route)
+     - -
+     - +4.6 (flow, global route, FF)
+     - 0 (global route)
+     - 155 after the first ECO, stage stopped
+     - -
+     - ``top_run7.rst``, section 2
+   * - T12b
+     - gmp_ingress
+     - from the floorplan, the model alone in the flow, memory clock buffers renamed, two setup ECO rounds (3fd3bda), GDS
+     - -1.4 (sign-off)
+     - -2.5 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault), all else met; +2.1 (flow, FF); shift +0.7
+     - 0
+     - 0
+     - 125,212 with partitions
+     - ``top_run7.rst``, sections 3 to 5; SIGNOFF FAIL: 27 passed, failed levels, open slack (setup -1.4 ps at SS on 2 endpoints; the line-port hold tool row)
    * - B1
      - gmp_ingress
      - RTL bench

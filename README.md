@@ -11,21 +11,25 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T11c): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t11c.png)
+![Top after routing and its ECOs (run T12b): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t12b.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T11c and P10, the runs of record of this
-revision, built from the RTL of acdce6c with the flow of 3ccdc8d (top) and 8537da6
-(partition). Their records are `runs/top_run6.rst` and `runs/port_run5.rst`; every run is
-listed in `runs/runs.rst`.
+The pictures are the final databases of runs T12b and P10, the runs of record of this
+revision, built from the RTL of acdce6c with the flow of 3fd3bda (top) and 8537da6
+(partition). Their records are `runs/top_run7.rst` and `runs/port_run5.rst`; every run is
+listed in `runs/runs.rst`. Figures below that name T11c come from the previous run of
+record (`runs/top_run6.rst`), whose stages up to the first ECO T12b repeated exactly.
 
 ## Status
 
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
 `SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
-1.6d. The top is **not signed off**: its sign-off on run T11c ended `SIGNOFF OPEN
-gmp_ingress: 28 passed; open: slack`, on the two items below. The RTL is **frozen** at
+1.6d. The top is **not signed off**: its sign-off on run T12b ended
+`SIGNOFF FAIL gmp_ingress (not signed off): 27 passed; failed: levels; open: slack`: slack is open on the two items below (setup at SS -1.4 ps on two
+endpoints, and the line-port hold that is a fault of the command), and levels failed, most
+likely because the partition's GDS had been written again after its own sign-off (see the open
+table). The RTL is **frozen** at
 acdce6c (section 4.9 of the plan gives the outline derived from it). Both levels are routed
 clean and reach GDS from `make`.
 
@@ -36,6 +40,10 @@ What holds, with the run that showed it:
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
   mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
+- Top run T12b (flow of 3fd3bda on P10's views): sign-off passed 27 checks; slack failed
+  only on the two items below, and levels failed (see the open table); hold in func at TT and FF passed on every
+  endpoint but the line ports while reading the partition's `_min` views, which give each
+  output its earliest clock-to-output (`scripts/min_view.py`).
 - Top run T11c (flow of 3ccdc8d on P10's views): `signoff run signoff/gmp_ingress.toml --record`
   passed 28 checks, among them drc (on 312 of 1,560 windows, as the command draws them), lvs,
   routing, macros, grid, ir, equiv, power (304.8 mW), corners, parasitics, electrical, clocks
@@ -47,7 +55,8 @@ What holds, with the run that showed it:
   T11c, against 100 ps (T10b: 167.1 ps), since the partitions' tclk feeds use SLVT
   repeaters every 100 um.
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c) and through the four chains of P10 alone, each exactly its length.
+  (T11c, and again T12b: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
 - CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 6ec91fa
@@ -57,12 +66,13 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top setup at SS | -16.2 ps, u_port1's outputs into u_slice1 (7 endpoints, sign-off and the flow, T11c) | the ECO read +22.3 ps before its rerouted nets were extracted; on the final route one NAND2 after the output's buffer tree takes 124 ps. No ECO has been made for it |
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.0 / +47.5 / +26.7 ps at SS / TT / FF, setup +149.7 ps at SS (T11c with P10) |
+| Top setup at SS | -1.4 ps, u_slice5.cell_full into u_cell_out.cell_data[449] (2 endpoints, sign-off, T12b); T11c: -16.2 ps on 7 | the setup ECO on the extracted database (`eco_setup.tcl`, two rounds) took the flow's extracted figure from -16.2 to -4.8 and -1.4 ps; each round's new extraction reads 12 to 16 ps below its own timing, since the router reroutes the swapped pins' nets |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T12b as T11c) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b and T12b with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.0 / +47.5 / +26.7 ps at SS / TT / FF, setup +149.7 ps at SS (T11c with P10) |
+| Top sign-off, levels | failed (T12b) | the check needs the partition's own sign-off to pass on the same GDS; the partition's GDS was written again after P10's sign-off when it was rebuilt. Likely cause, not confirmed, since the report was lost with the build folder |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 706.2 to 971.0 ps at SS (264.8 ps spread) against 595 and 100 ps; pclk spread 197.4 ps (flat, T11c with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing | setup in func -14.5 at SS (6 endpoints); hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF | see `runs/top_run6.rst`, section 8. The misses run from the partitions' FIFO word registers into the slices; the partition's fast view gives the late clock-to-output with the partition's 5% late derate (226.1 against 196.3 ps early on one output), which hides up to about 28 ps of hold from the top's repair |
+| Flat timing | setup in func -14.5 at SS (6 endpoints); hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF | see `runs/top_run6.rst`, section 8 (T12b was not timed flat). The misses run from the partitions' FIFO word registers into the slices; the partition's model gives each output the latest arrival of all paths to it, which the top's flow still reads; sign-off reads the `_min` views at TT and FF, and a flow run with them (T12) stopped in its first ECO on 155 route violations |
 | Top utilization | 59.76 % east of the partitions against 52 % | the tree, repair and 7,437 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
@@ -88,14 +98,14 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | -16.2 (sign-off and the flow's timing of the final database) | T11c, 3ccdc8d |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault); +17.8 / +18.4 / +2.1 (`hold_report.tcl`) | T11c |
-| Hold, top, shift | 0 or more | met (sign-off); +17.8 / +9.6 / +0.7 (`hold_report.tcl`) | T11c |
-| Hold buffers, top | under 10 % of cell area | 7.50 % | T11c, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 18.0 % of cells | T11c final netlist |
-| Utilization, top (east of partitions) | 52 % | 59.76 % | T11c, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T11c |
-| Longest scan chain, top | at most 2,000 | 1,950 | T11c, `scan_report.py` |
+| Setup at SS, top, func | 0 or more | -1.4 (sign-off, 2 endpoints) | T12b, 3fd3bda |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met; +17.9 / +18.4 / +2.1 (`hold_report.tcl`) | T12b |
+| Hold, top, shift | 0 or more | met (sign-off); +17.9 / +9.6 / +0.7 (`hold_report.tcl`) | T12b |
+| Hold buffers, top | under 10 % of cell area | 7.50 % | T12b, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 18.0 % of cells | T12b final netlist |
+| Utilization, top (east of partitions) | 52 % | 59.76 % | T12b, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T12b |
+| Longest scan chain, top | at most 2,000 | 1,950 | T12b, `scan_report.py` |
 | cclk through the hierarchy, SS | 595 ps, 100 ps skew | 706.2 to 971.0 ps (264.8 ps spread) | T11c with P10, flat timing |
 | lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T11c with P10, flat timing |
 | tclk across the ten trees in shift | 100 ps | 58.0 ps at SS, 59.0 at TT, 85.1 at FF | T11c with P10, flat timing |
