@@ -236,7 +236,8 @@ The limits that integration must plan around are the following.
   model at FF and 14 to 28 ps at SS (partition run P10), but on the one
   output compared (``wd_data[31]``) they are still about 6 ps late for
   hold at FF against an earliest arrival taken without derates and port
-  load; the cause has not been found. The setup and hold
+  load, because ``views.tcl`` reads them after timing has run once and the
+  new port load does not reach them (to be mended). The setup and hold
   checks at the partition's inputs are written without the derates of the
   paths behind them, so hold at the partition's inputs reads a few per cent
   of its internal clock latency better at the top than flat. Both must

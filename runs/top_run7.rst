@@ -232,9 +232,13 @@ not found. The partition's views for hold were read on one output
 only, and that reading shows a fault in them: on ``wd_data[31]`` at FF the
 earliest arrival in a probe without derates and port load was 200.1 ps
 (fall), but ``views.tcl`` wrote 206.7 ps, close to the arrival with the
-SDC's 5 fF port load. A later test in sta on one flop and one buffer saw
-``get_property``'s arrival follow both ``set_load 0`` and
-``unset_timing_derate``, so the cause of the 6.6 ps has not been found. The ``_min`` table there moved by 8.3 ps where it should have moved
+SDC's 5 fF port load. A probe on the rebuilt P10 at FF found the cause: in
+openroad, once arrivals have been computed (``views.tcl`` runs
+``report_checks`` and ``write_timing_model`` first), ``get_property``
+after ``set_load 0`` returns the arrival with the old load (206.7 ps, the
+output buffer still driving 5.4 fF), while in a session that reads nothing
+before ``set_load 0`` it returns 200.1 ps. The fix, writing the earliest
+arrivals before any timing or in a session of their own, has not been made. The ``_min`` table there moved by 8.3 ps where it should have moved
 by about 14.8, so the ``_min`` views are still some 6 ps late for hold at
 FF (later at SS), though 7 to 14 ps earlier than the model. At the top,
 u_port5's ``wd_data[31]`` read 202.3 ps at FF with the top's derate from

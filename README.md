@@ -25,7 +25,10 @@ record (`runs/top_run6.rst`), whose stages up to the first ECO T12b repeated exa
 
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
 `SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
-1.6d. The top is **not signed off**: its sign-off on run T12b ended
+1.6d. After the build folder was lost, `make port THREADS=8` rebuilt P10 from the committed
+files of 918c4a7 with the same stage figures, and `signoff run signoff/gmp_port.toml -j 12`
+on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps); the top's
+sign-off has not run again on this GDS, and the top has not been rebuilt since. The top is **not signed off**: its sign-off on run T12b ended
 `SIGNOFF FAIL gmp_ingress (not signed off): 27 passed; failed: levels; open: slack`: slack is open on the two items below (setup at SS -1.4 ps on two
 endpoints, and the line-port hold that is a fault of the command), and levels failed, most
 likely because the partition's GDS had been written again after its own sign-off (see the open
