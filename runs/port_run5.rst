@@ -176,3 +176,21 @@ shift view gives 562 to 635 ps behind the ``tclk`` pin.
 The ``cclk`` and ``pclk`` multiplexers were not placed beside their pins,
 which would have kept most of the 120 ps. The flat timing of the block with
 P10 is recorded with the top's run.
+
+6 Rebuild P10r
+==============
+
+The build folder was lost between sessions. ``make port THREADS=8`` on the
+flow of 3fd3bda (the RTL of acdce6c) rebuilt the partition from synthesis to
+GDS: 38,779 cells and 9,593 flops after synthesis, and each stage's own
+figures equal to P10's (``5_3_eco`` +18.2, +13.8 and +1.5 ps; ``5_4_eco_shift``
++13.8 and +3.1 ps of hold at SS and FF; route converged in 609 s). The
+databases were not compared byte for byte with P10's, which were lost.
+``signoff run signoff/gmp_port.toml -j 12`` (signoff 1.6d, without
+``--record``) ended::
+
+    SIGNOFF PASS gmp_port: 27 passed; not applicable: frozen, macros,
+        antenna, rebuilt, levels, goals, faults
+
+with setup slack +18.2 ps, hold slack +3.6 ps, 7,373.9 um2 of cells and
+16.80 mW. The top was not rebuilt on this partition in that session.

@@ -281,6 +281,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 7,374
      - ``port_run5.rst``; SIGNOFF PASS
+   * - P10r
+     - gmp_port
+     - P10 rebuilt from synthesis to GDS after the build folder was lost (flow of 3fd3bda)
+     - +18.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, every mode); shift +3.1
+     - 0
+     - 0
+     - 7,374
+     - ``port_run5.rst``, section 6; SIGNOFF PASS (27 passed)
    * - T7
      - gmp_ingress
      - 5_1_grt on P4's views, ended during repair

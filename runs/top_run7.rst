@@ -216,30 +216,31 @@ which reads the partition's model):
      - 1,946 to 1,950 flops, 11,696 in all
      - at most 2,000
 
-The scan shift simulation (``scripts/scan_shift_sim.py``) on the final netlists of
-T12b and P10 passed: all 38 chains shifted a pattern through exactly their
-length, the longest 2,399 flops in 2,462 shift cycles.
+The scan shift simulation (``scripts/scan_shift_sim.py``) on the final
+netlists of T12b and P10 passed: all 38 chains shifted a pattern through
+exactly their length, the longest 2,399 flops in 2,462 shift cycles.
 
 6 Not run or not checked
 ========================
 
-T12b was not timed flat: ``flat_timing.tcl`` needs about 36 GB, and it
-could not run beside the sign-off within this session. Its stages up to the
-first ECO repeated T11c's figures, so T11c's flat figures
-(``top_run6.rst``, section 8) describe the same placement and tree, but not
-the changes of the later stages. The cause of T12's longer routed nets was
-not found. The partition's views for hold were read on one output
-only, and that reading shows a fault in them: on ``wd_data[31]`` at FF the
-earliest arrival in a probe without derates and port load was 200.1 ps
-(fall), but ``views.tcl`` wrote 206.7 ps, close to the arrival with the
-SDC's 5 fF port load. A probe on the rebuilt P10 at FF found the cause: in
-openroad, once arrivals have been computed (``views.tcl`` runs
-``report_checks`` and ``write_timing_model`` first), ``get_property``
-after ``set_load 0`` returns the arrival with the old load (206.7 ps, the
-output buffer still driving 5.4 fF), while in a session that reads nothing
-before ``set_load 0`` it returns 200.1 ps. The fix, writing the earliest
-arrivals before any timing or in a session of their own, has not been made. The ``_min`` table there moved by 8.3 ps where it should have moved
-by about 14.8, so the ``_min`` views are still some 6 ps late for hold at
-FF (later at SS), though 7 to 14 ps earlier than the model. At the top,
-u_port5's ``wd_data[31]`` read 202.3 ps at FF with the top's derate from
-the ``_min`` view against 210.3 ps from the model (T11c's database).
+T12b was not timed flat: ``flat_timing.tcl`` needs about 36 GB, and it could
+not run beside the sign-off within this session. Its stages up to the first
+ECO repeated T11c's figures, so T11c's flat figures (``top_run6.rst``,
+section 8) describe the same placement and tree, but not the changes of the
+later stages. The cause of T12's longer routed nets was not found. The
+partition's views for hold were read on one output only, and that reading
+shows a fault in them: on ``wd_data[31]`` at FF the earliest arrival in a
+probe without derates and port load was 200.1 ps (fall), but ``views.tcl``
+wrote 206.7 ps, close to the arrival with the SDC's 5 fF port load. A probe
+on the rebuilt P10 at FF found the cause: in openroad, once arrivals have
+been computed (``views.tcl`` runs ``report_checks`` and
+``write_timing_model`` first), ``get_property`` after ``set_load 0`` returns
+the arrival with the old load (206.7 ps, the output buffer still driving 5.4
+fF), while in a session that reads nothing before ``set_load 0`` it returns
+200.1 ps. The ``_min`` table there moved by 8.3 ps where it should have
+moved by about 14.8, so the ``_min`` views are still some 6 ps late for hold
+at FF (later at SS), though 7 to 14 ps earlier than the model. At the top,
+u_port5's ``wd_data[31]`` read 202.3 ps at FF with the top's derate from the
+``_min`` view against 210.3 ps from the model (T11c's database). The fix,
+writing the earliest arrivals before any timing or in a session of their
+own, has not been made.

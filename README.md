@@ -26,13 +26,15 @@ record (`runs/top_run6.rst`), whose stages up to the first ECO T12b repeated exa
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
 `SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
 1.6d. After the build folder was lost, `make port THREADS=8` rebuilt P10 from the committed
-files of 918c4a7 with the same stage figures, and `signoff run signoff/gmp_port.toml -j 12`
-on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps); the top's
-sign-off has not run again on this GDS, and the top has not been rebuilt since. The top is **not signed off**: its sign-off on run T12b ended
-`SIGNOFF FAIL gmp_ingress (not signed off): 27 passed; failed: levels; open: slack`: slack is open on the two items below (setup at SS -1.4 ps on two
-endpoints, and the line-port hold that is a fault of the command), and levels failed, most
-likely because the partition's GDS had been written again after its own sign-off (see the open
-table). The RTL is **frozen** at
+flow of 3fd3bda with the same stage figures (run P10r), and `signoff run
+signoff/gmp_port.toml -j 12` on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps,
+hold +3.6 ps); the top has not been rebuilt or signed off on this GDS since.
+
+The top is **not signed off**: its sign-off on run T12b ended `SIGNOFF FAIL gmp_ingress (not
+signed off): 27 passed; failed: levels; open: slack`. Slack is open on the two items below
+(setup at SS -1.4 ps on two endpoints, and the line-port hold that is a fault of the command),
+and levels failed, most likely because the partition's GDS had been written again after its
+own sign-off (see the open table). The RTL is **frozen** at
 acdce6c (section 4.9 of the plan gives the outline derived from it). Both levels are routed
 clean and reach GDS from `make`.
 
@@ -44,9 +46,9 @@ What holds, with the run that showed it:
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
   mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
 - Top run T12b (flow of 3fd3bda on P10's views): sign-off passed 27 checks; slack failed
-  only on the two items below, and levels failed (see the open table); hold in func at TT and FF passed on every
-  endpoint but the line ports while reading the partition's `_min` views, which give each
-  output its earliest clock-to-output (`scripts/min_view.py`).
+  only on the two items below, and levels failed (see the open table); hold in func at TT
+  and FF passed on every endpoint but the line ports while reading the partition's `_min`
+  views, which give each output its earliest clock-to-output (`scripts/min_view.py`).
 - Top run T11c (flow of 3ccdc8d on P10's views): `signoff run signoff/gmp_ingress.toml --record`
   passed 28 checks, among them drc (on 312 of 1,560 windows, as the command draws them), lvs,
   routing, macros, grid, ir, equiv, power (304.8 mW), corners, parasitics, electrical, clocks
