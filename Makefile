@@ -137,8 +137,11 @@ $(PORT_FINAL)/gmp_port_%.lib: $(PORT_BUILD)/views.stamp
 	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*.log; exit 1; }
 
 # The view for hold: each clock-to-output arc moved to the earliest arrival,
-# which views.tcl writes beside the model (scripts/min_view.py).
+# which views.tcl writes in a session of its own (VIEW_MIN=1), then
+# scripts/min_view.py.
 $(PORT_FINAL)/gmp_port_%_min.lib: $(PORT_FINAL)/gmp_port_%.lib
+	$(PORT_ENV) VIEW_CORNER=$* VIEW_MIN=1 $(OPENROAD) flow/common/views.tcl > $(PORT_BUILD)/logs/6_views_$*_min.log 2>&1 \
+	  || { tail -20 $(PORT_BUILD)/logs/6_views_$*_min.log; exit 1; }
 	python3 scripts/min_view.py $< $(PORT_FINAL)/gmp_port_$*.min_arrivals $@
 
 # The shift view, at SS alone, gives the top the tclk latency behind the pin.

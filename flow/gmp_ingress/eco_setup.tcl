@@ -10,10 +10,13 @@
 # swaps, larger cells and pin swaps only: buffering on the routed database
 # stopped on the router's guides, RSZ-0074, run P6), reroutes the changed
 # nets and reads the new extraction. Rerouting moves other paths by a few
-# ps, so the stage runs twice (INPUT_STAGE, OUTPUT_STAGE). On the database of
-# run T11c the first round took setup at SS from -16.2 to -5.4 ps after
-# extraction (two cells sized, eleven pin swaps), the worst then on
-# u_cell_out's output register, and the second to -1.4 ps (ten pin swaps).
+# ps, so the stage runs three times (INPUT_STAGE, OUTPUT_STAGE). On the
+# database of run T11c the first round took setup at SS from -16.2 to
+# -5.4 ps after extraction (two cells sized, eleven pin swaps), the worst
+# then on u_cell_out's output register, and the second to -1.4 ps (ten pin
+# swaps); in run T12b the second round left -1.4 ps on two endpoints into
+# u_cell_out.cell_data, hence the third round (5_7_eco_setup). A round with
+# no miss within its margin changes nothing and writes the database again.
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl

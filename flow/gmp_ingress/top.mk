@@ -98,7 +98,8 @@ $(eval $(call top_stage,5_4_shift_pass,flow/common/shift_hold.tcl,5_3_eco_electr
 $(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift_pass.odb,flow/common/reroute.tcl,FLOW_MODE=shift))
 $(eval $(call top_stage,5_5_eco_setup,flow/gmp_ingress/eco_setup.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_setup))
 $(eval $(call top_stage,5_6_eco_setup,flow/gmp_ingress/eco_setup.tcl,5_5_eco_setup.odb,flow/common/reroute.tcl,INPUT_STAGE=5_5_eco_setup OUTPUT_STAGE=5_6_eco_setup))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_6_eco_setup.odb,,INPUT_STAGE=5_6_eco_setup))
+$(eval $(call top_stage,5_7_eco_setup,flow/gmp_ingress/eco_setup.tcl,5_6_eco_setup.odb,flow/common/reroute.tcl,INPUT_STAGE=5_6_eco_setup OUTPUT_STAGE=5_7_eco_setup))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_7_eco_setup.odb,,INPUT_STAGE=5_7_eco_setup))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -174,7 +175,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_6_eco_setup.odb
+top-eco:       $(TOP_BUILD)/5_7_eco_setup.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
