@@ -194,3 +194,44 @@ databases were not compared byte for byte with P10's, which were lost.
 
 with setup slack +18.2 ps, hold slack +3.6 ps, 7,373.9 um2 of cells and
 16.80 mW. The top was not rebuilt on this partition in that session.
+
+7 Rebuild P11
+=============
+
+The build folder was lost once more. ``make port THREADS=8`` on the flow of
+0b264a8 (RTL of acdce6c) rebuilt the partition from synthesis to GDS in 30
+minutes, with each stage's own figures equal to P10's (``5_3_eco`` +18.2,
++13.8 and +1.5 ps; ``5_4_eco_shift`` +13.8 and +3.1 ps of hold at SS and
+FF; route converged in 490 s). The one change is in the views: the earliest
+arrivals behind the ``_min`` views are now read in a session of their own
+(``VIEW_MIN=1``), since in the session that had just run ``report_checks``
+and ``write_timing_model`` they came back stale after ``unset_timing_derate``
+and ``set_load 0``. ``u_port0``'s ``wd_data[31]`` at FF now reads 200.1 ps
+(fall), the figure of a fresh session, where the views of P10 held 206.7.
+``scripts/min_view.py`` moved the 282 clock-to-output tables of each view by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - P10 (stale arrivals)
+     - P11
+   * - SS
+     - 13.7 to 28.1 ps
+     - 26.3 to 42.6 ps
+   * - TT
+     - 8.9 to 19.0 ps
+     - 17.9 to 28.3 ps
+   * - FF
+     - 7.1 to 13.8 ps
+     - 13.9 to 20.5 ps
+
+The models themselves come from the same session as before. ``signoff run
+signoff/gmp_port.toml -j 7`` (signoff 1.6d, without ``--record``) ended::
+
+    SIGNOFF PASS gmp_port: 27 passed; not applicable: frozen, macros,
+        antenna, rebuilt, levels, goals, faults
+
+with setup slack +18.2 ps, hold slack +3.6 ps, 7,373.9 um2 of cells and
+16.80 mW; mutants 2 of 2 items (survivors 93 and 104 in ``byte_pack.sv``,
+as before). This is the partition that top run T13 reads.

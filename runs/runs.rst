@@ -291,6 +291,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 7,374
      - ``port_run5.rst``, section 6; SIGNOFF PASS (27 passed)
+   * - P11
+     - gmp_port
+     - P10 rebuilt from synthesis to GDS after the build folder was lost again; the earliest arrivals for the ``_min`` views in a session of their own (0b264a8)
+     - +18.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, every mode); shift +3.1
+     - 0
+     - 0
+     - 7,374
+     - ``port_run5.rst``, section 7; SIGNOFF PASS (27 passed)
    * - T7
      - gmp_ingress
      - 5_1_grt on P4's views, ended during repair
