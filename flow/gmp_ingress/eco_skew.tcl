@@ -106,22 +106,91 @@ set port_last [tcl::mathfunc::max {*}$port_arrivals]
 puts [format "eco_skew: %d port registers on cclk, clock arrival mean %.1f ps, latest %.1f ps at SS" \
         [llength $port_arrivals] $port_mean $port_last]
 
-# Endpoints that miss the target at SS: data pins of cclk registers only.
+# The database keeps the netlist's escapes in instance names
+# (cell_data\[497\]), the timer's names do not.
+set db_insts [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set db_insts [string map {\\ ""} [$inst getName]] $inst
+}
+
+# Endpoints that miss the target at SS: the data pins of registers, and the
+# enable pins of clock gates. A gate's delay moves the registers it clocks
+# too, so their hold slack and their outputs' setup slack bound it as well;
+# a gate that drives anything but registers is left alone. Any other
+# endpoint is listed as not handled.
 sta::redirect_string_begin
 report_checks -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
   -slack_max $target_slack -format end -digits 2
 set text [sta::redirect_string_end]
 set plan {}
 foreach line [split $text \n] {
-  if {![regexp {^(\S+)/D \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> inst_name setup]} {
+  if {![regexp {^(\S+)/(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> inst_name pin_name cell setup]} {
+    continue
+  }
+  set is_register [expr {$pin_name eq "D" && [string match SDFH* $cell]}]
+  set is_gate     [expr {$pin_name eq "ENA" && [string match ICG* $cell]}]
+  if {!$is_register && !$is_gate} {
+    puts [format "eco_skew: %-50s setup %7.2f not handled (%s of %s)" $inst_name/$pin_name $setup $pin_name $cell]
     continue
   }
   set need [expr {$target_slack - $setup}]
-  set hold_slow [pin_slack $inst_name/D min slow]
-  set hold_fast [pin_slack $inst_name/D min fast]
-  set q_slack   [worst_output_slack $inst_name]
-  if {$hold_slow eq "" || $hold_fast eq "" || $q_slack eq ""} {
-    puts "eco_skew: $inst_name skipped, a slack could not be read"
+  set hold_slow [pin_slack $inst_name/$pin_name min slow]
+  set hold_fast [pin_slack $inst_name/$pin_name min fast]
+  set q_slack   ""
+  set clocked   [list $inst_name]
+  if {$is_gate} {
+    # The registers behind the gate, through the tree's buffers.
+    set clocked {}
+    set nets [list [[[dict get $db_insts $inst_name] findITerm GCLK] getNet]]
+    while {[llength $nets] && $clocked ne "none"} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set sink_inst [$iterm getInst]
+        set sink      [string map {\\ ""} [$sink_inst getName]]
+        set sink_cell [[$sink_inst getMaster] getName]
+        if {[string match BUF* $sink_cell]} {
+          lappend nets [[$sink_inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $sink_cell] && ![dict exists $port_registers $sink]} {
+          lappend clocked $sink
+        } else {
+          set clocked "none"
+          break
+        }
+      }
+    }
+    if {$clocked eq "none"} {
+      set clocked {}
+    }
+    if {![llength $clocked]} {
+      puts [format "eco_skew: %-50s setup %7.2f not handled (a clock gate that drives other than internal registers)" $inst_name/$pin_name $setup]
+      continue
+    }
+  }
+  set readable 1
+  foreach name $clocked {
+    if {$is_gate} {
+      set d_slow [pin_slack $name/D min slow]
+      set d_fast [pin_slack $name/D min fast]
+      if {$d_slow eq "" || $d_fast eq ""} {
+        set readable 0
+        break
+      }
+      set hold_slow [expr {min($hold_slow, $d_slow)}]
+      set hold_fast [expr {min($hold_fast, $d_fast)}]
+    }
+    set out [worst_output_slack $name]
+    if {$out eq ""} {
+      set readable 0
+      break
+    }
+    set q_slack [expr {$q_slack eq "" ? $out : min($q_slack, $out)}]
+  }
+  if {!$readable || $hold_slow eq "" || $hold_fast eq "" || $q_slack eq ""} {
+    puts "eco_skew: $inst_name/$pin_name skipped, a slack could not be read"
     continue
   }
   set count [expr {int(ceil($need / $buffer_delay_slow))}]
@@ -131,30 +200,24 @@ foreach line [split $text \n] {
       || $count * $buffer_delay_slow > $q_slack - $q_keep)} {
     incr count -1
   }
-  if {[dict exists $port_registers $inst_name]} {
+  if {$is_register && [dict exists $port_registers $inst_name]} {
     set arrival [clock_arrival [get_pins $inst_name/CLK] cclk slow]
     while {$count > 0 && $arrival + $count * $buffer_delay_slow > $port_last} {
       incr count -1
     }
   }
   set count [expr {min($count, $max_buffers)}]
-  puts [format "eco_skew: %-50s setup %7.2f hold SS %7.2f FF %7.2f outputs %7.2f -> %d buffers" \
-          $inst_name $setup $hold_slow $hold_fast $q_slack $count]
+  puts [format "eco_skew: %-50s setup %7.2f hold SS %7.2f FF %7.2f outputs %7.2f (%d registers) -> %d buffers" \
+          $inst_name/$pin_name $setup $hold_slow $hold_fast $q_slack [llength $clocked] $count]
   if {$count > 0} {
-    lappend plan $inst_name $count
+    lappend plan $inst_name $pin_name $count
   }
 }
 
 set master [[ord::get_db] findMaster $delay_master]
 if {[llength $plan]} {
-  # The database keeps the netlist's escapes in instance names
-  # (cell_data\[497\]), the timer's names do not.
-  set db_insts [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set db_insts [string map {\\ ""} [$inst getName]] $inst
-  }
   begin_routed_change
-  foreach {inst_name count} $plan {
+  foreach {inst_name pin_name count} $plan {
     if {![dict exists $db_insts $inst_name]} {
       error "eco_skew: no instance $inst_name in the database"
     }
@@ -164,13 +227,13 @@ if {[llength $plan]} {
   legalize_routed_change
   # The new nets have no parasitics until the new extraction; the checks
   # below read them without wire.
-  foreach {inst_name count} $plan {
-    puts [format "eco_skew: %-50s now setup %7.2f, hold SS %7.2f FF %7.2f, outputs %7.2f" \
-            $inst_name [pin_slack $inst_name/D max slow] [pin_slack $inst_name/D min slow] \
-            [pin_slack $inst_name/D min fast] [worst_output_slack $inst_name]]
+  foreach {inst_name pin_name count} $plan {
+    puts [format "eco_skew: %-50s now setup %7.2f, hold SS %7.2f FF %7.2f" \
+            $inst_name/$pin_name [pin_slack $inst_name/$pin_name max slow] \
+            [pin_slack $inst_name/$pin_name min slow] [pin_slack $inst_name/$pin_name min fast]]
   }
   end_routed_change_checked $output
-  puts "eco_skew: [expr {[llength $plan] / 2}] registers delayed"
+  puts "eco_skew: [expr {[llength $plan] / 3}] registers and clock gates delayed"
 } else {
   puts "eco_skew: no register to delay"
 }
