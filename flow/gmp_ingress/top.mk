@@ -99,12 +99,14 @@ $(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift
 # Run T13: the first sizing round (eco_setup.tcl, since removed) needed a
 # full second route after DRT-1231 and stopped on 7 violations left; the
 # clock of the registers that miss setup is delayed instead (eco_skew.tcl),
-# shift hold is repaired after it, and hold at FF against the partitions'
-# _min views last (eco_hold.tcl).
+# shift hold is repaired after it, then hold at FF against the partitions'
+# _min views (eco_hold.tcl), and last the scan inputs that hold repair left
+# (eco_scan_hold.tcl).
 $(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_skew))
 $(eval $(call top_stage,5_5_shift_pass,flow/common/shift_hold.tcl,5_5_eco_skew.odb,,FLOW_MODE=shift INPUT_STAGE=5_5_eco_skew OUTPUT_STAGE=5_5_shift_pass))
 $(eval $(call top_stage,5_6_eco_hold,flow/gmp_ingress/eco_hold.tcl,5_5_shift_pass.odb,flow/common/reroute.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_5_shift_pass OUTPUT_STAGE=5_6_eco_hold))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_6_eco_hold.odb,,INPUT_STAGE=5_6_eco_hold))
+$(eval $(call top_stage,5_7_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_6_eco_hold.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_6_eco_hold OUTPUT_STAGE=5_7_eco_scan_hold))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_7_eco_scan_hold.odb,,INPUT_STAGE=5_7_eco_scan_hold))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -180,7 +182,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_6_eco_hold.odb
+top-eco:       $(TOP_BUILD)/5_7_eco_scan_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
