@@ -411,6 +411,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,212 with partitions
      - ``top_run7.rst``, sections 3 to 5; SIGNOFF FAIL: 27 passed, failed levels, open slack (setup -1.4 ps at SS on 2 endpoints; the line-port hold tool row)
+   * - T13
+     - gmp_ingress
+     - from the floorplan on P11's views; useful-skew ECO, shift pass, hold ECO against the ``_min`` views and scan-input hold stage in place of the sizing rounds (fefa0a8, 5303c1d), GDS
+     - -15.4 (sign-off, 3 endpoints)
+     - -30.4 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault); -5.3 on 49 partition outputs into the slices (sign-off, FF); +3.0 (flow, FF); shift met
+     - 0
+     - 0
+     - 125,221 with partitions
+     - ``top_run8.rst``; SIGNOFF FAIL: 26 passed, failed slack, electrical (one slew pin), levels (only its stale pending row)
    * - B1
      - gmp_ingress
      - RTL bench
