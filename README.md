@@ -89,8 +89,9 @@ What is open, each with its figure in `signoff/pending`:
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 706.2 to 971.0 ps at SS (264.8 ps spread) against 595 and 100 ps; pclk spread 197.4 ps (flat, T11c with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
 | Flat timing | setup in func -14.5 at SS (6 endpoints); hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF | T11c with P10, see `runs/top_run6.rst`, section 8 (T12b and T13 were not timed flat). The misses run from the partitions' FIFO word registers into the slices; the partition's model gives each output the latest arrival of all paths to it, which the top's flow still reads; sign-off reads the `_min` views at TT and FF, and a flow run with them (T12) stopped in its first ECO on 155 route violations |
-| Top utilization | 59.79 % east of the partitions against 52 % (T13) | the tree, repair and 7,437 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| Top utilization | 59.79 % east of the partitions against 52 % (T13) | the tree, repair and 7,423 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
+| Weaknesses of the flow found in T13 | not measured | `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
