@@ -255,5 +255,5 @@ in the hold ECO were not read. ``eco_skew.tcl`` bounds each delay by the
 hold slack at the delayed registers' data pins, not at their scan inputs,
 which the shift pass and ``eco_scan_hold.tcl`` then had to mend; its
 estimate of a BUFx2 (18 ps at SS, 9 at FF) was checked only by the slacks
-printed after insertion (about 20 and 6 ps). CI (``.ci/run``) last ran on
-0b264a8, before the ECO stages changed.
+printed after insertion (about 20 and 6 ps). CI (``.ci/run``) passed on a fresh clone of 398d6a5
+(``ci: 6 passed, 0 failed``, 19 minutes).

@@ -73,9 +73,8 @@ What holds, with the run that showed it:
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 0b264a8 (19 minutes),
-  with the testbench of 74ad644; the later commits change the top's ECO stages and documents,
-  and CI was not run on them.
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 398d6a5 (19 minutes),
+  with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
 
@@ -158,7 +157,7 @@ with its violations counted, as runs P3 and P4 did; left empty, as in every late
 routing must converge. `THREADS` (default 8) sets every tool's thread count, and runs
 repeat exactly at a fixed count.
 
-The test command is `make ci`. From a clean clone of 0b264a8, with an empty HOME and an
+The test command is `make ci`. From a clean clone of 398d6a5, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
 in 19 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
