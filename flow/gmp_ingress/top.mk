@@ -106,7 +106,14 @@ $(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift
 $(eval $(call top_stage,5_5_shift_pass,flow/common/shift_hold.tcl,5_5_eco_skew.odb,,FLOW_MODE=shift INPUT_STAGE=5_5_eco_skew OUTPUT_STAGE=5_5_shift_pass))
 $(eval $(call top_stage,5_6_eco_hold,flow/gmp_ingress/eco_hold.tcl,5_5_shift_pass.odb,flow/common/reroute.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_5_shift_pass OUTPUT_STAGE=5_6_eco_hold))
 $(eval $(call top_stage,5_7_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_6_eco_hold.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_6_eco_hold OUTPUT_STAGE=5_7_eco_scan_hold))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_7_eco_scan_hold.odb,,INPUT_STAGE=5_7_eco_scan_hold))
+# Run T14: setup at SS and hold at FF as sign-off times them, each corner
+# alone and with the extraction read before the SDC (eco_corners.tcl), then
+# the scan inputs again.
+TOP_CORNERS_INPUTS := flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl flow/gmp_ingress/eco_corners_fast.tcl \
+                      $(PARTITION_VIEWS)/gmp_port_fast_min.lib
+$(eval $(call top_stage,5_8_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_7_eco_scan_hold.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_7_eco_scan_hold OUTPUT_STAGE=5_8_eco_corners))
+$(eval $(call top_stage,5_9_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_8_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_8_eco_corners OUTPUT_STAGE=5_9_eco_scan_hold))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_9_eco_scan_hold.odb,,INPUT_STAGE=5_9_eco_scan_hold))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -182,7 +189,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_7_eco_scan_hold.odb
+top-eco:       $(TOP_BUILD)/5_9_eco_scan_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
