@@ -421,6 +421,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,221 with partitions
      - ``top_run8.rst``; SIGNOFF FAIL: 26 passed, failed slack, electrical (one slew pin), levels (only its stale pending row)
+   * - T14
+     - gmp_ingress
+     - T13 continued from ``5_7_eco_scan_hold``: ECO stage timing SS and FF each alone with the extraction read before the SDC (``eco_corners.tcl``, d0ceeac), scan-input stage again, GDS
+     - +3.7 (sign-off)
+     - 0 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault), all else met at every corner in both modes; +2.89 (FF session of the stage)
+     - 0
+     - 0
+     - 125,226 with partitions
+     - ``top_run9.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench

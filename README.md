@@ -11,16 +11,17 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T13): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t13.png)
+![Top after routing and its ECOs (run T14): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t14.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T13 and P10, built from the RTL of acdce6c.
-T13 is the top's run of record (flow of 5303c1d, record `runs/top_run8.rst`) on partition run
-P11, a rebuild of P10 from the flow of 0b264a8 whose layout and stage figures equal P10's
-(`runs/port_run5.rst`, sections 6 and 7). Every run is listed in `runs/runs.rst`. Figures
-below that name T11c or T12b come from earlier runs of record (`runs/top_run6.rst`,
-`runs/top_run7.rst`).
+The pictures are the final databases of runs T14 and P10, built from the RTL of acdce6c.
+T14 is the top's run of record (flow of d0ceeac, record `runs/top_run9.rst`): run T13
+(flow of 5303c1d, `runs/top_run8.rst`) continued from its last ECO database through one more
+ECO stage, on partition run P11, a rebuild of P10 from the flow of 0b264a8 whose layout and
+stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). Every run is listed in
+`runs/runs.rst`. Figures below that name T11c, T12b or T13 come from earlier runs of record
+(`runs/top_run6.rst`, `runs/top_run7.rst`, `runs/top_run8.rst`).
 
 ## Status
 
@@ -32,14 +33,12 @@ on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). I
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
 at FF (they had been stale, and about 6 ps late).
 
-The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T13
-(after P11's own sign-off) ended `SIGNOFF FAIL gmp_ingress (not signed off): 26 passed;
-failed: slack, electrical, levels`. Slack fails on setup at SS (-15.4 ps, 3 endpoints), on
-hold at FF (-5.3 ps, 49 partition outputs into the slices, new with the corrected `_min`
-views) and on the line-port hold that is a fault of the command; electrical on one pin's
-slew (328.6 ps against 320); levels only because its pending row, written for T12b, had
-nothing left to cover (the row is now removed; this points to the partition's GDS, rewritten after its
-sign-off, as T12b's cause). The RTL is **frozen** at
+The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T14
+(after P11's own sign-off) ended `SIGNOFF OPEN gmp_ingress (not signed off): 28 passed;
+open: slack`. The one open item is the hold of the 512 line-port endpoints (-244.5 ps at
+SS), a fault of the command at the top whose pending row starts with 'tool:', with flat
+timing standing in. Every other endpoint meets setup and hold at every corner in both
+modes (setup +3.7 ps at SS), and electrical, levels and every other check pass. The RTL is **frozen** at
 acdce6c (section 4.9 of the plan gives the outline derived from it). Both levels are routed
 clean and reach GDS from `make`.
 
@@ -50,6 +49,13 @@ What holds, with the run that showed it:
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
   mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
+- Top run T14 (flow of d0ceeac, T13 continued from its last ECO database): sign-off passed
+  28 checks, slack open only on the line-port tool row: setup +3.7 ps at SS, hold met at
+  every corner in both modes on every other endpoint, electrical (the slew pin of T13
+  mended), levels and drc among them. Its new stage (`eco_corners.tcl`) times SS and FF each
+  alone, with the extraction read before the SDC, as sign-off does; the flow's other stages
+  read the SDC first, so their port budgets counted from another reference register
+  (896.6 ps against sign-off's 924.3 ps), which had hidden T13's -15.4 ps.
 - Top run T13 (flow of 5303c1d on P11's views): sign-off passed drc (312 of 1,560 windows),
   lvs, routing, macros, grid, ir, equiv, rtl, gatesim, power (304.95 mW), corners,
   parasitics, clocks (port skew included), sdc, constrained, exceptions, structure,
@@ -65,11 +71,13 @@ What holds, with the run that showed it:
   coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
   Hold in mode shift is met at every corner. The setup paths from cell_ready into
   u_cell_out's pool, open since T10, now pass.
-- The ten tclk trees are balanced within 58.0 ps at SS (85.1 ps at FF) in flat timing of
-  T11c, against 100 ps (T10b: 167.1 ps), since the partitions' tclk feeds use SLVT
-  repeaters every 100 um.
+- The ten tclk trees are balanced within 66.6 ps at SS (91.2 ps at FF) in flat timing of
+  T14 (T11c: 58.0 and 85.1 ps), against 100 ps (T10b: 167.1 ps), since the partitions'
+  tclk feeds use SLVT repeaters every 100 um.
+- Flat timing of T14 with P11 meets mode func at every corner (setup +3.7 ps at SS, hold
+  +2.9 ps at FF), the line ports included; mode shift misses hold flat (open, below).
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c, T12b and T13: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  (T11c, T12b, T13 and T14: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
@@ -80,17 +88,14 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top setup at SS | -15.4 ps on 3 endpoints (sign-off, T13): cell_ready into u_cell_out.pool_count_q[1] and into g_pool[1]'s gate enable, and g_pool[0].entry_q[499] | the useful-skew ECO (`eco_skew.tcl`) delayed the clock of 76 registers and 44 clock gates and took the extracted flow figure from -48.2 ps to -7.1 ps; sign-off counts cell_ready's budget from a reference register clocked 26.5 ps later than the flow's, and the last register could not be delayed for its hold. The sizing rounds of T12b stopped on 7 route violations in T13 and were removed |
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T13 as T11c and T12b) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b and T13 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.0 / +47.5 / +26.7 ps at SS / TT / FF, setup +149.7 ps at SS (T11c with P10) |
-| Top hold at FF, partition outputs | -5.3 ps on 49 endpoints, u_port5/wd_data[41] into u_slice5.bank_write_data_q[41] (sign-off, T13) | new with the corrected `_min` views (13.9 to 20.5 ps before the model at FF); the flow's hold ECO against those views (`eco_hold.tcl`) stopped with RSZ-0064 on a scan input and kept one buffer |
-| Top slew | one pin, _62547_/A at 328.6 ps against 320 ps at SS (sign-off electrical, T13) | on the routed database after the ECOs; its net was not read |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T14 as T11c, T12b and T13) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13 and T14 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T14 with P11; T11c: +82.0 / +47.5 / +26.7) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 706.2 to 971.0 ps at SS (264.8 ps spread) against 595 and 100 ps; pclk spread 197.4 ps (flat, T11c with P10) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing | setup in func -14.5 at SS (6 endpoints); hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF | T11c with P10, see `runs/top_run6.rst`, section 8 (T12b and T13 were not timed flat). The misses run from the partitions' FIFO word registers into the slices; the partition's model gives each output the latest arrival of all paths to it, which the top's flow still reads; sign-off reads the `_min` views at TT and FF, and a flow run with them (T12) stopped in its first ECO on 155 route violations |
-| Top utilization | 59.79 % east of the partitions against 52 % (T13) | the tree, repair and 7,423 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 730.3 to 990.5 ps at SS (260.2 ps spread) against 595 and 100 ps; pclk spread 177.5 ps (flat, T14 with P11) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Flat timing | func met at every corner (setup +3.7 at SS, hold +12.3 / +8.5 / +2.9); shift hold -52.8 / -72.2 / -91.4 at SS / TT / FF (370, 1,128 and 1,956 endpoints) | T14 with P11, see `runs/top_run9.rst`, section 5. The shift misses run from the partitions' FIFO word registers into the slices' data inputs, where the top's tclk arrives about 63 ps after u_port7's at FF; the shift ports also miss against the flat mean arrival (line -61.3 ps at FF). Sign-off passes shift hold on the partitions' views; whether shift can sample those data inputs was not judged |
+| Top utilization | 59.80 % east of the partitions against 52 % (T14) | the tree, repair and 7,518 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 | not measured | `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path |
+| Weaknesses of the flow found in T13 and T14 | not measured | every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
@@ -114,22 +119,22 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | -15.4 (sign-off, 3 endpoints) | T13, 5303c1d |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault); 49 partition outputs -5.3 at FF (sign-off), all else met; +12.3 / +10.4 / +3.0 (`hold_report.tcl`, model views) | T13 |
-| Hold, top, shift | 0 or more | met (sign-off); +7.3 / +10.4 / +3.0 (`hold_report.tcl`) | T13 |
-| Hold buffers, top | under 10 % of cell area | 7.48 % | T13, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 18.0 % of cells | T13 final netlist |
-| Utilization, top (east of partitions) | 52 % | 59.79 % | T13, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T13 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T13, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 706.2 to 971.0 ps (264.8 ps spread) | T11c with P10, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T11c with P10, flat timing |
-| tclk across the ten trees in shift | 100 ps | 58.0 ps at SS, 59.0 at TT, 85.1 at FF | T11c with P10, flat timing |
-| SRAM clock pins | reported apart | 655.0 to 805.0 ps at SS, 397.4 to 490.3 ps at FF | T11c with P10, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T13 |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows) | P11, T13 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | setup in func -14.5 at SS; hold in func +13.8 / +4.1 / -7.3 and in shift -41.1 / -62.2 / -85.7 at SS / TT / FF; line ports met in func | T11c with P10, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T13, `scan_shift_sim.py` |
+| Setup at SS, top, func | 0 or more | +3.7 (sign-off) | T14, d0ceeac |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +12.3 / +10.4 / +3.0 (`hold_report.tcl`, model views) | T14 |
+| Hold, top, shift | 0 or more | met (sign-off); +7.3 / +10.4 / +3.0 (`hold_report.tcl`) | T14 |
+| Hold buffers, top | under 10 % of cell area | 7.53 % (7,518 cells, the ECO stages' delay cells counted) | T14, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 18.0 % of cells | T14 final netlist |
+| Utilization, top (east of partitions) | 52 % | 59.80 % | T14, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T14 |
+| Longest scan chain, top | at most 2,000 | 1,950 | T14, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.3 to 990.5 ps (260.2 ps spread) | T14 with P11, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T14 with P11, flat timing |
+| tclk across the ten trees in shift | 100 ps | 66.6 ps at SS, 64.4 at TT, 91.2 at FF | T14 with P11, flat timing |
+| SRAM clock pins | reported apart | 669.4 to 824.9 ps at SS, 401.6 to 496.6 ps at FF | T14 with P11, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T14 |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T14 |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +3.7 at SS, hold +12.3 / +8.5 / +2.9, line ports met; shift: hold -52.8 / -72.2 / -91.4 at SS / TT / FF | T14 with P11, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T14, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
@@ -154,8 +159,9 @@ pytest.
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
 with its violations counted, as runs P3 and P4 did; left empty, as in every later run,
-routing must converge. `THREADS` (default 8) sets every tool's thread count, and runs
-repeat exactly at a fixed count.
+routing must converge. `THREADS` (default 8) sets every tool's thread count; at a fixed count
+the stages repeated their figures from run to run up to global route, but global route of T13
+differed from T12b's with the same flow and inputs (cause not found).
 
 The test command is `make ci`. From a clean clone of 398d6a5, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
