@@ -237,3 +237,6 @@ than at SS, as the kit's tables have it; it was checked by the FF session
 after the stage (no endpoint under zero), not for each change. The clock
 gate made LVT clocks ``u_cell_out.g_pool[1]``'s registers a few ps
 earlier; the figure was not read apart.
+
+CI (``.ci/run``) passed on a fresh clone of 34fe927 with an empty HOME
+(``ci: 6 passed, 0 failed``, 17 minutes).
