@@ -95,7 +95,7 @@ What is open, each with its figure in `signoff/pending`:
 | Flat timing | func met at every corner (setup +3.7 at SS, hold +12.3 / +8.5 / +2.9); shift hold -52.8 / -72.2 / -91.4 at SS / TT / FF (370, 1,128 and 1,956 endpoints) | T14 with P11, see `runs/top_run9.rst`, section 5. The shift misses run from the partitions' FIFO word registers into the slices' data inputs, where the top's tclk arrives about 63 ps after u_port7's at FF; the shift ports also miss against the flat mean arrival (line -61.3 ps at FF). Sign-off passes shift hold on the partitions' views; whether shift can sample those data inputs was not judged |
 | Top utilization | 59.80 % east of the partitions against 52 % (T14) | the tree, repair and 7,518 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 and T14 | not measured | every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
+| Weaknesses of the flow found in T13 and T14 | not measured | every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
