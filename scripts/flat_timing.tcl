@@ -19,7 +19,7 @@ set modes {func shift}
 
 # Clock trees through the hierarchy at each register's clock pin, in ps:
 # insertion and spread per functional clock, and in mode shift the spread of
-# the ten trees' mean tclk arrival. SRAM clock pins are reported apart.
+# the trees' mean tclk arrival. SRAM clock pins are reported apart.
 set tree_limits {
   lclk {350  80}
   cclk {595 100}
@@ -138,7 +138,10 @@ if {![info exists ::env(FLAT_CORNER)]} {
     return [expr {[dict exists $rows $kind] ? [dict get $rows $kind] : {}}]
   }
 
-  # Shift: mean tclk arrival of each functional tree
+  # Shift: mean tclk arrival of each tree. A partition's lclk, cclk and pclk
+  # trees all take tclk from its own tclk pin, through its clock
+  # multiplexers, and the top's cclk and pclk trees through the top's, so
+  # shift has 26 trees: three in each partition and two at the top.
   set tree_rows [rows_of tree]
   foreach corner [dict keys $checks] {
     set register_file $report_dir/flat_registers_$corner.txt
@@ -155,26 +158,28 @@ if {![info exists ::env(FLAT_CORNER)]} {
     set file [open $tclk_file]
     foreach {pin_name mean} [read $file] {
       if {[dict exists $register_tree $pin_name]} {
-        dict lappend tclk_trees [dict get $register_tree $pin_name] $mean
+        set owner  [expr {[regexp {^(u_port\d)/} $pin_name -> partition] ? $partition : "top"}]
+        set family [regsub {\d+$} [dict get $register_tree $pin_name] {}]
+        dict lappend tclk_trees $owner/$family $mean
       }
     }
     close $file
-    if {[dict size $tclk_trees] != 10} {
-      puts "flat_timing: tclk reaches [dict size $tclk_trees] trees in shift at $corner, expected 10"
+    if {[dict size $tclk_trees] != 26} {
+      puts "flat_timing: tclk reaches [dict size $tclk_trees] trees in shift at $corner, expected 26"
       set failed 1
       continue
     }
     set tclk_means {}
-    foreach clock [lsort [dict keys $tclk_trees]] {
-      set means [dict get $tclk_trees $clock]
+    foreach tree [lsort -dictionary [dict keys $tclk_trees]] {
+      set means [dict get $tclk_trees $tree]
       set mean [expr {[tcl::mathop::+ {*}$means] / double([llength $means])}]
       lappend tclk_means $mean
-      lappend tree_rows [format "flat_timing: tree shift %s tclk@%s %.1f %.1f %d report" $corner $clock $mean $mean [llength $means]]
+      lappend tree_rows [format "flat_timing: tree shift %s tclk@%s %.1f %.1f %d report" $corner $tree $mean $mean [llength $means]]
     }
     set early [tcl::mathfunc::min {*}$tclk_means]
     set late  [tcl::mathfunc::max {*}$tclk_means]
     lassign [dict get $tree_limits tclk] insertion_limit spread_limit
-    lappend tree_rows [format "flat_timing: tree shift %s tclk %.1f %.1f 10 %s" $corner $early $late \
+    lappend tree_rows [format "flat_timing: tree shift %s tclk %.1f %.1f 26 %s" $corner $early $late \
       [expr {$late - $early > $spread_limit ? "FAIL" : "PASS"}]]
   }
 
@@ -237,10 +242,10 @@ if {![info exists ::env(FLAT_CORNER)]} {
   }
 
   emit ""
-  emit [format "%-6s %-8s %-8s %10s %10s %10s %8s" mode corner tree "early ps" "late ps" "spread ps" pins]
+  emit [format "%-6s %-8s %-18s %10s %10s %10s %8s" mode corner tree "early ps" "late ps" "spread ps" pins]
   foreach row $tree_rows {
     lassign [lrange $row 2 end] mode corner tree early late count verdict
-    emit [format "%-6s %-8s %-8s %10.1f %10.1f %10.1f %8d %s" $mode $corner $tree $early $late \
+    emit [format "%-6s %-8s %-18s %10.1f %10.1f %10.1f %8d %s" $mode $corner $tree $early $late \
       [expr {$late - $early}] $count $verdict]
     if {$verdict eq "FAIL"} {
       set failed 1

@@ -113,7 +113,46 @@ TOP_CORNERS_INPUTS := flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl flow/
                       $(PARTITION_VIEWS)/gmp_port_fast_min.lib
 $(eval $(call top_stage,5_8_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_7_eco_scan_hold.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_7_eco_scan_hold OUTPUT_STAGE=5_8_eco_corners))
 $(eval $(call top_stage,5_9_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_8_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_8_eco_corners OUTPUT_STAGE=5_9_eco_scan_hold))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_9_eco_scan_hold.odb,,INPUT_STAGE=5_9_eco_scan_hold))
+
+# Capture hold in shift from the partitions' wd_* outputs into the slices,
+# which only flat timing sees (eco_capture.tcl): the stage before it is
+# timed flat in mode shift at each corner, in sessions side by side, and each
+# partition output whose paths miss hold gets a delay chain.
+TOP_CAPTURE        := $(TOP_BUILD)/capture
+TOP_CAPTURE_TABLES := $(foreach corner,slow typical fast,$(TOP_CAPTURE)/capture_$(corner).table)
+TOP_CAPTURE_INPUTS := $(TOP_BUILD)/5_9_eco_scan_hold.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
+                      scripts/capture_hold_table.tcl scripts/flat_timing.tcl constraints/gmp_ingress/shift.sdc \
+                      $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
+
+$(TOP_CAPTURE)/capture.stamp: $(TOP_BUILD)/5_9_eco_scan_hold.odb $(PORT_BUILD)/6_final.odb FORCE
+	$(call write_stamp,$(TOP_CAPTURE_INPUTS),$(TOP_VT) margin=10)
+
+$(TOP_CAPTURE_TABLES) &: $(TOP_CAPTURE)/capture.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "gmp_ingress: capture tables (capture_netlist.tcl, capture_hold_table.tcl), logs in $(TOP_BUILD)/logs/5_10_capture_*.log"
+	@$(TOP_ENV) INPUT_STAGE=5_9_eco_scan_hold CAPTURE_DIR=$(TOP_CAPTURE) $(OPENROAD) flow/gmp_ingress/capture_netlist.tcl \
+	  > $(TOP_BUILD)/logs/5_10_capture_netlist.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_10_capture_netlist.log; exit 1; }
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  mkdir -p $(TOP_CAPTURE)/$$corner; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_CAPTURE) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_CAPTURE)/$$corner \
+	    FLAT_CORNER=$$corner FLAT_MODE=shift CAPTURE_MARGIN=10 CAPTURE_TABLE=$(TOP_CAPTURE)/capture_$$corner.table.new \
+	    sta -no_init -no_splash -threads 2 -exit scripts/capture_hold_table.tcl \
+	    > $(TOP_BUILD)/logs/5_10_capture_$$corner.log 2>&1 & \
+	done; \
+	for job in 1 2 3; do wait -n || failed=1; done; \
+	for corner in slow typical fast; do \
+	  if [ $$failed -ne 0 ] || ! grep -q "^capture_hold_table: $$corner " $(TOP_BUILD)/logs/5_10_capture_$$corner.log; then \
+	    tail -5 $(TOP_BUILD)/logs/5_10_capture_$$corner.log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "capture tables: a session failed"; exit 1; fi; \
+	for corner in slow typical fast; do mv $(TOP_CAPTURE)/capture_$$corner.table.new $(TOP_CAPTURE)/capture_$$corner.table; done
+	@grep -h "^capture_hold_table:" $(TOP_BUILD)/logs/5_10_capture_*.log
+
+$(TOP_BUILD)/5_10_eco_capture.stamp: $(TOP_CAPTURE_TABLES)
+$(eval $(call top_stage,5_10_eco_capture,flow/gmp_ingress/eco_capture.tcl,5_9_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_CAPTURE_TABLES),INPUT_STAGE=5_9_eco_scan_hold OUTPUT_STAGE=5_10_eco_capture CAPTURE_DIR=$(TOP_CAPTURE)))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_10_eco_capture.odb,,INPUT_STAGE=5_10_eco_capture))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -189,7 +228,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_9_eco_scan_hold.odb
+top-eco:       $(TOP_BUILD)/5_10_eco_capture.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
