@@ -152,7 +152,11 @@ $(TOP_CAPTURE_TABLES) &: $(TOP_CAPTURE)/capture.stamp
 
 $(TOP_BUILD)/5_10_eco_capture.stamp: $(TOP_CAPTURE_TABLES)
 $(eval $(call top_stage,5_10_eco_capture,flow/gmp_ingress/eco_capture.tcl,5_9_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_CAPTURE_TABLES),INPUT_STAGE=5_9_eco_scan_hold OUTPUT_STAGE=5_10_eco_capture CAPTURE_DIR=$(TOP_CAPTURE)))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_10_eco_capture.odb,,INPUT_STAGE=5_10_eco_capture))
+# Run T15: eco_capture.tcl read its moved loads' nets without wires and
+# left setup at -166.9 ps at SS after extraction; eco_capture_setup.tcl
+# takes back the chains on paths under the floor, timed on the extraction.
+$(eval $(call top_stage,5_11_eco_capture_setup,flow/gmp_ingress/eco_capture_setup.tcl,5_10_eco_capture.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,INPUT_STAGE=5_10_eco_capture OUTPUT_STAGE=5_11_eco_capture_setup))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_11_eco_capture_setup.odb,,INPUT_STAGE=5_11_eco_capture_setup))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -228,7 +232,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_10_eco_capture.odb
+top-eco:       $(TOP_BUILD)/5_11_eco_capture_setup.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
