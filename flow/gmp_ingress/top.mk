@@ -156,7 +156,12 @@ $(eval $(call top_stage,5_10_eco_capture,flow/gmp_ingress/eco_capture.tcl,5_9_ec
 # left setup at -166.9 ps at SS after extraction; eco_capture_setup.tcl
 # takes back the chains on paths under the floor, timed on the extraction.
 $(eval $(call top_stage,5_11_eco_capture_setup,flow/gmp_ingress/eco_capture_setup.tcl,5_10_eco_capture.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,INPUT_STAGE=5_10_eco_capture OUTPUT_STAGE=5_11_eco_capture_setup))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_11_eco_capture_setup.odb,,INPUT_STAGE=5_11_eco_capture_setup))
+# After it, T15 read -3.0 ps at SS on u_slice5's queue gate enables and
+# u_cell_out's pool, on paths through no chain: eco_corners.tcl and the
+# scan-input stage run once more.
+$(eval $(call top_stage,5_12_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_11_eco_capture_setup.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_11_eco_capture_setup OUTPUT_STAGE=5_12_eco_corners))
+$(eval $(call top_stage,5_13_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_12_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_12_eco_corners OUTPUT_STAGE=5_13_eco_scan_hold))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_13_eco_scan_hold.odb,,INPUT_STAGE=5_13_eco_scan_hold))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -232,7 +237,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_11_eco_capture_setup.odb
+top-eco:       $(TOP_BUILD)/5_13_eco_scan_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
