@@ -431,6 +431,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,226 with partitions
      - ``top_run9.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - T15
+     - gmp_ingress
+     - T14 continued from ``5_9_eco_scan_hold``: capture chains for shift hold from flat timing (``eco_capture.tcl``), their setup taken back on the extraction (``eco_capture_setup.tcl``), ``eco_corners.tcl`` and the scan-input stage again (2fd9a37, 2ccef50), GDS
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault), all else met at every corner in both modes; flat shift hold -44.8 / -48.4 / -70.2 at SS / TT / FF (55, 189, 702 endpoints; T14: 370, 1,128, 1,956)
+     - 0
+     - 0
+     - 125,358 with partitions
+     - ``top_run10.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench

@@ -11,17 +11,17 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T14): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t14.png)
+![Top after routing and its ECOs (run T15): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t15.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T14 and P10, built from the RTL of acdce6c.
-T14 is the top's run of record (flow of d0ceeac, record `runs/top_run9.rst`): run T13
-(flow of 5303c1d, `runs/top_run8.rst`) continued from its last ECO database through one more
-ECO stage, on partition run P11, a rebuild of P10 from the flow of 0b264a8 whose layout and
+The pictures are the final databases of runs T15 and P10, built from the RTL of acdce6c.
+T15 is the top's run of record (flow of a157fc3, record `runs/top_run10.rst`): run T14 (flow of d0ceeac,
+`runs/top_run9.rst`) continued from its database `5_9_eco_scan_hold` through four more ECO
+stages, on partition run P11, a rebuild of P10 from the flow of 0b264a8 whose layout and
 stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). Every run is listed in
-`runs/runs.rst`. Figures below that name T11c, T12b or T13 come from earlier runs of record
-(`runs/top_run6.rst`, `runs/top_run7.rst`, `runs/top_run8.rst`).
+`runs/runs.rst`. Figures below that name T11c, T12b, T13 or T14 come from earlier runs of
+record (`runs/top_run6.rst` to `runs/top_run9.rst`).
 
 ## Status
 
@@ -33,12 +33,14 @@ on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). I
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
 at FF (they had been stale, and about 6 ps late).
 
-The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T14
+The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T15
 (after P11's own sign-off) ended `SIGNOFF OPEN gmp_ingress (not signed off): 28 passed;
-open: slack`. The one open item is the hold of the 512 line-port endpoints (-244.5 ps at
-SS), a fault of the command at the top whose pending row starts with 'tool:', with flat
-timing standing in. Every other endpoint meets setup and hold at every corner in both
-modes (setup +3.7 ps at SS), and electrical, levels and every other check pass. The RTL is **frozen** at
+open: slack`. The one open item of sign-off is the hold of the 512 line-port endpoints
+(-244.5 ps at SS), a fault of the command at the top whose pending row starts with 'tool:',
+with flat timing standing in. Every other endpoint meets setup and hold at every corner in
+both modes (setup +0.3 ps at SS), and electrical, levels and every other check pass. Flat
+timing still misses hold in mode shift (-70.2 ps at FF on 702 endpoints, against -91.4 ps
+on 1,956 in T14), on paths that sign-off does not time: see the open items. The RTL is **frozen** at
 acdce6c (section 4.9 of the plan gives the outline derived from it). Both levels are routed
 clean and reach GDS from `make`.
 
@@ -49,6 +51,15 @@ What holds, with the run that showed it:
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
   mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
+- Top run T15 (flow of a157fc3, T14 continued from `5_9_eco_scan_hold`): flat timing in mode shift showed that
+  a partition's cclk flops take tclk through its own pin and multiplexer while the slices
+  take it through the top's tree, and that the partitions' func views give sign-off no arc
+  from tclk for these capture paths. A new stage (`eco_capture.tcl`) reads flat tables of
+  `5_9` at SS, TT and FF and puts 1,613 delay cells in 704 chains on the partitions' `wd_*`
+  nets into the slices; `eco_capture_setup.tcl` took back the chains whose setup, read on
+  the extraction, fell under +3 ps, and `eco_corners.tcl` ran once more. Sign-off as for
+  T14 (28 passed, setup +0.3 ps at SS); flat shift hold -44.8 / -48.4 / -70.2 ps at
+  SS / TT / FF on 55 / 189 / 702 endpoints (T14: 370 / 1,128 / 1,956).
 - Top run T14 (flow of d0ceeac, T13 continued from its last ECO database): sign-off passed
   28 checks, slack open only on the line-port tool row: setup +3.7 ps at SS, hold met at
   every corner in both modes on every other endpoint, electrical (the slew pin of T13
@@ -71,13 +82,10 @@ What holds, with the run that showed it:
   coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
   Hold in mode shift is met at every corner. The setup paths from cell_ready into
   u_cell_out's pool, open since T10, now pass.
-- The ten tclk trees are balanced within 66.6 ps at SS (91.2 ps at FF) in flat timing of
-  T14 (T11c: 58.0 and 85.1 ps), against 100 ps (T10b: 167.1 ps), since the partitions'
-  tclk feeds use SLVT repeaters every 100 um.
-- Flat timing of T14 with P11 meets mode func at every corner (setup +3.7 ps at SS, hold
+- Flat timing of T15 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
   +2.9 ps at FF), the line ports included; mode shift misses hold flat (open, below).
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c, T12b, T13 and T14: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  (T11c, T12b, T13, T14 and T15: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
@@ -88,14 +96,15 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T14 as T11c, T12b and T13) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13 and T14 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T14 with P11; T11c: +82.0 / +47.5 / +26.7) |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T15 as T11c to T14) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13, T14 and T15 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T15 with P11, as T14; T11c: +82.0 / +47.5 / +26.7) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 730.3 to 990.5 ps at SS (260.2 ps spread) against 595 and 100 ps; pclk spread 177.5 ps (flat, T14 with P11) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing | func met at every corner (setup +3.7 at SS, hold +12.3 / +8.5 / +2.9); shift hold -52.8 / -72.2 / -91.4 at SS / TT / FF (370, 1,128 and 1,956 endpoints) | T14 with P11, see `runs/top_run9.rst`, section 5. The shift misses run from the partitions' FIFO word registers into the slices' data inputs, where the top's tclk arrives about 63 ps after u_port7's at FF; the shift ports also miss against the flat mean arrival (line -61.3 ps at FF). Sign-off passes shift hold on the partitions' views; whether shift can sample those data inputs was not judged |
-| Top utilization | 59.80 % east of the partitions against 52 % (T14) | the tree, repair and 7,518 hold buffers grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 730.7 to 990.8 ps at SS (260.1 ps spread) against 595 and 100 ps; pclk spread 179.4 ps (flat, T15 with P11) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Flat timing, mode shift | hold -44.8 / -48.4 / -70.2 ps at SS / TT / FF on 55 / 189 / 702 endpoints (T14: -52.8 / -72.2 / -91.4 on 370 / 1,128 / 1,956); func met at every corner (setup +0.3 at SS, hold +12.5 / +8.1 / +2.9) | T15 with P11, `runs/top_run10.rst`, sections 1, 2 and 5. In shift a partition's trees take tclk from its own pin and multiplexers, the slices from the top's tree, and the partitions' views (written in func) give sign-off no arc from tclk, so sign-off does not time the capture paths from the partitions' `wd_*` outputs into the slices (a weakness of the project's views, not of the command). `eco_capture.tcl` mended 1,725 of them by delay chains from flat tables. Of the 702 left at FF, 440 are capture paths whose setup in func leaves no room for delay (bank and first-slot registers of u_slice4, 6 and 7; worst -70.2 ps), which only a later tclk at those partitions could mend, at a cost to their line ports' shift hold; 262 are shift ports against the flat mean arrival (line -59.4 ps at FF, scan -44.8 ps at SS) |
+| tclk trees in shift | mean arrivals of the 26 trees spread over 217.6 / 163.9 / 154.0 ps at SS / TT / FF against 100 ps (T15) | the top's pclk tree leads every other by 130 to 180 ps, and the shift balance sets each partition's tclk pin between it and the top's cclk tree. The figure of earlier records (66.6 to 91.2 ps for T14, ten trees) grouped the partitions' cclk and pclk flops with the top's; the trees themselves did not change |
+| Top utilization | 60.16 % east of the partitions against 52 % (T15) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 and T14 | not measured | every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
+| Weaknesses of the flow found in T13 to T15 | not measured | `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views are written in mode func only, so the top's flow and sign-off time no path from a partition's tclk pin; every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
@@ -119,22 +128,22 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | +3.7 (sign-off) | T14, d0ceeac |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +12.3 / +10.4 / +3.0 (`hold_report.tcl`, model views) | T14 |
-| Hold, top, shift | 0 or more | met (sign-off); +7.3 / +10.4 / +3.0 (`hold_report.tcl`) | T14 |
-| Hold buffers, top | under 10 % of cell area | 7.53 % (7,518 cells, the ECO stages' delay cells counted) | T14, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 18.0 % of cells | T14 final netlist |
-| Utilization, top (east of partitions) | 52 % | 59.80 % | T14, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T14 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T14, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.3 to 990.5 ps (260.2 ps spread) | T14 with P11, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T14 with P11, flat timing |
-| tclk across the ten trees in shift | 100 ps | 66.6 ps at SS, 64.4 at TT, 91.2 at FF | T14 with P11, flat timing |
-| SRAM clock pins | reported apart | 669.4 to 824.9 ps at SS, 401.6 to 496.6 ps at FF | T14 with P11, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T14 |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T14 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +3.7 at SS, hold +12.3 / +8.5 / +2.9, line ports met; shift: hold -52.8 / -72.2 / -91.4 at SS / TT / FF | T14 with P11, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T14, `scan_shift_sim.py` |
+| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T15, a157fc3 |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +12.5 / +10.2 / +3.0 (`hold_report.tcl`, model views) | T15 |
+| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views); +6.6 / +10.2 / +3.0 (`hold_report.tcl`); flat -44.8 / -48.4 / -70.2 | T15 |
+| Hold buffers, top | under 10 % of cell area | 8.72 % (8,975 cells, the ECO stages' delay cells and capture chains counted) | T15, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 17.6 % of cells | T15 final netlist |
+| Utilization, top (east of partitions) | 52 % | 60.16 % | T15, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T15 |
+| Longest scan chain, top | at most 2,000 | 1,950 | T15, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.7 to 990.8 ps (260.1 ps spread) | T15 with P11, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T15 with P11, flat timing |
+| tclk across the trees in shift | 100 ps | 217.6 ps at SS, 163.9 at TT, 154.0 at FF over the 26 trees (the top's pclk tree earliest) | T15 with P11, flat timing |
+| SRAM clock pins | reported apart | 669.5 to 825.0 ps at SS, 401.6 to 496.6 ps at FF | T15 with P11, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T15 |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T15 |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +8.1 / +2.9, line ports met; shift: hold -44.8 / -48.4 / -70.2 at SS / TT / FF | T15 with P11, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T15, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
@@ -151,7 +160,7 @@ pytest.
 | `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
 | `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` (Liberty for SS, TT and FF, and a shift view at SS whose tclk latency the top balances to) |
 | `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
-| `make top` | The top from RTL to GDS, reading the partition's views |
+| `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB) |
 | `make port-reports`, `make top-reports` | The project's measurements of each level: flops, SLVT share, chains, utilization, hold buffers, and the partition's clock trees |
 | `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
