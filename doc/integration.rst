@@ -232,17 +232,25 @@ The limits that integration must plan around are the following.
   came out the same with the derates removed by hand), so the top's 5%
   derates apply once. Each model holds one table per arc: the
   clock-to-output arcs give the latest arrival at the output, the ``_min``
-  views the earliest. The ``_min`` views are 7 to 14 ps earlier than the
-  model at FF and 14 to 28 ps at SS (partition run P10), but on the one
-  output compared (``wd_data[31]``) they are still about 6 ps late for
-  hold at FF against an earliest arrival taken without derates and port
-  load, because ``views.tcl`` reads them after timing has run once and the
-  new port load does not reach them (to be mended). The setup and hold
+  views the earliest. The ``_min`` views come from a session of their own
+  (``views.tcl`` with ``VIEW_MIN=1``), before any other timing query, and
+  lie 13.9 to 20.5 ps before the model at FF (partition run P11); written
+  after timing had run once, as in run P10, they had been about 6 ps late
+  for hold. The setup and hold
   checks at the partition's inputs are written without the derates of the
   paths behind them, so hold at the partition's inputs reads a few per cent
   of its internal clock latency better at the top than flat. Both must
   therefore be judged flat as well, from the partition's netlist and
   parasitics.
+* The partition's timing views are written in mode func. In mode shift
+  its three trees take ``tclk`` from its own ``tclk`` pin, through its
+  clock multiplexers, so no arc of the views starts or ends at that pin,
+  and a top that times shift on the views does not see the capture paths
+  between the partition and the top. These must be timed flat
+  (``scripts/flat_timing.tcl``). Run T15 mended most of those from the
+  ``wd_*`` outputs into the slices by delay chains; the rest, and the
+  spread of ``tclk`` over the top's and the partitions' trees, are listed
+  in the README.
 * The partition has more flops (about 9,500) than its four scan chains of
   2,000 allow, so its chains are about 2,400 long. The tester's shift time
   grows accordingly.
