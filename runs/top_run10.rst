@@ -263,3 +263,6 @@ shift hold against the flat mean (at FF +6.9, +4.2 and +36.2 ps on
 not tried. The partitions' views stay written in mode func, so sign-off
 still does not time the capture paths from a partition's ``tclk`` in
 shift; flat timing stands in.
+
+CI (``.ci/run``) passed on a fresh clone of 4a63c1a with an empty HOME
+(``ci: 6 passed, 0 failed``, 18 minutes).
