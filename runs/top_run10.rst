@@ -32,9 +32,10 @@ endpoint by where its worst path starts and ends, read:
   arrival at FF: the partitions' cclk flops 518.3 (``u_port7``) to 609.6 ps
   (``u_port0``), the slices' flops 600.9 to 609.7 ps; at SS 969.9 to
   1,016.6 ps against 1,044.0 to 1,053.4 ps. The shift balance
-  (``shift_balance.tcl``) sets each partition's ``tclk`` pin midway between
-  the top's cclk and pclk trees, whose means stand 130 ps apart at FF
-  (top pclk 473.3 ps).
+  (``shift_balance.tcl``, at placement and SS) aims each partition's
+  ``tclk`` pin midway between the arrivals that the top's cclk and pclk
+  trees would give its flops, and those trees' means stand 130 ps apart at
+  FF (top pclk 473.3 ps, top cclk 604.9 ps).
 * The partitions' views are written in mode func, so a ``wd_*`` output's
   arc starts at the partition's ``cclk`` pin, which in shift carries no
   edge into the partition. Neither the flow nor sign-off therefore times
