@@ -35,23 +35,6 @@ puts [format "eco_capture_setup: %s at SS in func, setup slack %.2f ps, hold sla
 
 set block [ord::get_db_block]
 
-# The net that a chain taps: back from its end cell through its delay cells.
-proc tapped_net {end_cell} {
-  set net [[$end_cell findITerm A] getNet]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match capture_hold_* [$driver getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
 # The loads of a chain's end cell
 proc chain_loads {end_cell} {
   set loads {}
@@ -80,6 +63,11 @@ proc chain_cells {end_cell} {
     lappend cells $driver
     set cell $driver
   }
+}
+
+# The net that a chain taps: the input of the cell at its head
+proc tapped_net {end_cell} {
+  return [[[lindex [chain_cells $end_cell] end] findITerm A] getNet]
 }
 
 # Chains to change, found on the worst path into each endpoint under the

@@ -119,13 +119,15 @@ $(eval $(call top_stage,5_9_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_8
 # timed flat in mode shift at each corner, in sessions side by side, and each
 # partition output whose paths miss hold gets a delay chain.
 TOP_CAPTURE        := $(TOP_BUILD)/capture
+# Endpoints under this hold slack, in ps, go into the tables.
+TOP_CAPTURE_MARGIN := 10
 TOP_CAPTURE_TABLES := $(foreach corner,slow typical fast,$(TOP_CAPTURE)/capture_$(corner).table)
 TOP_CAPTURE_INPUTS := $(TOP_BUILD)/5_9_eco_scan_hold.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
                       scripts/capture_hold_table.tcl scripts/flat_timing.tcl constraints/gmp_ingress/shift.sdc \
                       $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
 
 $(TOP_CAPTURE)/capture.stamp: $(TOP_BUILD)/5_9_eco_scan_hold.odb $(PORT_BUILD)/6_final.odb FORCE
-	$(call write_stamp,$(TOP_CAPTURE_INPUTS),$(TOP_VT) margin=10)
+	$(call write_stamp,$(TOP_CAPTURE_INPUTS),$(TOP_VT) margin=$(TOP_CAPTURE_MARGIN))
 
 $(TOP_CAPTURE_TABLES) &: $(TOP_CAPTURE)/capture.stamp
 	@mkdir -p $(TOP_BUILD)/logs
@@ -136,7 +138,7 @@ $(TOP_CAPTURE_TABLES) &: $(TOP_CAPTURE)/capture.stamp
 	for corner in slow typical fast; do \
 	  mkdir -p $(TOP_CAPTURE)/$$corner; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_CAPTURE) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_CAPTURE)/$$corner \
-	    FLAT_CORNER=$$corner FLAT_MODE=shift CAPTURE_MARGIN=10 CAPTURE_TABLE=$(TOP_CAPTURE)/capture_$$corner.table.new \
+	    FLAT_CORNER=$$corner FLAT_MODE=shift CAPTURE_MARGIN=$(TOP_CAPTURE_MARGIN) CAPTURE_TABLE=$(TOP_CAPTURE)/capture_$$corner.table.new \
 	    sta -no_init -no_splash -threads 2 -exit scripts/capture_hold_table.tcl \
 	    > $(TOP_BUILD)/logs/5_10_capture_$$corner.log 2>&1 & \
 	done; \
