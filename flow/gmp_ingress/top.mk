@@ -163,7 +163,14 @@ $(eval $(call top_stage,5_11_eco_capture_setup,flow/gmp_ingress/eco_capture_setu
 # scan-input stage run once more.
 $(eval $(call top_stage,5_12_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_11_eco_capture_setup.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_11_eco_capture_setup OUTPUT_STAGE=5_12_eco_corners))
 $(eval $(call top_stage,5_13_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_12_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_12_eco_corners OUTPUT_STAGE=5_13_eco_scan_hold))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_13_eco_scan_hold.odb,,INPUT_STAGE=5_13_eco_scan_hold))
+# tclk in shift (run T16): the partitions' tclk pins and the top's pclk tree
+# set against the top's cclk tree at SS, TT and FF at once. The partitions'
+# own tclk latency (pin to cclk tree, in ps at SS, TT and FF) comes from flat
+# timing of T15 with P11, as eco_tclk.tcl describes; a new partition run
+# needs it measured again.
+TOP_TCLK_PARTITION_LATENCY := 588.2 410.7 311.1
+$(eval $(call top_stage,5_14_eco_tclk,flow/gmp_ingress/eco_tclk.tcl,5_13_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_13_eco_scan_hold OUTPUT_STAGE=5_14_eco_tclk TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_14_eco_tclk.odb,,INPUT_STAGE=5_14_eco_tclk))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -239,7 +246,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_13_eco_scan_hold.odb
+top-eco:       $(TOP_BUILD)/5_14_eco_tclk.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
