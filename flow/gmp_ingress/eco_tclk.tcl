@@ -80,6 +80,14 @@ foreach corner $all_corners value $::env(TCLK_PARTITION_LATENCY) {
 # tree) hold against the mean arrival. SS weighs half, since hold there has
 # the most room.
 set goals   {slow -10.0 typical -5.0 fast 0.0}
+# The top's pclk tree stays 50 ps ahead of its cclk tree: the cclk registers
+# feed the first stages of the pclk synchronizers directly, and level trees
+# left them 40.5 ps short of hold at FF (second run of T16, in the flow's
+# two-corner session); the APB ports reach the partitions' pclk pins, which
+# the timing views clock from the top's pclk tree, and missed hold by
+# 34.5 ps. Its branch is built again from nothing in each run, of RVT
+# buffers alone, whose delay changes between corners as the 50 ps lead does.
+set pclk_goals {slow -50.0 typical -50.0 fast -50.0}
 set weights {slow 0.5 typical 1.0 fast 1.0}
 set detour_um 50
 set max_added 8
@@ -288,6 +296,10 @@ proc measure_here {stage corner file_name} {
   foreach inst $partitions {
     puts $file [list pin [$inst getName] [arrival [$inst findITerm tclk] $corner]]
   }
+  set pclk_pin [dict get $mux_inputs pclk]
+  set branch   [chain_ahead $pclk_pin {tclk_pclk_delay_* tclk_detour_* tclk_trim_*}]
+  set branch_delay [expr {[llength $branch] ? [arrival $pclk_pin $corner] - [arrival [[lindex $branch 0] findITerm A] $corner] : 0.0}]
+  puts $file [list branch $branch_delay]
   puts $file [list buffer [stage_delay $balance_cells $corner]]
   puts $file [list detour [stage_delay $feed_cells $corner]]
   close $file
@@ -296,7 +308,7 @@ proc measure_here {stage corner file_name} {
 
 # The three corners of a stage, each in a session of its own, side by side.
 proc measure {stage} {
-  global all_corners build_dir label tree_mean pin_arrival delay_buffer delay_detour
+  global all_corners build_dir label tree_mean pin_arrival delay_buffer delay_detour pclk_branch
   set sessions {}
   foreach corner $all_corners {
     set file_name $build_dir/$stage.tclk_$corner
@@ -308,6 +320,7 @@ proc measure {stage} {
   set pin_arrival  [dict create]
   set delay_buffer [dict create]
   set delay_detour [dict create]
+  set pclk_branch  [dict create]
   foreach corner $all_corners {
     set file_name $build_dir/$stage.tclk_$corner
     if {![file exists $file_name]} {
@@ -320,11 +333,12 @@ proc measure {stage} {
         pin    { dict set pin_arrival [lindex $row 1] $corner [lindex $row 2] }
         buffer { dict set delay_buffer $corner [lindex $row 1] }
         detour { dict set delay_detour $corner [lindex $row 1] }
+        branch { dict set pclk_branch $corner [lindex $row 1] }
         default { error "$label: unknown row in $file_name: $row" }
       }
     }
     close $file
-    foreach {key path} {tree_mean {cclk} tree_mean {pclk} delay_buffer {} delay_detour {}} {
+    foreach {key path} {tree_mean {cclk} tree_mean {pclk} delay_buffer {} delay_detour {} pclk_branch {}} {
       if {![dict exists [set $key] {*}$path $corner]} {
         error "$label: $file_name lacks $key $path"
       }
@@ -392,11 +406,17 @@ set mux_inputs [tclk_mux_inputs]
 # against BUFx2_R at light load); a second run of the stage on its output
 # measures what they gave. A pin without a chain gets a buffer before any
 # pair, so that the pairs hang on a net of their own.
-proc choose_mix {offsets removable chain_length} {
+proc choose_mix {offsets removable chain_length {pin_goals ""} {pairs_limit ""}} {
   global all_corners weights delay_buffer delay_detour max_added max_pairs goals
+  if {$pin_goals eq ""} {
+    set pin_goals $goals
+  }
+  if {$pairs_limit eq ""} {
+    set pairs_limit $max_pairs
+  }
   set best ""
   for {set buffers [expr {-$removable}]} {$buffers <= $max_added} {incr buffers} {
-    for {set detours 0} {$detours <= $max_pairs} {incr detours} {
+    for {set detours 0} {$detours <= $pairs_limit} {incr detours} {
       if {$detours && $chain_length + $buffers == 0} {
         continue
       }
@@ -407,7 +427,7 @@ proc choose_mix {offsets removable chain_length} {
                          + $detours * 1.1 * [dict get $delay_detour $corner]
                          + ($detours ? 0.6 * [dict get $delay_buffer $corner] : 0.0)}]
         lappend after $value
-        set cost [expr {$cost + [dict get $weights $corner] * ($value - [dict get $goals $corner]) ** 2}]
+        set cost [expr {$cost + [dict get $weights $corner] * ($value - [dict get $pin_goals $corner]) ** 2}]
       }
       set changes [expr {abs($buffers) + $detours}]
       if {$best eq "" || $cost < [lindex $best 0] - 1e-6
@@ -435,12 +455,14 @@ foreach inst $partitions {
   lappend plans [list $name $pin $chain {*}[lrange $best 1 2] [lindex $best 4]]
 }
 set pclk_pin   [dict get $mux_inputs pclk]
-set pclk_chain [chain_ahead $pclk_pin {tclk_pclk_delay_* tclk_trim_*}]
+# The whole branch ahead of the pclk multiplexer is removed and built again.
+set pclk_chain [chain_ahead $pclk_pin {tclk_pclk_delay_* tclk_detour_* tclk_trim_*}]
 set offsets [dict create]
 foreach corner $all_corners {
-  dict set offsets $corner [expr {[dict get $tree_mean pclk $corner] - [dict get $tree_mean cclk $corner]}]
+  dict set offsets $corner [expr {[dict get $tree_mean pclk $corner] - [dict get $tree_mean cclk $corner]
+                                  - [dict get $pclk_branch $corner]}]
 }
-set best [choose_mix $offsets [expr {max(0, [llength $pclk_chain] - 1)}] [llength $pclk_chain]]
+set best [choose_mix $offsets 0 0 $pclk_goals 0]
 lappend plans [list top_pclk $pclk_pin $pclk_chain {*}[lrange $best 1 2] [lindex $best 4]]
 
 foreach plan $plans {
@@ -473,7 +495,14 @@ set count 0
 foreach plan $plans {
   lassign $plan name pin chain buffers detours after
   # Removed buffers are taken from the chain's second on, so that the first
-  # (where detours hang) and the one that drives the pin stay.
+  # (where detours hang) and the one that drives the pin stay; the pclk
+  # branch goes whole.
+  if {$name eq "top_pclk"} {
+    foreach cell $chain {
+      eco_remove_cell $cell
+      incr count
+    }
+  }
   for {set i 1} {$i <= -$buffers} {incr i} {
     eco_remove_cell [lindex $chain $i]
     incr count

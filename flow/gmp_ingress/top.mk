@@ -170,7 +170,12 @@ $(eval $(call top_stage,5_13_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_
 # needs it measured again.
 TOP_TCLK_PARTITION_LATENCY := 588.2 410.7 311.1
 $(eval $(call top_stage,5_14_eco_tclk,flow/gmp_ingress/eco_tclk.tcl,5_13_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_13_eco_scan_hold OUTPUT_STAGE=5_14_eco_tclk TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_14_eco_tclk.odb,,INPUT_STAGE=5_14_eco_tclk))
+# Its first run left u_port1 and u_port3 18 to 30 ps late and u_port7 44 to
+# 48 ps early against its prediction (new buffers legalized away from the
+# pin, and u_port7's removed buffers slower than the chain's mean), so the
+# stage runs once more on its own output and trims.
+$(eval $(call top_stage,5_15_eco_tclk_trim,flow/gmp_ingress/eco_tclk.tcl,5_14_eco_tclk.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_14_eco_tclk OUTPUT_STAGE=5_15_eco_tclk_trim TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_15_eco_tclk_trim.odb,,INPUT_STAGE=5_15_eco_tclk_trim))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -246,7 +251,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_14_eco_tclk.odb
+top-eco:       $(TOP_BUILD)/5_15_eco_tclk_trim.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
