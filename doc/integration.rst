@@ -248,9 +248,13 @@ The limits that integration must plan around are the following.
   and a top that times shift on the views does not see the capture paths
   between the partition and the top. These must be timed flat
   (``scripts/flat_timing.tcl``). Run T15 mended most of those from the
-  ``wd_*`` outputs into the slices by delay chains; the rest, and the
-  spread of ``tclk`` over the top's and the partitions' trees, are listed
-  in the README.
+  ``wd_*`` outputs into the slices by delay chains, and run T16 set each
+  partition's ``tclk`` pin against the top's cclk tree at SS, TT and FF
+  (``flow/gmp_ingress/eco_tclk.tcl``); the rest, and the spread of
+  ``tclk`` over the top's and the partitions' trees, are listed in the
+  README. In mode shift the views also clock the partition's APB pins from
+  the top's pclk tree, which the partition itself does not do, so the top
+  holds its pclk tree ahead of its cclk tree in shift.
 * The partition has more flops (about 9,500) than its four scan chains of
   2,000 allow, so its chains are about 2,400 long. The tester's shift time
   grows accordingly.

@@ -441,6 +441,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,358 with partitions
      - ``top_run10.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - T16
+     - gmp_ingress
+     - T15 continued from ``5_13_eco_scan_hold``: tclk of the partitions' pins and the top's pclk branch set against the top's cclk tree at SS, TT and FF in shift (``eco_tclk.tcl``, run twice; ffdf7b1, 946bf2b), GDS
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault), all else met at every corner in both modes; flat shift hold -39.1 / -52.0 / -61.0 at SS / TT / FF (57, 128, 381 endpoints; T15: 55, 189, 702); 26 tclk trees within 85.5 / 95.4 / 106.4 ps (T15: 217.6 / 163.9 / 154.0)
+     - 0
+     - 0
+     - 125,367 with partitions
+     - ``top_run11.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench
