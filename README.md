@@ -102,7 +102,7 @@ What holds, with the run that showed it:
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on cb9ed6e (18 minutes),
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 86ea431 (15 minutes),
   with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
@@ -185,9 +185,9 @@ routing must converge. `THREADS` (default 8) sets every tool's thread count; at 
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
-The test command is `make ci`. From a clean clone of cb9ed6e, with an empty HOME and an
+The test command is `make ci`. From a clean clone of 86ea431, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
-in 18 minutes: model tests, the top's bench with coverage and mutants, the partition's
+in 15 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
 open as listed), and `signoff run --early` on both levels. The commits after it change
 records and documents only.
