@@ -441,6 +441,36 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,358 with partitions
      - ``top_run10.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - T16a
+     - gmp_ingress
+     - ``eco_tclk.tcl`` on T15's ``5_13``, first attempt (not committed): crashed before any change, library cells looked up before the database was read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_run11.rst``, section 2; no database
+   * - T16b
+     - gmp_ingress
+     - ``eco_tclk.tcl`` second attempt (not committed): detours hung on shared nets, 100 um out and back
+     - -
+     - -
+     - shift session after extraction: hold -40.3; top cclk tree 78 ps later at SS, every partition 8 ps later
+     - -
+     - 0
+     - -
+     - ``top_run11.rst``, section 2; replaced by ffdf7b1
+   * - T16c
+     - gmp_ingress
+     - ``eco_tclk.tcl`` of ffdf7b1, two runs, the top's pclk tree level with its cclk tree
+     - -
+     - -
+     - flow's shift session after the second run: hold -40.5 at the pclk synchronizers' first stages, -34.5 at u_port7's APB pins
+     - -
+     - 0
+     - -
+     - ``top_run11.rst``, section 2; the pclk goal of 946bf2b comes from these figures
    * - T16
      - gmp_ingress
      - T15 continued from ``5_13_eco_scan_hold``: tclk of the partitions' pins and the top's pclk branch set against the top's cclk tree at SS, TT and FF in shift (``eco_tclk.tcl``, run twice; ffdf7b1, 946bf2b), GDS
