@@ -6,8 +6,22 @@ set corners {slow typical fast}
 source $::env(COMMON_DIR)/design.tcl
 set stage $::env(STAGE)
 set limit $::env(HOLD_AREA_LIMIT)
-open_stage $stage
-load_parasitics $stage
+# The SDC's port budgets count from the registers' mean clock arrival at the
+# time the SDC is read (at_mean_arrival), so the extraction is read before
+# the SDC, as the ECO stages read it; open_stage reads the SDC first, and on
+# run T16 a session opened that way read shift hold 21.1 ps worse at SS
+# (-12.9 ps against +8.2 ps) on the budgets of the estimated tree.
+set spef $build_dir/$stage.spef
+if {![file exists $spef]} {
+  error "hold_report: $stage has no extraction ($spef)"
+}
+set ::clock_tree_built 1
+read_db $build_dir/$stage.odb
+read_parasitic_models
+read_spef $spef
+read_constraints
+apply_dont_use
+read_spef $spef
 
 # ------------------------------------------------------------------------------
 # Hold buffers

@@ -175,7 +175,12 @@ $(eval $(call top_stage,5_14_eco_tclk,flow/gmp_ingress/eco_tclk.tcl,5_13_eco_sca
 # pin, and u_port7's removed buffers slower than the chain's mean), so the
 # stage runs once more on its own output and trims.
 $(eval $(call top_stage,5_15_eco_tclk_trim,flow/gmp_ingress/eco_tclk.tcl,5_14_eco_tclk.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_14_eco_tclk OUTPUT_STAGE=5_15_eco_tclk_trim TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_15_eco_tclk_trim.odb,,INPUT_STAGE=5_15_eco_tclk_trim))
+# Run T17: after the trim, u_port3 read 22.6 / 27.7 / 33.7 ps late and u_port7
+# 30.2 / 29.8 / 27.7 ps early at SS / TT / FF, the latest and earliest of the
+# partitions; the stage's dry run on that output chose one buffer out of
+# u_port3's chain and one into u_port7's, so it runs a third time.
+$(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_eco_tclk_trim.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_15_eco_tclk_trim OUTPUT_STAGE=5_16_eco_tclk_trim2 TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_16_eco_tclk_trim2.odb,,INPUT_STAGE=5_16_eco_tclk_trim2))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -251,7 +256,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_15_eco_tclk_trim.odb
+top-eco:       $(TOP_BUILD)/5_16_eco_tclk_trim2.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
