@@ -250,9 +250,11 @@ The limits that integration must plan around are the following.
   (``scripts/flat_timing.tcl``). Run T15 mended most of those from the
   ``wd_*`` outputs into the slices by delay chains, and run T16 set each
   partition's ``tclk`` pin against the top's cclk tree at SS, TT and FF
-  (``flow/gmp_ingress/eco_tclk.tcl``); the rest, and the spread of
-  ``tclk`` over the top's and the partitions' trees, are listed in the
-  README. In mode shift the views also clock the partition's APB pins from
+  (``flow/gmp_ingress/eco_tclk.tcl``, run three times by run T17, which
+  brought the 26 trees within 100 ps at every corner); the rest are listed
+  in the README. A new partition run changes each partition's delay from
+  its ``tclk`` pin to its trees, which the top's ``tclk`` balance takes as
+  a constant, so the balance must be measured and set again. In mode shift the views also clock the partition's APB pins from
   the top's pclk tree, which the partition itself does not do, so the top
   holds its pclk tree ahead of its cclk tree in shift.
 * The partition has more flops (about 9,500) than its four scan chains of

@@ -481,6 +481,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,367 with partitions
      - ``top_run11.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - T17
+     - gmp_ingress
+     - T16 continued from ``5_15_eco_tclk_trim``: ``eco_tclk.tcl`` a third time (``5_16_eco_tclk_trim2``: one buffer off u_port3's tclk chain, one onto u_port7's; dd1f208), GDS
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -244.5 at the line ports (sign-off, SS, tool fault), all else met at every corner in both modes; flat shift hold -42.4 / -34.6 / -48.2 at SS / TT / FF (63, 143, 389 endpoints); 26 tclk trees within 92.3 / 80.9 / 96.0 ps (T16: 85.5 / 95.4 / 106.4)
+     - 0
+     - 0
+     - 125,367 with partitions
+     - ``top_run12.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench

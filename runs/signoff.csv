@@ -13,7 +13,7 @@ gmp_ingress,power_mw,305.232
 gmp_ingress,setup_slack_ns,0.000295
 gmp_ingress,synth_cells,41930
 gmp_ingress,timed_endpoints,66635
-gmp_ingress,wire_length_um,766701
+gmp_ingress,wire_length_um,766733
 gmp_port,bench_cell_load_pct,71.15
 gmp_port,bench_uncontended_latency_cycles,14
 gmp_port,cell_area_um2,7373.94

@@ -11,17 +11,18 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T16): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t16.png)
+![Top after routing and its ECOs (run T17): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t17.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T16 and P10, built from the RTL of acdce6c.
-T16 is the top's run of record (flow of 946bf2b, record `runs/top_run11.rst`): run T15 (flow of
-a157fc3, `runs/top_run10.rst`) continued from its database `5_13_eco_scan_hold` through two
-stages that set tclk in shift, on partition run P11, a rebuild of P10 from the flow of 0b264a8
+The pictures are the final databases of runs T17 and P10, built from the RTL of acdce6c.
+T17 is the top's run of record (flow of dd1f208, record `runs/top_run12.rst`): run T16 (flow of
+946bf2b, `runs/top_run11.rst`) continued from its database `5_15_eco_tclk_trim` through a third
+run of the stage that sets tclk in shift; T16 was run T15 (flow of a157fc3, `runs/top_run10.rst`)
+continued from its database `5_13_eco_scan_hold` through two such runs, all on partition run P11, a rebuild of P10 from the flow of 0b264a8
 whose layout and stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). Every run
-is listed in `runs/runs.rst`. Figures below that name T11c, T12b, T13, T14 or T15 come from
-earlier runs of record (`runs/top_run6.rst` to `runs/top_run10.rst`).
+is listed in `runs/runs.rst`. Figures below that name T11c, T12b, T13, T14, T15 or T16 come from
+earlier runs of record (`runs/top_run6.rst` to `runs/top_run11.rst`).
 
 ## Status
 
@@ -33,18 +34,20 @@ on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). I
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
 at FF (they had been stale, and about 6 ps late).
 
-The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T16
+The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T17
 (after P11's own sign-off) ended `SIGNOFF OPEN gmp_ingress (not signed off): 28 passed;
 open: slack`. The one open item of sign-off is the hold of the 512 line-port endpoints
 (-244.5 ps at SS), a fault of the command at the top whose pending row starts with 'tool:',
-tried again on T15 and on T16, with flat timing standing in.
+tried again on T15, on T16 (twice, the second time at the start of the session that made
+T17) and on T17, with flat timing standing in.
 Every other endpoint meets setup and hold at every corner in both modes (setup +0.3 ps at
 SS), and electrical, levels and every other check pass. Flat timing still misses hold in
-mode shift (-61.0 ps at FF on 381 endpoints, against -70.2 ps on 702 in T15), nearly all of
-it at the line ports against the flat mean arrival: see the open items. The project's own
-`hold_report.tcl` reads shift hold -12.9 / +1.4 / -2.9 ps at SS / TT / FF on T16 (its
-session reads the SDC before the parasitics, a listed weakness; a one-corner session read
-as sign-off does found +8.2 ps at SS), so `make top-reports` ends with that miss. The RTL is
+mode shift (-48.2 ps at FF on 389 endpoints, against -61.0 ps on 381 in T16), nearly all of
+it at the line ports against the flat mean arrival: see the open items. The 26 tclk trees of
+shift now lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
+`make top-reports` passes on T17: `hold_report.tcl` now reads the extraction before the SDC
+(shift hold +8.2 / +10.2 / +2.9 ps; on T16, reading the SDC first, it had read -12.9 ps at
+SS). The RTL is
 **frozen** at acdce6c (section 4.9 of the plan gives the outline derived from it). Both
 levels are routed clean and reach GDS from `make`.
 
@@ -55,6 +58,14 @@ What holds, with the run that showed it:
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
   power (16.80 mW), clocks, constrained, sdc, exceptions, ir, coverage, rtl, drc, gatesim and
   mutants. Its three clock trees are balanced behind the tclk pin in mode shift.
+- Top run T17 (flow of dd1f208, T16 continued from `5_15_eco_tclk_trim`): `eco_tclk.tcl` a
+  third time took one buffer off u_port3's tclk chain and put one onto u_port7's. Flat
+  timing: the 26 trees of shift spread over 92.3 / 80.9 / 96.0 ps at SS / TT / FF (T16:
+  85.5 / 95.4 / 106.4), within 100 ps at every corner; shift hold -42.4 / -34.6 / -48.2 ps
+  (T16: -39.1 / -52.0 / -61.0), the worst now u_port7's line ports at SS, since its added
+  buffer gave twice the delay the stage predicted. Sign-off with `--record` as on T16: 28
+  passed, setup +0.3 ps at SS, shift hold +6.7 / +5.4 / +2.8 ps, power 305.23 mW, figures in
+  `runs/signoff.csv`.
 - Top run T16 (flow of 946bf2b, T15 continued from `5_13_eco_scan_hold`): a new stage
   (`eco_tclk.tcl`, run twice) measures SS, TT and FF each in a session of its own and sets
   each partition's tclk pin and the top's pclk branch against the top's cclk tree at the
@@ -95,10 +106,10 @@ What holds, with the run that showed it:
   coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
   Hold in mode shift is met at every corner. The setup paths from cell_ready into
   u_cell_out's pool, open since T10, now pass.
-- Flat timing of T16 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
+- Flat timing of T17 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
   +2.8 ps at FF), the line ports included; mode shift misses hold flat (open, below).
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c, T12b, T13, T14, T15 and T16: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  (T11c, T12b, T13, T14, T15, T16 and T17: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
@@ -109,15 +120,14 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T16 as T11c to T15) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13, T14, T15 and T16 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T16 with P11, as T14 and T15; T11c: +82.0 / +47.5 / +26.7) |
+| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T17 as T11c to T16) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13, T14, T15, T16 (twice) and T17 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T17 with P11, as T14 to T16; T11c: +82.0 / +47.5 / +26.7) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T16 with P11) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing, mode shift | hold -39.1 / -52.0 / -61.0 ps at SS / TT / FF on 57 / 128 / 381 endpoints (T15: -44.8 / -48.4 / -70.2 on 55 / 189 / 702); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T16 with P11, `runs/top_run11.rst`, section 6. Nearly all that is left are the line ports against the flat mean arrival (376 at FF, worst into u_port3, whose trees `eco_tclk.tcl` left 30 ps later than its goal) and one scan input at SS (-18.9 ps); capture paths from the partitions' `wd_*` outputs into the slices miss at FF on 5 endpoints (worst -20.6 ps, T15: 440 endpoints, -70.2 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
-| tclk trees in shift | mean arrivals of the 26 trees spread over 85.5 / 95.4 / 106.4 ps at SS / TT / FF against 100 ps (T16; T15: 217.6 / 163.9 / 154.0) | met at SS and TT, 6.4 ps over at FF, where u_port3's lclk tree is latest and the top's pclk tree earliest, held 50 ps ahead of the cclk tree for its synchronizers; a third run of `eco_tclk.tcl` on u_port3 was not made |
-| Top utilization | 60.18 % east of the partitions against 52 % (T16) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T17 with P11, as T16) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside, not listed by path on T17 (on T16 the 5 at FF were capture paths from the partitions' `wd_*` outputs into the slices, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
+| Top utilization | 60.18 % east of the partitions against 52 % (T17, as T16) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 to T16 | not measured | `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it runs twice and still left u_port3 30 ps off; with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views are written in mode func only, so the top's flow and sign-off time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
+| Weaknesses of the flow found in T13 to T17 | not measured | `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views are written in mode func only, so the top's flow and sign-off time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl` |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
@@ -132,7 +142,7 @@ the run and commit that produced it. Slack is in ps.
 | Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | T11c sign-off |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off, testbench of 74ad644 |
 | Setup at SS, partition, func | 0 or more | +18.2 (sign-off) | P10, acdce6c |
-| Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`) | P10 |
+| Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
 | Hold buffers, partition | under 8 % of cell area | 3.24 % | P10, `hold_report.tcl` |
 | SLVT share, partition | at most 35 % | 17.4 % of cells | P10 final netlist |
 | Utilization, partition | 58 % | 59.19 % | P10, `utilization.tcl` |
@@ -141,22 +151,22 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T16, 946bf2b |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views) | T16 |
-| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +8.2 / +5.4 / +2.8); -12.9 / +1.4 / -2.9 (`hold_report.tcl`, SDC read before the parasitics); flat -39.1 / -52.0 / -61.0 | T16 |
-| Hold buffers, top | under 10 % of cell area | 8.71 % (8,975 cells, the ECO stages' delay cells and capture chains counted) | T16, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 17.6 % of cells | T16 final netlist |
-| Utilization, top (east of partitions) | 52 % | 60.18 % | T16, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T16 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T16, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T16 with P11, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T16 with P11, flat timing |
-| tclk across the trees in shift | 100 ps | 85.5 ps at SS, 95.4 at TT, 106.4 at FF over the 26 trees (T15: 217.6, 163.9, 154.0) | T16 with P11, flat timing |
-| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 402.0 to 496.1 ps at FF | T16 with P11, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T16 |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T16 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +7.2 / +2.8, line ports met; shift: hold -39.1 / -52.0 / -61.0 at SS / TT / FF | T16 with P11, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T16, `scan_shift_sim.py` |
+| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T17, dd1f208 |
+| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views) | T17 |
+| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +6.7 / +5.4 / +2.8); +8.2 / +10.2 / +2.9 (`hold_report.tcl`); flat -42.4 / -34.6 / -48.2 | T17 |
+| Hold buffers, top | under 10 % of cell area | 8.71 % (8,975 cells, the ECO stages' delay cells and capture chains counted) | T17, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 17.6 % of cells | T17 final netlist |
+| Utilization, top (east of partitions) | 52 % | 60.18 % | T17, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T17 |
+| Longest scan chain, top | at most 2,000 | 1,950 | T17, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T17 with P11, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T17 with P11, flat timing |
+| tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (T16: 85.5, 95.4, 106.4) | T17 with P11, flat timing |
+| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 401.9 to 496.1 ps at FF | T17 with P11, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T17 |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T17 |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +7.2 / +2.8, line ports met; shift: hold -42.4 / -34.6 / -48.2 at SS / TT / FF | T17 with P11, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T17, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
