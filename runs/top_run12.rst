@@ -115,8 +115,16 @@ failing endpoints rose a little (57, 128, 381 to 63, 143, 389). By port
 group: line ports 32, 136 and 388 endpoints (worst ``line7_slot[1]`` into
 u_port7 at SS, -42.4 ps, where u_port7's trees now run latest), scan
 inputs 2 at SS (-12.7 ps; T16 -18.9 ps), cell and APB ports met; by
-subtraction 29, 7 and 1 endpoints lie inside. No capture table was made on
-T17, so the inside endpoints were not listed by path.
+subtraction 29, 7 and 1 endpoints lie inside. A capture table at SS on the
+final netlists (``capture_hold_table.tcl``, margin 0) found the 29 at SS to
+be capture paths from partition outputs into the slices: 27 behind
+u_port0's ``wd_cell``, ``wd_index``, ``wd_stamp`` and ``wd_seq`` pins into
+``u_slice0`` (worst -10.7 ps, ``g_queue[14].entry_q[2]``) and 2 behind
+u_port1's ``wd_cell[3]`` and ``wd_cell[4]`` into ``u_slice1`` (-6.8 ps).
+u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps
+behind it at FF (its feed, 510 um from the tclk port, runs through SLVT
+repeaters), so its launch is early at SS alone; the stage's fit over three
+corners left it so. The 7 at TT and the one at FF were not listed.
 
 The mean tclk arrival of the 26 trees in shift:
 
@@ -211,7 +219,7 @@ length, the longest 2,399 flops in 2,462 shift cycles.
 6 Not run or not checked
 ========================
 
-No capture table (``capture_hold_table.tcl``) was made on T17. The stage's
+A capture table was made at SS alone, not at TT or FF. The stage's
 model of an added buffer missed by a factor of about two on u_port7; why
 its new buffer is slower than the chain's mean was not examined. The
 partitions' tclk latency is still the constant from flat timing of T15
