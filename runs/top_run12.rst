@@ -216,7 +216,40 @@ The scan shift simulation (``make scan-shift``) on the final netlists of
 T17 and P11 passed: all 38 chains returned the pattern after exactly their
 length, the longest 2,399 flops in 2,462 shift cycles.
 
-6 Not run or not checked
+6 Room on the line inputs
+=========================
+
+``make line-port-room`` (``scripts/line_port_room.tcl`` in four flat
+sessions on T17 and P11: shift at SS, TT and FF and func at SS; then
+``scripts/line_port_room.py``) lists each line input's worst hold and
+setup slack over the paths from it and joins them::
+
+    line inputs                 512
+    shift hold slow               32 miss, worst   -42.4 ps
+    shift hold typical           136 miss, worst   -34.6 ps
+    shift hold fast              388 miss, worst   -48.2 ps
+    func setup slow              worst   150.0 ps
+    missing at some corner      389
+    delay needed at SS             21.1 to   129.3 ps (hold target 10.0 ps)
+    func setup at SS after it      88.7 to   204.2 ps
+    under 30 ps of setup after   0
+
+The delay needed at SS brings each input to +10 ps at every corner, with a
+delay cell's delay at TT and FF taken as 0.64 and 0.45 of its delay at SS
+(the shares of the kit's HB4xp67 that ``eco_capture.tcl`` uses). Every one
+of the 389 inputs would keep 88.7 ps or more of setup at SS in func (worst
+``line3_data[2]``: need 76.9 ps, setup 165.6 ps), so delay cells at the top
+between the line inputs and the partitions' pins would close the line
+ports in shift without costing func setup: about one HB4xp67 on 316 inputs
+(need at most 70 ps at SS) and two on 73. The misses lie on every port
+(u_port3 64, u_port0 58, u_port4 58, u_port1 54, u_port7 50, u_port6 44,
+u_port2 39, u_port5 22). The stage that would do it needs its tables from
+flat timing of the stage before it, as ``eco_capture.tcl`` has; it was not
+built in this run. Both scripts were seen to fail on bad input: the Tcl
+without ``FLAT_CORNER`` (exit 1), the Python on a missing table and on an
+unparsed line (exit 1).
+
+7 Not run or not checked
 ========================
 
 A capture table was made at SS alone, not at TT or FF. The stage's
@@ -225,4 +258,6 @@ its new buffer is slower than the chain's mean was not examined. The
 partitions' tclk latency is still the constant from flat timing of T15
 with P11, and the offset between the top-level session and flat timing is
 still taken as common to every tree. The line ports cannot meet shift hold
-flat at FF by the top's tclk feeds alone (``top_run11.rst``, section 6).
+flat at FF by the top's tclk feeds alone (``top_run11.rst``, section 6);
+the delay stage on the line inputs that section 6 finds room for is not
+built, so its figures are estimates from the corner shares, not a run.

@@ -226,6 +226,24 @@ flat-timing: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_BUILD)/reports \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The delay that each line input would need at the top to meet shift hold
+# flat, against its setup in func at SS: four flat sessions, two side by
+# side (about 20 GB each while they load), then line_port_room.py.
+TOP_ROOM := $(TOP_BUILD)/line_room
+.PHONY: line-port-room
+line-port-room: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
+	@mkdir -p $(TOP_ROOM) && rm -f $(TOP_ROOM)/line_*.table
+	@for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
+	  for scene in $$pair; do \
+	    mode=$${scene%_*}; corner=$${scene#*_}; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_ROOM) \
+	      FLAT_MODE=$$mode FLAT_CORNER=$$corner LINE_TABLE=$(TOP_ROOM)/line_$$scene.table \
+	      sta -no_init -no_splash -threads 2 -exit scripts/line_port_room.tcl > $(TOP_ROOM)/$$scene.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	python3 scripts/line_port_room.py $(TOP_ROOM) | tee $(TOP_BUILD)/reports/line_port_room.txt
+
 # ------------------------------------------------------------------------------
 # Measurements
 # ------------------------------------------------------------------------------
