@@ -38,12 +38,14 @@ The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` o
 (after P11's own sign-off) ended `SIGNOFF OPEN gmp_ingress (not signed off): 28 passed;
 open: slack`. The one open item of sign-off is the hold of the 512 line-port endpoints
 (-244.5 ps at SS), a fault of the command at the top whose pending row starts with 'tool:',
-tried again on T15, on T16 (twice, the second time at the start of the session that made
-T17) and on T17, with flat timing standing in.
+tried again on T15, on T16 (twice, the second time just before T17's stage was run) and on
+T17, with flat timing standing in.
 Every other endpoint meets setup and hold at every corner in both modes (setup +0.3 ps at
 SS), and electrical, levels and every other check pass. Flat timing still misses hold in
 mode shift (-48.2 ps at FF on 389 endpoints, against -61.0 ps on 381 in T16), nearly all of
-it at the line ports against the flat mean arrival: see the open items. The 26 tclk trees of
+it at the line ports against the flat mean arrival, which delay cells at the top's line inputs
+could close with func setup to spare (`make line-port-room`; that stage is not built): see
+the open items. The 26 tclk trees of
 shift now lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
 `make top-reports` passes on T17: `hold_report.tcl` now reads the extraction before the SDC
 (shift hold +8.2 / +10.2 / +2.9 ps; on T16, reading the SDC first, it had read -12.9 ps at
@@ -113,7 +115,7 @@ What holds, with the run that showed it:
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 6d22365 (17 minutes),
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on cc9c376 (19 minutes),
   with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
@@ -196,9 +198,9 @@ routing must converge. `THREADS` (default 8) sets every tool's thread count; at 
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
-The test command is `make ci`. From a clean clone of 6d22365, with an empty HOME and an
+The test command is `make ci`. From a clean clone of cc9c376, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
-in 17 minutes: model tests, the top's bench with coverage and mutants, the partition's
+in 19 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
 open as listed), and `signoff run --early` on both levels. The commits after it change
 records and documents only.
