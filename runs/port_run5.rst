@@ -235,3 +235,21 @@ signoff/gmp_port.toml -j 7`` (signoff 1.6d, without ``--record``) ended::
 with setup slack +18.2 ps, hold slack +3.6 ps, 7,373.9 um2 of cells and
 16.80 mW; mutants 2 of 2 items (survivors 93 and 104 in ``byte_pack.sv``,
 as before). This is the partition that top run T13 reads.
+
+8 Rebuild P11 on a new machine
+==============================
+
+The build folder was lost again, with the machine. ``make port THREADS=8``
+on the flow of 5a6913f (RTL of acdce6c) rebuilt the partition from
+synthesis to GDS in 35 minutes, with 38,779 cells after synthesis and each
+stage's own figures equal to P11's (``5_1_grt`` +11.1 ps setup at SS;
+``5_3_eco`` +18.2, +13.8 and +1.5 ps; ``5_4_eco_shift`` +13.8 and +3.1 ps of
+hold at SS and FF). ``signoff run signoff/gmp_port.toml -j 7`` (signoff
+1.6d, without ``--record``) ended::
+
+    SIGNOFF PASS gmp_port: 27 passed; not applicable: frozen, macros,
+        antenna, rebuilt, levels, goals, faults
+
+with setup slack +18.2 ps, hold slack +3.6 ps, 7,373.9 um2 of cells,
+268,100 um of wire and 16.80 mW, the figures of P11. This is the partition
+that top run T18 reads.

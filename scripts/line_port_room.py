@@ -7,8 +7,10 @@ input that misses hold in shift at a corner, the delay at SS that would
 bring it to the hold target at every corner takes a delay cell's delay at
 TT and FF as a share of its delay at SS (the shares that eco_capture.tcl
 uses for the kit's HB4xp67: 0.64 and 0.45). Setup at SS in func, less that
-delay, is the room that such a delay would leave. Exits 1 on a missing or
-unparsed table, or when the tables do not list the same inputs.
+delay, is the room that such a delay would leave. With --need-table, each
+missing input's delay and that room go to a table, which the top's stage
+eco_line_hold.tcl reads. Exits 1 on a missing or unparsed table, or when
+the tables do not list the same inputs.
 """
 import argparse
 import pathlib
@@ -42,6 +44,8 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--hold-target", type=float, default=10.0)
     parser.add_argument("--setup-room", type=float, default=30.0)
+    parser.add_argument("--need-table", type=pathlib.Path,
+                        help="write each missing input's delay needed at SS here (eco_line_hold.tcl reads it)")
     args = parser.parse_args()
 
     shift = {c: read_table(args.folder / f"line_shift_{c}.table") for c in SHARE}
@@ -66,6 +70,14 @@ def main():
         worst = min(shift[corner][p][0] for p in ports)
         print(f"shift hold {corner:<8}         {len(failing):4d} miss, worst {worst:7.1f} ps")
     print(f"func setup slow              worst {min(func[p][1] for p in ports):7.1f} ps")
+    if args.need_table:
+        with open(args.need_table, "w") as table:
+            table.write("# line_port_room.py: delay needed at SS by each line input that misses shift hold,\n"
+                        f"# to reach {args.hold_target} ps at SS, TT and FF (shares {SHARE['typical']} and {SHARE['fast']})\n"
+                        "# port\tneed\tfunc setup at SS after it\n")
+            for port in sorted(missing):
+                holds, need, setup, room = missing[port]
+                table.write(f"{port}\t{need:.1f}\t{room:.1f}\n")
     if not missing:
         print("no line input misses shift hold")
         return 0

@@ -180,7 +180,50 @@ $(eval $(call top_stage,5_15_eco_tclk_trim,flow/gmp_ingress/eco_tclk.tcl,5_14_ec
 # partitions; the stage's dry run on that output chose one buffer out of
 # u_port3's chain and one into u_port7's, so it runs a third time.
 $(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_eco_tclk_trim.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_15_eco_tclk_trim OUTPUT_STAGE=5_16_eco_tclk_trim2 TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_16_eco_tclk_trim2.odb,,INPUT_STAGE=5_16_eco_tclk_trim2))
+
+# Line-input hold in shift (run T18), which only flat timing sees
+# (eco_line_hold.tcl): the stage before it is timed flat from every line
+# input in shift at SS, TT and FF and in func at SS, two sessions side by
+# side (about 20 GB each while they load), and line_port_room.py gives each
+# input that misses shift hold the delay it needs at SS.
+TOP_LINE        := $(TOP_BUILD)/line_hold
+TOP_LINE_SCENES := shift_slow shift_typical shift_fast func_slow
+TOP_LINE_NEED   := $(TOP_LINE)/line_need.table
+TOP_LINE_INPUTS := $(TOP_BUILD)/5_16_eco_tclk_trim2.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
+                   scripts/line_port_room.tcl scripts/line_port_room.py scripts/flat_timing.tcl $(TOP_SDC) \
+                   $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
+
+$(TOP_LINE)/line.stamp: $(TOP_BUILD)/5_16_eco_tclk_trim2.odb $(PORT_BUILD)/6_final.odb FORCE
+	$(call write_stamp,$(TOP_LINE_INPUTS),$(TOP_VT))
+
+$(TOP_LINE_NEED): $(TOP_LINE)/line.stamp
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_LINE)
+	@rm -f $(TOP_LINE)/line_*.table
+	@echo "gmp_ingress: line tables (capture_netlist.tcl, line_port_room.tcl), logs in $(TOP_BUILD)/logs/5_17_line_*.log"
+	@$(TOP_ENV) INPUT_STAGE=5_16_eco_tclk_trim2 CAPTURE_DIR=$(TOP_LINE) $(OPENROAD) flow/gmp_ingress/capture_netlist.tcl \
+	  > $(TOP_BUILD)/logs/5_17_line_netlist.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_17_line_netlist.log; exit 1; }
+	@failed=0; \
+	for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
+	  for scene in $$pair; do \
+	    mode=$${scene%_*}; corner=$${scene#*_}; mkdir -p $(TOP_LINE)/$$scene; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_LINE) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_LINE)/$$scene \
+	      FLAT_MODE=$$mode FLAT_CORNER=$$corner LINE_TABLE=$(TOP_LINE)/line_$$scene.table \
+	      sta -no_init -no_splash -threads 2 -exit scripts/line_port_room.tcl > $(TOP_BUILD)/logs/5_17_line_$$scene.log 2>&1 & \
+	  done; \
+	  for job in 1 2; do wait -n || failed=1; done; \
+	done; \
+	for scene in $(TOP_LINE_SCENES); do \
+	  if [ $$failed -ne 0 ] || [ ! -f $(TOP_LINE)/line_$$scene.table ]; then \
+	    tail -5 $(TOP_BUILD)/logs/5_17_line_$$scene.log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "line tables: a session failed"; exit 1; fi
+	python3 scripts/line_port_room.py $(TOP_LINE) --need-table $@.new | tee $(TOP_BUILD)/reports/5_17_line_room.txt
+	@mv $@.new $@
+
+$(TOP_BUILD)/5_17_eco_line_hold.stamp: $(TOP_LINE_NEED)
+$(eval $(call top_stage,5_17_eco_line_hold,flow/gmp_ingress/eco_line_hold.tcl,5_16_eco_tclk_trim2.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_LINE_NEED),INPUT_STAGE=5_16_eco_tclk_trim2 OUTPUT_STAGE=5_17_eco_line_hold LINE_NEED=$(TOP_LINE_NEED)))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_17_eco_line_hold.odb,,INPUT_STAGE=5_17_eco_line_hold))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -274,7 +317,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_16_eco_tclk_trim2.odb
+top-eco:       $(TOP_BUILD)/5_17_eco_line_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png

@@ -20,7 +20,10 @@ T17 is the top's run of record (flow of dd1f208, record `runs/top_run12.rst`): r
 946bf2b, `runs/top_run11.rst`) continued from its database `5_15_eco_tclk_trim` through a third
 run of the stage that sets tclk in shift; T16 was run T15 (flow of a157fc3, `runs/top_run10.rst`)
 continued from its database `5_13_eco_scan_hold` through two such runs, all on partition run P11, a rebuild of P10 from the flow of 0b264a8
-whose layout and stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). Every run
+whose layout and stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). The flow at
+HEAD adds one stage after `5_16_eco_tclk_trim2`, `5_17_eco_line_hold` (delay cells on the line
+inputs that miss shift hold flat, see the open items), whose first full run is T18; until T18
+is recorded, every top figure below comes from T17 and the flow of dd1f208. Every run
 is listed in `runs/runs.rst`. Figures below that name T11c, T12b, T13, T14, T15 or T16 come from
 earlier runs of record (`runs/top_run6.rst` to `runs/top_run11.rst`).
 
@@ -126,7 +129,7 @@ What is open, each with its figure in `signoff/pending`:
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T17 with P11, as T16) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside: the 29 at SS are capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps, by a capture table at SS), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF; TT and FF were not listed (on T16 the 5 at FF were such paths, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. `line_port_room.py` on T17 (`make line-port-room`, four flat sessions) finds that the 389 line inputs that miss shift hold flat at some corner need 21.1 to 129.3 ps of delay at SS to reach +10 ps at every corner (a delay cell's TT and FF delay taken as 0.64 and 0.45 of its SS delay), and that func setup at SS would keep 88.7 ps or more on every one of them (worst line3_data[2]): delay cells at the top between the line inputs and the partitions' pins, about one HB4xp67 each and two on 73 of them, would close them. That stage, with its tables from flat timing of the stage before it, is not built. Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
+| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside: the 29 at SS are capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps, by a capture table at SS), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF; TT and FF were not listed (on T16 the 5 at FF were such paths, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. `line_port_room.py` on T17 (`make line-port-room`, four flat sessions) finds that the 389 line inputs that miss shift hold flat at some corner need 21.1 to 129.3 ps of delay at SS to reach +10 ps at every corner (a delay cell's TT and FF delay taken as 0.64 and 0.45 of its SS delay), and that func setup at SS would keep 88.7 ps or more on every one of them (worst line3_data[2]): delay cells at the top between the line inputs and the partitions' pins would close them. That stage is now built (`eco_line_hold.tcl`, stage `5_17_eco_line_hold`, with its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`); a trial on the rebuilt `5_3_eco` database (not a run of record) gave 265 inputs chains of one to three cells (290 cells, 51 to 170 ps at SS, none short of its need, flat func setup at SS 45.7 ps or more after them), legalized within 4 um and routed clean. Its first full run is T18 Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
 | Top utilization | 60.18 % east of the partitions against 52 % (T17, as T16) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Weaknesses of the flow found in T13 to T17 | not measured | `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
@@ -185,7 +188,7 @@ pytest.
 | `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
 | `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` (Liberty for SS, TT and FF, and a shift view at SS whose tclk latency the top balances to) |
 | `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
-| `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB) |
+| `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB), and its line-input stage in four sessions, two side by side (about 18 minutes) |
 | `make port-reports`, `make top-reports` | The project's measurements of each level: flops, SLVT share, chains, utilization, hold buffers, and the partition's clock trees |
 | `make line-port-room` | Four flat sessions (shift at SS, TT and FF, func at SS), then `line_port_room.py`: the delay each line input would need at the top to meet shift hold flat, against its setup in func |
 | `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
