@@ -7,8 +7,9 @@ input that misses hold in shift at a corner, the delay at SS that would
 bring it to the hold target at every corner takes a delay cell's delay at
 TT and FF as a share of its delay at SS (the shares that eco_capture.tcl
 uses for the kit's HB4xp67: 0.64 and 0.45). Setup at SS in func, less that
-delay, is the room that such a delay would leave. With --need-table, each
-missing input's delay and that room go to a table, which the top's stage
+delay, is the room that such a delay would leave. With --need-table, the
+delay and that room of each input under the hold target at some corner go
+to a table, which the top's stage
 eco_line_hold.tcl reads. Exits 1 on a missing or unparsed table, or when
 the tables do not list the same inputs.
 """
@@ -55,14 +56,21 @@ def main():
         if set(rows) != ports:
             sys.exit(f"line_port_room: the shift table at {corner} lists other inputs than func at slow")
 
+    # Inputs under the hold target at some corner: those that miss (under
+    # 0 ps) are reported; the need table lists them all, since in a trial
+    # on the top's 5_3_eco the inputs that held by a few ps before the
+    # stage came out up to 1.5 ps short at FF after it.
     missing = {}
+    under = {}
     for port in sorted(ports):
         holds = {c: shift[c][port][0] for c in SHARE}
-        if min(holds.values()) >= 0.0:
+        if min(holds.values()) >= args.hold_target:
             continue
         need = max((args.hold_target - holds[c]) / SHARE[c] for c in SHARE)
         room = func[port][1] - need
-        missing[port] = (holds, need, func[port][1], room)
+        under[port] = (holds, need, func[port][1], room)
+        if min(holds.values()) < 0.0:
+            missing[port] = under[port]
 
     print(f"line inputs                 {len(ports)}")
     for corner in SHARE:
@@ -70,13 +78,14 @@ def main():
         worst = min(shift[corner][p][0] for p in ports)
         print(f"shift hold {corner:<8}         {len(failing):4d} miss, worst {worst:7.1f} ps")
     print(f"func setup slow              worst {min(func[p][1] for p in ports):7.1f} ps")
+    print(f"under {args.hold_target:.0f} ps at some corner   {len(under)}")
     if args.need_table:
         with open(args.need_table, "w") as table:
-            table.write("# line_port_room.py: delay needed at SS by each line input that misses shift hold,\n"
-                        f"# to reach {args.hold_target} ps at SS, TT and FF (shares {SHARE['typical']} and {SHARE['fast']})\n"
+            table.write(f"# line_port_room.py: delay needed at SS by each line input under {args.hold_target} ps of shift hold\n"
+                        f"# at some corner, to reach {args.hold_target} ps at SS, TT and FF (shares {SHARE['typical']} and {SHARE['fast']})\n"
                         "# port\tneed\tfunc setup at SS after it\n")
-            for port in sorted(missing):
-                holds, need, setup, room = missing[port]
+            for port in sorted(under):
+                holds, need, setup, room = under[port]
                 table.write(f"{port}\t{need:.1f}\t{room:.1f}\n")
     if not missing:
         print("no line input misses shift hold")

@@ -11,8 +11,8 @@
 # paths against the flat mean (a 'tool:' row in signoff/pending), so their
 # list comes from flat timing of the input stage: line_port_room.tcl, a
 # session for each of shift at SS, TT and FF and func at SS, and
-# line_port_room.py --need-table, which gives each missing input the delay
-# at SS that it needs (LINE_NEED).
+# line_port_room.py --need-table, which gives each input under +10 ps at
+# some corner the delay at SS that brings it there (LINE_NEED).
 #
 # Each such input gets a chain of the kit's delay cells (HB1xp67 to
 # HB4xp67) ahead of the partition pin that it feeds, placed in the strip of
@@ -113,6 +113,9 @@ proc partition_load {port_name} {
 proc early_arrival {pin} {
   return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
+proc late_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
 
 # ------------------------------------------------------------------------------
 # Delay cells
@@ -120,7 +123,9 @@ proc early_arrival {pin} {
 # Chains of the kit's delay cells, in the order of their delay: one cell of
 # HB1 to HB4, then HB4 with one of them, then two HB4 with one. Each input
 # takes the first chain whose early delay at SS at the pin reaches its need
-# and keeps, by the flat func setup at SS in the table, at least setup_room;
+# and whose late delay keeps, of the flat func setup at SS in the table, at
+# least setup_room (a trial on 5_3_eco bounded the early delay instead, and
+# flat setup came out at 22.1 ps where it expected 45.7);
 # where none does, the longest chain that keeps it (short of the need).
 # One HB4 gave about 117 ps at SS on a line pin in a trial on 5_3_eco, so a
 # single cell overshoots a small need by up to 100 ps, which the finer
@@ -169,6 +174,7 @@ foreach port_name [lsort -dictionary [dict keys $need]] {
   if {![string is double -strict $before] || $before > 1e6} {
     error "eco_line_hold: no early arrival at $inst_name/$pin_name from $port_name"
   }
+  set late_before [late_arrival $pin]
   set setup_before [get_property $pin slack_max]
   lassign [$iterm getAvgXY] ok x y
   # Half the strip's width west of the pin
@@ -180,7 +186,8 @@ foreach port_name [lsort -dictionary [dict keys $need]] {
   foreach sizes $chains {
     set cells [insert_chain $iterm $sizes $at]
     set delay [expr {[early_arrival $pin] - $before}]
-    set fits  [expr {$delay <= $allowed && [get_property $pin slack_max] >= $setup_room
+    set late  [expr {[late_arrival $pin] - $late_before}]
+    set fits  [expr {$late <= $allowed && [get_property $pin slack_max] >= $setup_room
                      && [sta::worst_slack -max] >= $wns_floor}]
     remove_chain $cells
     if {!$fits} {

@@ -129,7 +129,7 @@ What is open, each with its figure in `signoff/pending`:
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T17 with P11, as T16) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside: the 29 at SS are capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps, by a capture table at SS), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF; TT and FF were not listed (on T16 the 5 at FF were such paths, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. `line_port_room.py` on T17 (`make line-port-room`, four flat sessions) finds that the 389 line inputs that miss shift hold flat at some corner need 21.1 to 129.3 ps of delay at SS to reach +10 ps at every corner (a delay cell's TT and FF delay taken as 0.64 and 0.45 of its SS delay), and that func setup at SS would keep 88.7 ps or more on every one of them (worst line3_data[2]): delay cells at the top between the line inputs and the partitions' pins would close them. That stage is now built (`eco_line_hold.tcl`, stage `5_17_eco_line_hold`, with its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`); a trial on the rebuilt `5_3_eco` database (not a run of record) gave 265 inputs chains of one to three cells (290 cells, 51 to 170 ps at SS, none short of its need, flat func setup at SS 45.7 ps or more after them), legalized within 4 um and routed clean. Its first full run is T18 Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
+| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside: the 29 at SS are capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps, by a capture table at SS), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF; TT and FF were not listed (on T16 the 5 at FF were such paths, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. `line_port_room.py` on T17 (`make line-port-room`, four flat sessions) finds that the 389 line inputs that miss shift hold flat at some corner need 21.1 to 129.3 ps of delay at SS to reach +10 ps at every corner (a delay cell's TT and FF delay taken as 0.64 and 0.45 of its SS delay), and that func setup at SS would keep 88.7 ps or more on every one of them (worst line3_data[2]): delay cells at the top between the line inputs and the partitions' pins would close them. That stage is now built (`eco_line_hold.tcl`, stage `5_17_eco_line_hold`, with its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`); two trials on the rebuilt `5_3_eco` database (not runs of record): the first bounded each chain by its early delay and left flat func setup at SS at 22.1 ps where it expected 45.7, so the stage now bounds the late delay; the second (309 inputs under +10 ps at some corner, 321 cells, 20 short of their need where setup room ends, legalized within 4 um, routed clean) took flat shift hold at the line inputs from -12.6 / -40.1 / -61.1 ps at SS / TT / FF (13 / 142 / 263 misses) to +11.7 / +9.5 / -5.0 ps (24 misses at FF, on u_port0's and u_port1's inputs whose setup binds), with func setup at SS +35.6 ps or more. Its first full run is T18 Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
 | Top utilization | 60.18 % east of the partitions against 52 % (T17, as T16) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Weaknesses of the flow found in T13 to T17 | not measured | `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
