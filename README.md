@@ -118,7 +118,7 @@ What holds, with the run that showed it:
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on cc9c376 (19 minutes),
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on b227325 (19 minutes, beside a top build; cc9c376 and 653505e passed too),
   with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
@@ -201,7 +201,7 @@ routing must converge. `THREADS` (default 8) sets every tool's thread count; at 
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
-The test command is `make ci`. From a clean clone of cc9c376, with an empty HOME and an
+The test command is `make ci`. From a clean clone of b227325, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
 in 19 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
