@@ -491,6 +491,36 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,367 with partitions
      - ``top_run12.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - P11 (new machine)
+     - gmp_port
+     - rebuilt from synthesis on the flow of 5a6913f, GDS
+     - +18.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, all corners)
+     - -
+     - 0
+     - 7,373.9
+     - ``port_run5.rst``, section 8; SIGNOFF PASS, figures equal to P11's
+   * - T18-trial1
+     - gmp_ingress
+     - scratch: ``eco_line_hold.tcl`` of 653505e on the rebuilt ``5_3_eco``, chains bounded by early delay
+     - -
+     - -
+     - flat line-input shift hold +1.1 / +4.9 / -1.5 at SS / TT / FF (6 misses at FF; before: -12.6 / -40.1 / -61.1)
+     - -
+     - 0
+     - -
+     - ``top_run13.rst``, section 3; flat func setup at the line inputs fell to +22.1 where +45.7 was expected
+   * - T18-trial2
+     - gmp_ingress
+     - scratch: ``eco_line_hold.tcl`` of b227325 on the rebuilt ``5_3_eco``, late delay bounded, inputs under +10 ps
+     - -
+     - -
+     - flat line-input shift hold +11.7 / +9.5 / -5.0 at SS / TT / FF (24 misses at FF, 20 inputs short where setup binds)
+     - -
+     - 0
+     - -
+     - ``top_run13.rst``, section 3; flat func setup at the line inputs +35.6
    * - B1
      - gmp_ingress
      - RTL bench
