@@ -521,6 +521,16 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - -
      - ``top_run13.rst``, section 3; flat func setup at the line inputs +35.6
+   * - T18
+     - gmp_ingress
+     - rebuilt from synthesis on the flow of b227325 (T17's up to ``5_16``, equal figures) with ``5_17_eco_line_hold``: 501 delay cells on 496 line inputs, GDS
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -195.1 at the line ports (sign-off, SS, tool fault; T17: -244.5), all else met at every corner in both modes; flat shift hold -12.7 / -6.2 / -1.5 at SS / TT / FF (31, 7, 5 endpoints; T17: 63, 143, 389), line ports +9.2 / +2.6 / -1.5 (4 at FF)
+     - 0
+     - 0
+     - 125,399 with partitions
+     - ``top_run13.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench

@@ -11,21 +11,19 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T17): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t17.png)
+![Top after routing and its ECOs (run T18): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t18.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T17 and P10, built from the RTL of acdce6c.
-T17 is the top's run of record (flow of dd1f208, record `runs/top_run12.rst`): run T16 (flow of
-946bf2b, `runs/top_run11.rst`) continued from its database `5_15_eco_tclk_trim` through a third
-run of the stage that sets tclk in shift; T16 was run T15 (flow of a157fc3, `runs/top_run10.rst`)
-continued from its database `5_13_eco_scan_hold` through two such runs, all on partition run P11, a rebuild of P10 from the flow of 0b264a8
-whose layout and stage figures equal P10's (`runs/port_run5.rst`, sections 6 and 7). The flow at
-HEAD adds one stage after `5_16_eco_tclk_trim2`, `5_17_eco_line_hold` (delay cells on the line
-inputs that miss shift hold flat, see the open items), whose first full run is T18; until T18
-is recorded, every top figure below comes from T17 and the flow of dd1f208. Every run
-is listed in `runs/runs.rst`. Figures below that name T11c, T12b, T13, T14, T15 or T16 come from
-earlier runs of record (`runs/top_run6.rst` to `runs/top_run11.rst`).
+The pictures are the final databases of runs T18 and P10, built from the RTL of acdce6c.
+T18 is the top's run of record (flow of b227325, record `runs/top_run13.rst`): the whole top
+rebuilt from synthesis on a new machine, whose stages up to `5_16_eco_tclk_trim2` gave run
+T17's figures again (T17: flow of dd1f208, `runs/top_run12.rst`), with one stage added,
+`5_17_eco_line_hold`, that puts delay cells on the line inputs that miss shift hold flat. Both
+read partition run P11, rebuilt on the new machine with P10's and P11's stage figures and
+sign-off (`runs/port_run5.rst`, sections 6 to 8). Every run is listed in `runs/runs.rst`,
+the trials of the new stage among them. Figures below that name T11c to T17 come from
+earlier runs of record (`runs/top_run6.rst` to `runs/top_run12.rst`).
 
 ## Status
 
@@ -37,27 +35,33 @@ on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). I
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
 at FF (they had been stale, and about 6 ps late).
 
-The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T17
-(after P11's own sign-off) ended `SIGNOFF OPEN gmp_ingress (not signed off): 28 passed;
-open: slack`. The one open item of sign-off is the hold of the 512 line-port endpoints
-(-244.5 ps at SS), a fault of the command at the top whose pending row starts with 'tool:',
-tried again on T15, on T16 (twice, the second time just before T17's stage was run) and on
-T17, with flat timing standing in.
+The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T18
+(after P11's own sign-off on the same machine) ended `SIGNOFF OPEN gmp_ingress (not signed
+off): 28 passed; open: slack`, as on T17. The one open item of sign-off is the hold of the
+512 line-port endpoints (-195.1 ps at SS; T17: -244.5), a fault of the command at the top
+whose pending row starts with 'tool:', tried again on every run since T10b and on T18, with
+flat timing standing in.
 Every other endpoint meets setup and hold at every corner in both modes (setup +0.3 ps at
 SS), and electrical, levels and every other check pass. Flat timing still misses hold in
-mode shift (-48.2 ps at FF on 389 endpoints, against -61.0 ps on 381 in T16), nearly all of
-it at the line ports against the flat mean arrival, which delay cells at the top's line inputs
-could close with func setup to spare (`make line-port-room`; that stage is not built): see
-the open items. The 26 tclk trees of
-shift now lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
-`make top-reports` passes on T17: `hold_report.tcl` now reads the extraction before the SDC
-(shift hold +8.2 / +10.2 / +2.9 ps; on T16, reading the SDC first, it had read -12.9 ps at
-SS). The RTL is
+mode shift, now by 12.7 / 6.2 / 1.5 ps at SS / TT / FF on 31 / 7 / 5 endpoints (T17: 42.4 /
+34.6 / 48.2 ps on 63 / 143 / 389): the new stage took the line inputs to +9.2 / +2.6 / -1.5 ps
+(four inputs of u_port3 short by up to 1.5 ps at FF), and what is left are two scan inputs
+and the capture paths into slices 0 and 1 that T17 left: see the open items. The 26 tclk
+trees of shift lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
+`make top-reports` passes on T18 (shift hold +8.2 / +10.2 / +2.9 ps by `hold_report.tcl`). The RTL is
 **frozen** at acdce6c (section 4.9 of the plan gives the outline derived from it). Both
 levels are routed clean and reach GDS from `make`.
 
 What holds, with the run that showed it:
 
+- Top run T18 (flow of b227325, rebuilt from synthesis): stage `5_17_eco_line_hold` put 501
+  delay cells (HB1 to HB4, up to two in series) between 496 line inputs and their partition
+  pins, each sized from flat tables of `5_16` to bring the input to +10 ps of shift hold at
+  every corner while keeping 30 ps of flat func setup at SS; 997 nets rerouted clean. Flat
+  timing: line-input shift hold from 388 misses at FF to 4 (worst -1.5 ps), func line setup
+  +70.5 ps at SS, func timing otherwise unchanged. Sign-off with `--record`: 28 passed,
+  setup +0.3 ps at SS, shift hold +6.7 / +5.4 / +2.8 ps, power 305.31 mW, figures in
+  `runs/signoff.csv`.
 - Partition run P10 (RTL of acdce6c, flow of 8537da6): sign-off passed placement, size,
   structure, design, lvs, crossings, grid, parasitics, electrical, slack (setup +18.2 ps,
   hold +3.6 ps over both modes and all corners), corners, equiv, bench (18 of 18), routing,
@@ -111,10 +115,10 @@ What holds, with the run that showed it:
   coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
   Hold in mode shift is met at every corner. The setup paths from cell_ready into
   u_cell_out's pool, open since T10, now pass.
-- Flat timing of T17 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
+- Flat timing of T18 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
   +2.8 ps at FF), the line ports included; mode shift misses hold flat (open, below).
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c, T12b, T13, T14, T15, T16 and T17: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  (T11c, T12b, T13, T14, T15, T16, T17 and T18: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
@@ -125,14 +129,14 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top hold at the line ports | -244.5 ps at SS on 512 endpoints (sign-off, T17 as T11c to T16) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on T10b, T12b, T13, T14, T15, T16 (twice) and T17 with the same result): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: line hold +82.1 / +47.6 / +26.7 ps at SS / TT / FF, setup +150.0 ps at SS (T17 with P11, as T14 to T16; T11c: +82.0 / +47.5 / +26.7) |
+| Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T18 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +128.5 / +76.7 / +47.1 ps at SS / TT / FF, setup +70.5 ps at SS (T18 with P11; T17: +82.1 / +47.6 / +26.7 and +150.0) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T17 with P11, as T16) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing, mode shift | hold -42.4 / -34.6 / -48.2 ps at SS / TT / FF on 63 / 143 / 389 endpoints (T16: -39.1 / -52.0 / -61.0 on 57 / 128 / 381); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T17 with P11, `runs/top_run12.rst`, section 3. Nearly all that is left are the line ports against the flat mean arrival (388 at FF; worst at SS into u_port7, whose tree the third run of `eco_tclk.tcl` made 60 ps later at SS where it predicted 28) and two scan inputs at SS (-12.7 ps); 29 / 7 / 1 endpoints lie inside: the 29 at SS are capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps, by a capture table at SS), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF; TT and FF were not listed (on T16 the 5 at FF were such paths, worst -20.6 ps). By T15's figures a partition's line registers hold against the flat mean only to about -8 to -21 ps at FF when its lclk tree sits at the mean, so the top's tclk feeds alone cannot close the line ports at FF. `line_port_room.py` on T17 (`make line-port-room`, four flat sessions) finds that the 389 line inputs that miss shift hold flat at some corner need 21.1 to 129.3 ps of delay at SS to reach +10 ps at every corner (a delay cell's TT and FF delay taken as 0.64 and 0.45 of its SS delay), and that func setup at SS would keep 88.7 ps or more on every one of them (worst line3_data[2]): delay cells at the top between the line inputs and the partitions' pins would close them. That stage is now built (`eco_line_hold.tcl`, stage `5_17_eco_line_hold`, with its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`); two trials on the rebuilt `5_3_eco` database (not runs of record): the first bounded each chain by its early delay and left flat func setup at SS at 22.1 ps where it expected 45.7, so the stage now bounds the late delay; the second (309 inputs under +10 ps at some corner, 321 cells, 20 short of their need where setup room ends, legalized within 4 um, routed clean) took flat shift hold at the line inputs from -12.6 / -40.1 / -61.1 ps at SS / TT / FF (13 / 142 / 263 misses) to +11.7 / +9.5 / -5.0 ps (24 misses at FF, on u_port0's and u_port1's inputs whose setup binds), with func setup at SS +35.6 ps or more. Its first full run is T18 Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
-| Top utilization | 60.18 % east of the partitions against 52 % (T17, as T16) | the tree, repair and 8,975 hold buffers (the shift capture chains among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T18 with P11, as T16 and T17) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Flat timing, mode shift | hold -12.7 / -6.2 / -1.5 ps at SS / TT / FF on 31 / 7 / 5 endpoints (T17: -42.4 / -34.6 / -48.2 on 63 / 143 / 389); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T18 with P11, `runs/top_run13.rst`, section 6. The new stage `5_17_eco_line_hold` (`eco_line_hold.tcl`, its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`) gave the 496 line inputs under +10 ps 501 delay cells and took them to +9.2 / +2.6 / -1.5 ps: four inputs of u_port3 (line3_data[9], [27], [11], [13]) miss at FF by 0.5 to 1.5 ps, since the cells' delay at FF came out a little under the 0.45 share of their SS delay that the need assumes. What else is left is T17's: two scan inputs at SS (scan_in[36] -12.7 ps, scan_in[29] -9.4 ps) and capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps at SS, -6.2 at TT, one endpoint at FF), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF. Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
+| Top utilization | 60.27 % east of the partitions against 52 % (T18; T17: 60.18 %) | the tree, repair and 9,476 hold buffers (the shift capture chains and line-input cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 to T17 | not measured | `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
+| Weaknesses of the flow found in T13 to T18 | not measured | `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF; it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; the line tables' recipe in `top.mk` repeats that of `make line-port-room`; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
@@ -156,22 +160,22 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T17, dd1f208 |
-| Hold, top, func | 0 or more | line ports -244.5 / -195.6 / -168.3 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views) | T17 |
-| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +6.7 / +5.4 / +2.8); +8.2 / +10.2 / +2.9 (`hold_report.tcl`); flat -42.4 / -34.6 / -48.2 | T17 |
-| Hold buffers, top | under 10 % of cell area | 8.71 % (8,975 cells, the ECO stages' delay cells and capture chains counted) | T17, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 17.6 % of cells | T17 final netlist |
-| Utilization, top (east of partitions) | 52 % | 60.18 % | T17, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T17 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T17, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T17 with P11, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.1 ps (113.0 ps spread) | T17 with P11, flat timing |
-| tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (T16: 85.5, 95.4, 106.4) | T17 with P11, flat timing |
-| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 401.9 to 496.1 ps at FF | T17 with P11, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T17 |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T17 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +7.2 / +2.8, line ports met; shift: hold -42.4 / -34.6 / -48.2 at SS / TT / FF | T17 with P11, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T17, `scan_shift_sim.py` |
+| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T18, b227325 |
+| Hold, top, func | 0 or more | line ports -195.1 / -158.7 / -138.6 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views) | T18 |
+| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +6.7 / +5.4 / +2.8); +8.2 / +10.2 / +2.9 (`hold_report.tcl`); flat -12.7 / -6.2 / -1.5 | T18 |
+| Hold buffers, top | under 10 % of cell area | 8.99 % (9,476 cells, the ECO stages' delay cells, capture chains and line-input cells counted) | T18, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 17.5 % of cells | T18 final netlist |
+| Utilization, top (east of partitions) | 52 % | 60.27 % | T18, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T18 |
+| Longest scan chain, top | at most 2,000 | 1,950 | T18, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T18 with P11, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.0 ps (113.0 ps spread; T17: 447.1) | T18 with P11, flat timing |
+| tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (as T17) | T18 with P11, flat timing |
+| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 401.9 to 496.1 ps at FF | T18 with P11, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T18 |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T18 |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +7.2 / +2.8, line ports met; shift: hold -12.7 / -6.2 / -1.5 at SS / TT / FF | T18 with P11, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T18, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
@@ -206,7 +210,8 @@ environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 
 in 19 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
 open as listed), and `signoff run --early` on both levels. The commits after it change
-records and documents only.
+records and documents, and the names that `hold_report.tcl` counts as hold buffers
+(a measurement that CI does not run).
 
 ## Layout of the repository
 
