@@ -46,7 +46,7 @@ def main():
     parser.add_argument("--hold-target", type=float, default=10.0)
     parser.add_argument("--setup-room", type=float, default=30.0)
     parser.add_argument("--need-table", type=pathlib.Path,
-                        help="write each missing input's delay needed at SS here (eco_line_hold.tcl reads it)")
+                        help="write the delay needed at SS by each input under the hold target at some corner here (eco_line_hold.tcl reads it)")
     args = parser.parse_args()
 
     shift = {c: read_table(args.folder / f"line_shift_{c}.table") for c in SHARE}

@@ -185,7 +185,8 @@ $(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_e
 # (eco_line_hold.tcl): the stage before it is timed flat from every line
 # input in shift at SS, TT and FF and in func at SS, two sessions side by
 # side (about 20 GB each while they load), and line_port_room.py gives each
-# input that misses shift hold the delay it needs at SS.
+# input under +10 ps of shift hold at some corner the delay it needs at SS.
+# The recipe repeats that of line-port-room below on another netlist.
 TOP_LINE        := $(TOP_BUILD)/line_hold
 TOP_LINE_SCENES := shift_slow shift_typical shift_fast func_slow
 TOP_LINE_NEED   := $(TOP_LINE)/line_need.table
