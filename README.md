@@ -210,8 +210,8 @@ environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 
 in 19 minutes: model tests, the top's bench with coverage and mutants, the partition's
 design, the partition placed with its floorplan and scan checks (the chain-length miss
 open as listed), and `signoff run --early` on both levels. The commits after it change
-records and documents, and the names that `hold_report.tcl` counts as hold buffers
-(a measurement that CI does not run).
+records and documents, the names that `hold_report.tcl` counts as hold buffers
+(a measurement that CI does not run), and a help text and a comment (ff7f727).
 
 ## Layout of the repository
 
