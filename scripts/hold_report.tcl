@@ -29,8 +29,8 @@ read_spef $spef
 # The resizer names every buffer of its hold repair hold<n>; the top's ECO
 # stages name theirs scan_hold_<n> (eco_scan_hold.tcl), eco_hold_ff_<n>
 # (eco_corners.tcl), capture_hold_<n> (eco_capture.tcl, whose chains
-# each end on a BUFx2 that drives the loads it delays) and line_hold_<n>
-# (eco_line_hold.tcl). The useful-skew
+# each end on a BUFx2 that drives the loads it delays), line_hold_<n>
+# (eco_line_hold.tcl) and flat_hold_<n> (eco_flat_hold.tcl). The useful-skew
 # ECO's clock buffers are not hold buffers and are not counted.
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(hold[0-9]+|scan_hold_[0-9]+|eco_hold_ff_[0-9]+|capture_hold_[0-9]+|line_hold_[0-9]+)$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|scan_hold_[0-9]+|eco_hold_ff_[0-9]+|capture_hold_[0-9]+|line_hold_[0-9]+|flat_hold_[0-9]+)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }

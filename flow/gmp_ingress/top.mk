@@ -224,7 +224,53 @@ $(TOP_LINE_NEED): $(TOP_LINE)/line.stamp
 
 $(TOP_BUILD)/5_17_eco_line_hold.stamp: $(TOP_LINE_NEED)
 $(eval $(call top_stage,5_17_eco_line_hold,flow/gmp_ingress/eco_line_hold.tcl,5_16_eco_tclk_trim2.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_LINE_NEED),INPUT_STAGE=5_16_eco_tclk_trim2 OUTPUT_STAGE=5_17_eco_line_hold LINE_NEED=$(TOP_LINE_NEED)))
-$(eval $(call top_stage,6_final,flow/common/final.tcl,5_17_eco_line_hold.odb,,INPUT_STAGE=5_17_eco_line_hold))
+
+# Shift hold that only flat timing sees, left after the line-input stage
+# (run T19, eco_flat_hold.tcl): the stage before it is timed flat in shift at
+# SS, TT and FF side by side, then in func at SS for the setup at the pins
+# found, and
+# flat_hold_need.py gives each top-level pin behind an endpoint under
+# +10 ps at some corner the delay it needs at SS.
+TOP_FLAT        := $(TOP_BUILD)/flat_hold
+TOP_FLAT_NEED   := $(TOP_FLAT)/flat_need.table
+TOP_FLAT_INPUTS := $(TOP_BUILD)/5_17_eco_line_hold.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
+                   scripts/flat_hold_table.tcl scripts/flat_hold_need.py scripts/flat_timing.tcl \
+                   constraints/gmp_ingress/func.sdc constraints/gmp_ingress/shift.sdc \
+                   $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
+# One flat session: mode, corner, log name, and settings.
+define flat_hold_session
+mkdir -p $(TOP_FLAT)/$(1)_$(2); \
+PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FLAT) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_FLAT)/$(1)_$(2) \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) HOLD_TABLE=$(TOP_FLAT)/hold_$(1)_$(2).table $(3) \
+  sta -no_init -no_splash -threads 2 -exit scripts/flat_hold_table.tcl > $(TOP_BUILD)/logs/5_18_flat_$(1)_$(2).log 2>&1
+endef
+
+$(TOP_FLAT)/flat.stamp: $(TOP_BUILD)/5_17_eco_line_hold.odb $(PORT_BUILD)/6_final.odb FORCE
+	$(call write_stamp,$(TOP_FLAT_INPUTS),$(TOP_VT))
+
+$(TOP_FLAT_NEED): $(TOP_FLAT)/flat.stamp
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_FLAT)
+	@rm -f $(TOP_FLAT)/hold_*.table
+	@echo "gmp_ingress: flat hold tables (capture_netlist.tcl, flat_hold_table.tcl), logs in $(TOP_BUILD)/logs/5_18_flat_*.log"
+	@$(TOP_ENV) INPUT_STAGE=5_17_eco_line_hold CAPTURE_DIR=$(TOP_FLAT) $(OPENROAD) flow/gmp_ingress/capture_netlist.tcl \
+	  > $(TOP_BUILD)/logs/5_18_flat_netlist.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_18_flat_netlist.log; exit 1; }
+	@failed=0; \
+	{ $(call flat_hold_session,shift,slow,) & $(call flat_hold_session,shift,typical,) & \
+	  $(call flat_hold_session,shift,fast,) & \
+	  for job in 1 2 3; do wait -n || failed=1; done; }; \
+	$(call flat_hold_session,func,slow,SETUP_KEYS="$(foreach corner,slow typical fast,$(TOP_FLAT)/hold_shift_$(corner).table)") || failed=1; \
+	for scene in shift_slow shift_typical shift_fast func_slow; do \
+	  if [ $$failed -ne 0 ] || [ ! -f $(TOP_FLAT)/hold_$$scene.table ]; then \
+	    tail -5 $(TOP_BUILD)/logs/5_18_flat_$$scene.log; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat hold tables: a session failed"; exit 1; fi
+	python3 scripts/flat_hold_need.py $(TOP_FLAT) --need-table $@.new | tee $(TOP_BUILD)/reports/5_18_flat_need.txt
+	@mv $@.new $@
+
+$(TOP_BUILD)/5_18_eco_flat_hold.stamp: $(TOP_FLAT_NEED)
+$(eval $(call top_stage,5_18_eco_flat_hold,flow/gmp_ingress/eco_flat_hold.tcl,5_17_eco_line_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_FLAT_NEED),INPUT_STAGE=5_17_eco_line_hold OUTPUT_STAGE=5_18_eco_flat_hold FLAT_NEED=$(TOP_FLAT_NEED)))
+$(eval $(call top_stage,6_final,flow/common/final.tcl,5_18_eco_flat_hold.odb,,INPUT_STAGE=5_18_eco_flat_hold))
 
 # ------------------------------------------------------------------------------
 # Layout and picture
@@ -318,7 +364,7 @@ top-place:     $(TOP_BUILD)/3_place.odb
 top-cts:       $(TOP_BUILD)/4_3_cts_shift.odb
 top-grt:       $(TOP_BUILD)/5_1_grt.odb
 top-route:     $(TOP_BUILD)/5_2_route.odb
-top-eco:       $(TOP_BUILD)/5_17_eco_line_hold.odb
+top-eco:       $(TOP_BUILD)/5_18_eco_flat_hold.odb
 top-final:     $(TOP_BUILD)/6_final.odb
 top-gds:       $(TOP_FINAL)/gmp_ingress.gds
 top-picture:   $(TOP_BUILD)/layout.png
