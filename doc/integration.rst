@@ -254,8 +254,11 @@ The limits that integration must plan around are the following.
   brought the 26 trees within 100 ps at every corner). The line inputs,
   whose budgets count from the block's mean ``tclk`` arrival in shift,
   get delay cells at the top ahead of each partition's line pins, sized
-  from flat timing (``flow/gmp_ingress/eco_line_hold.tcl``, run T18); the
-  rest are listed in the README. A new partition run changes each partition's delay from
+  from flat timing (``flow/gmp_ingress/eco_line_hold.tcl``, run T18), and
+  the last endpoints under +3 ps at some corner get delay cells at the top
+  pin behind them, sized from flat timing as well
+  (``flow/gmp_ingress/eco_flat_hold.tcl``, run T19, after which flat
+  timing meets every slack in both modes at every corner). A new partition run changes each partition's delay from
   its ``tclk`` pin to its trees, which the top's ``tclk`` balance takes as
   a constant, so the balance must be measured and set again. In mode shift the views also clock the partition's APB pins from
   the top's pclk tree, which the partition itself does not do, so the top

@@ -531,6 +531,36 @@ without fill. A dash means the stage did not produce the figure.
      - 0
      - 125,399 with partitions
      - ``top_run13.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
+   * - T19-dry1
+     - gmp_ingress
+     - scratch: dry run of ``eco_flat_hold.tcl`` on T18's ``5_17``, chain delay summed from its own arcs
+     - -
+     - -
+     - 73 keys, 17 without a chain (HB1 read 72 ps at a partition pin, 15.6 ps by arrival)
+     - -
+     - -
+     - -
+     - ``top_run14.rst``, section 3; the stage measures by arrival and falls back to the branch
+   * - T19-dry2
+     - gmp_ingress
+     - scratch: dry run of ``eco_flat_hold.tcl`` of 9fd4018 on T18's ``5_17``
+     - +0.29 (flow session)
+     - -
+     - 73 keys, 73 cells, none short
+     - -
+     - -
+     - -
+     - ``top_run14.rst``, section 3
+   * - T19
+     - gmp_ingress
+     - T18 continued from ``5_17_eco_line_hold`` on the flow of 9fd4018: ``5_18_eco_flat_hold`` (73 delay cells at the top pins behind the flat shift hold misses), GDS
+     - +0.3 (sign-off)
+     - 0 (sign-off)
+     - -195.1 at the line ports (sign-off, SS, tool fault, as T18), all else met at every corner in both modes (shift +13.5 / +10.3 / +3.1); flat timing met in both modes at every corner (shift hold +3.2 / +5.6 / +3.1 at SS / TT / FF; T18: -12.7 / -6.2 / -1.5 on 31 / 7 / 5 endpoints)
+     - 0
+     - 0
+     - 125,403 with partitions
+     - ``top_run14.rst``; SIGNOFF OPEN: 28 passed, open slack (the line-port hold tool row only)
    * - B1
      - gmp_ingress
      - RTL bench

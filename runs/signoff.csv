@@ -1,7 +1,7 @@
 name,figure,value
 gmp_ingress,bench_cell_load_pct,71.15
 gmp_ingress,bench_uncontended_latency_cycles,14
-gmp_ingress,cell_area_um2,9933.53
+gmp_ingress,cell_area_um2,9938.11
 gmp_ingress,core_area_um2,148795
 gmp_ingress,die_area_um2,152285
 gmp_ingress,excepted_endpoints,530
@@ -9,11 +9,11 @@ gmp_ingress,exceptions,16
 gmp_ingress,hold_slack_ns,-0.195047
 gmp_ingress,max_delays_ns,21.9298
 gmp_ingress,period_ns,1
-gmp_ingress,power_mw,305.312
-gmp_ingress,setup_slack_ns,0.000295
+gmp_ingress,power_mw,305.32
+gmp_ingress,setup_slack_ns,0.000294
 gmp_ingress,synth_cells,41930
 gmp_ingress,timed_endpoints,66635
-gmp_ingress,wire_length_um,766695
+gmp_ingress,wire_length_um,766792
 gmp_port,bench_cell_load_pct,71.15
 gmp_port,bench_uncontended_latency_cycles,14
 gmp_port,cell_area_um2,7373.94

@@ -11,19 +11,20 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top after routing and its ECOs (run T18): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t18.png)
+![Top after routing and its ECOs (run T19): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t19.png)
 
 ![Partition after routing (run P10)](runs/gmp_port_p10.png)
 
-The pictures are the final databases of runs T18 and P10, built from the RTL of acdce6c.
-T18 is the top's run of record (flow of b227325, record `runs/top_run13.rst`): the whole top
-rebuilt from synthesis on a new machine, whose stages up to `5_16_eco_tclk_trim2` gave run
-T17's figures again (T17: flow of dd1f208, `runs/top_run12.rst`), with one stage added,
-`5_17_eco_line_hold`, that puts delay cells on the line inputs that miss shift hold flat. Both
-read partition run P11, rebuilt on the new machine with P10's and P11's stage figures and
-sign-off (`runs/port_run5.rst`, sections 6 to 8). Every run is listed in `runs/runs.rst`,
-the trials of the new stage among them. Figures below that name T11c to T17 come from
-earlier runs of record (`runs/top_run6.rst` to `runs/top_run12.rst`).
+The pictures are the final databases of runs T19 and P10, built from the RTL of acdce6c.
+T19 is the top's run of record (flow of 9fd4018, record `runs/top_run14.rst`): run T18
+(flow of b227325, `runs/top_run13.rst`, the whole top rebuilt from synthesis on a new
+machine with the stage `5_17_eco_line_hold`) continued with one more stage,
+`5_18_eco_flat_hold`, that puts delay cells at the top pins behind the endpoints that flat
+timing still found short of shift hold. Both read partition run P11, rebuilt on the new
+machine with P10's and P11's stage figures and sign-off (`runs/port_run5.rst`, sections 6
+to 8). Every run is listed in `runs/runs.rst`, the trials and dry runs of the new stages
+among them. Figures below that name T11c to T18 come from earlier runs of record
+(`runs/top_run6.rst` to `runs/top_run13.rst`).
 
 ## Status
 
@@ -35,25 +36,36 @@ on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). I
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
 at FF (they had been stale, and about 6 ps late).
 
-The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T18
+The top is **not signed off**: `signoff run signoff/gmp_ingress.toml --record` on run T19
 (after P11's own sign-off on the same machine) ended `SIGNOFF OPEN gmp_ingress (not signed
-off): 28 passed; open: slack`, as on T17. The one open item of sign-off is the hold of the
-512 line-port endpoints (-195.1 ps at SS; T17: -244.5), a fault of the command at the top
-whose pending row starts with 'tool:', tried again on every run since T10b and on T18, with
-flat timing standing in.
+off): 28 passed; open: slack`, as on T17 and T18. The one open item of sign-off is the hold
+of the 512 line-port endpoints (-195.1 ps at SS, as T18; T17: -244.5), a fault of the
+command at the top whose pending row starts with 'tool:', tried again on every run since
+T10b, twice on T18 (the second after the command's notes on closing were corrected) and on
+T19, with flat timing standing in.
 Every other endpoint meets setup and hold at every corner in both modes (setup +0.3 ps at
-SS), and electrical, levels and every other check pass. Flat timing still misses hold in
-mode shift, now by 12.7 / 6.2 / 1.5 ps at SS / TT / FF on 31 / 7 / 5 endpoints (T17: 42.4 /
-34.6 / 48.2 ps on 63 / 143 / 389): the new stage took the line inputs to +9.2 / +2.6 / -1.5 ps
-(four inputs of u_port3 short by up to 1.5 ps at FF), and what is left are two scan inputs
-and the capture paths into slices 0 and 1 that T17 left: see the open items. The 26 tclk
-trees of shift lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
-`make top-reports` passes on T18 (shift hold +8.2 / +10.2 / +2.9 ps by `hold_report.tcl`). The RTL is
+SS, shift hold +13.5 / +10.3 / +3.1 ps), and electrical, levels and every other check pass.
+**Flat timing now meets every slack** in both modes at every corner: shift hold +3.2 / +5.6 /
++3.1 ps at SS / TT / FF (T18: -12.7 / -6.2 / -1.5 ps on 31 / 7 / 5 endpoints), func setup
++0.3 ps at SS and hold +13.5 / +10.5 / +3.1 ps, the line ports included; its report still
+ends in FAIL on the clock trees' insertion and spread, which are open. The 26 tclk trees of
+shift lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
+`make top-reports` passes on T19 (hold +13.5 / +10.2 / +2.9 ps in both modes by
+`hold_report.tcl`, hold buffers 9.03 %). The RTL is
 **frozen** at acdce6c (section 4.9 of the plan gives the outline derived from it). Both
 levels are routed clean and reach GDS from `make`.
 
 What holds, with the run that showed it:
 
+- Top run T19 (flow of 9fd4018, T18 continued from `5_17_eco_line_hold`): stage
+  `5_18_eco_flat_hold` timed `5_17` flat in four sessions (`flat_hold_table.tcl`), traced
+  each endpoint under +10 ps of shift hold to one pin at the top (its own data pin, the
+  partition input pin its path enters by, or the branch where a partition's path enters
+  the top's logic), and put 73 delay cells (52 HB1, 20 HB2, one HB3) at the 73 pins under
+  +3 ps at some corner, each sized by the change of arrival at its pin to reach +10 ps at
+  every corner (`flat_hold_need.py`) while keeping 30 ps of flat func setup at SS; 131 nets
+  rerouted clean. Flat timing met in both modes at every corner; sign-off as on T18 with
+  shift hold +13.5 / +10.3 / +3.1 ps, power 305.32 mW, figures in `runs/signoff.csv`.
 - Top run T18 (flow of b227325, rebuilt from synthesis): stage `5_17_eco_line_hold` put 501
   delay cells (HB1 to HB4, up to two in series) between 496 line inputs and their partition
   pins, each sized from flat tables of `5_16` to bring the input to +10 ps of shift hold at
@@ -115,10 +127,11 @@ What holds, with the run that showed it:
   coverage, mutants, gatesim, levels and rtl, and wrote its figures to `runs/signoff.csv`.
   Hold in mode shift is met at every corner. The setup paths from cell_ready into
   u_cell_out's pool, open since T10, now pass.
-- Flat timing of T18 with P11 meets mode func at every corner (setup +0.3 ps at SS, hold
-  +2.8 ps at FF), the line ports included; mode shift misses hold flat (open, below).
+- Flat timing of T19 with P11 meets both modes at every corner (func setup +0.3 ps at SS,
+  func hold +3.1 ps and shift hold +3.1 ps at FF, the worst), the line and scan ports
+  included.
 - The scan shift simulation passes through all 38 chains of the top with its partitions
-  (T11c, T12b, T13, T14, T15, T16, T17 and T18: longest chain 2,399 flops in 2,462 shift cycles) and through the
+  (T11c and every top run since, T19 the last: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
@@ -129,14 +142,13 @@ What is open, each with its figure in `signoff/pending`:
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T18 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +128.5 / +76.7 / +47.1 ps at SS / TT / FF, setup +70.5 ps at SS (T18 with P11; T17: +82.1 / +47.6 / +26.7 and +150.0) |
+| Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
-| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T18 with P11, as T16 and T17) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
-| Flat timing, mode shift | hold -12.7 / -6.2 / -1.5 ps at SS / TT / FF on 31 / 7 / 5 endpoints (T17: -42.4 / -34.6 / -48.2 on 63 / 143 / 389); func met at every corner (setup +0.3 at SS, hold +12.5 / +7.2 / +2.8) | T18 with P11, `runs/top_run13.rst`, section 6. The new stage `5_17_eco_line_hold` (`eco_line_hold.tcl`, its tables from flat timing of `5_16` in four sessions and `line_port_room.py --need-table`) gave the 496 line inputs under +10 ps 501 delay cells and took them to +9.2 / +2.6 / -1.5 ps: four inputs of u_port3 (line3_data[9], [27], [11], [13]) miss at FF by 0.5 to 1.5 ps, since the cells' delay at FF came out a little under the 0.45 share of their SS delay that the need assumes. What else is left is T17's: two scan inputs at SS (scan_in[36] -12.7 ps, scan_in[29] -9.4 ps) and capture paths from u_port0's and u_port1's `wd_*` outputs into slices 0 and 1 (worst -10.7 ps at SS, -6.2 at TT, one endpoint at FF), since u_port0's trees run 38.2 ps ahead of the top's cclk tree at SS and 7.1 ps behind at FF. Sign-off does not time the capture paths, since the partitions' views are written in func (a weakness of the project's views, not of the command) |
-| Top utilization | 60.27 % east of the partitions against 52 % (T18; T17: 60.18 %) | the tree, repair and 9,476 hold buffers (the shift capture chains and line-input cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
+| cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| Top utilization | 60.28 % east of the partitions against 52 % (T19; T18: 60.27 %) | the tree, repair and 9,549 hold buffers (the shift capture chains, line-input and flat-hold cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
-| Weaknesses of the flow found in T13 to T18 | not measured | `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF; it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; the line tables' recipe in `top.mk` repeats that of `make line-port-room`; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
+| Weaknesses of the flow found in T13 to T19 | not measured | `eco_flat_hold.tcl` (T19) reads each chain's late delay up to about 10 ps low, since the pin's old wire loses its extraction in its session (flat func setup at the line inputs came out +20.7 ps where it kept 30 ps), takes a key's branch from the first corner's table that lists it, leaves the endpoints between +3 and +10 ps alone (the worst after it, +3.1 ps at FF, is one), and carries a third copy of `early_arrival` and `late_arrival` (their home is `eco_lib.tcl`; moving them reruns `5_10` and every stage after it); the func session of its tables waits for the three shift sessions, whose keys it reads; `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF in T18 (T19's stage mended them); it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; the line tables' recipe in `top.mk` repeats that of `make line-port-room`; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
 | Mutant survivors | four at the top, two in the partition's draw | each described in `runs/bench_run1.rst` with the reason it cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
@@ -160,22 +172,22 @@ the run and commit that produced it. Slack is in ps.
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
 | Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
-| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T18, b227325 |
-| Hold, top, func | 0 or more | line ports -195.1 / -158.7 / -138.6 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views) | T18 |
-| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +6.7 / +5.4 / +2.8); +8.2 / +10.2 / +2.9 (`hold_report.tcl`); flat -12.7 / -6.2 / -1.5 | T18 |
-| Hold buffers, top | under 10 % of cell area | 8.99 % (9,476 cells, the ECO stages' delay cells, capture chains and line-input cells counted) | T18, `hold_report.tcl` |
-| SLVT share, top | at most 35 % | 17.5 % of cells | T18 final netlist |
-| Utilization, top (east of partitions) | 52 % | 60.27 % | T18, `utilization.tcl` |
-| Top flops | at most 12,000 | 11,696 | T18 |
-| Longest scan chain, top | at most 2,000 | 1,950 | T18, `scan_report.py` |
-| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T18 with P11, flat timing |
-| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.0 ps (113.0 ps spread; T17: 447.1) | T18 with P11, flat timing |
-| tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (as T17) | T18 with P11, flat timing |
-| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 401.9 to 496.1 ps at FF | T18 with P11, flat timing |
-| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T18 |
-| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T18 |
-| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +12.5 / +7.2 / +2.8, line ports met; shift: hold -12.7 / -6.2 / -1.5 at SS / TT / FF | T18 with P11, `flat_timing.tcl` |
-| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T18, `scan_shift_sim.py` |
+| Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T19, 9fd4018 |
+| Hold, top, func | 0 or more | line ports -195.1 / -158.7 / -138.6 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views); flat +13.5 / +10.5 / +3.1 | T19 |
+| Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +13.5 / +10.3 / +3.1); +13.5 / +10.2 / +2.9 (`hold_report.tcl`); flat +3.2 / +5.6 / +3.1 | T19 |
+| Hold buffers, top | under 10 % of cell area | 9.03 % (9,549 cells, the ECO stages' delay cells, capture chains, line-input and flat-hold cells counted) | T19, `hold_report.tcl` |
+| SLVT share, top | at most 35 % | 17.4 % of cells | T19 final netlist |
+| Utilization, top (east of partitions) | 52 % | 60.28 % | T19, `utilization.tcl` |
+| Top flops | at most 12,000 | 11,696 | T19 |
+| Longest scan chain, top | at most 2,000 | 1,950 | T19, `scan_report.py` |
+| cclk through the hierarchy, SS | 595 ps, 100 ps skew | 730.8 to 990.1 ps (259.3 ps spread) | T19 with P11, flat timing |
+| lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.0 ps (113.0 ps spread; T17: 447.1) | T19 with P11 (as T18), flat timing |
+| tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (as T17 and T18) | T19 with P11, flat timing |
+| SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 402.0 to 496.1 ps at FF | T19 with P11, flat timing |
+| Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T19 |
+| DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T19 |
+| Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +13.5 / +10.5 / +3.1, line ports met; shift: setup +551.7 at SS, hold +3.2 / +5.6 / +3.1 at SS / TT / FF, line and scan ports met | T19 with P11, `flat_timing.tcl` |
+| Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T19, `scan_shift_sim.py` |
 | Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
@@ -192,7 +204,7 @@ pytest.
 | `make ci` | The CI checks (also run by `.ci/run`): model tests, `signoff run --only lock,design,bench,coverage,mutants` at the top, `--only lock,design` at the partition, the partition's flow through global placement with its floorplan and scan checks, and `signoff run --early` on both levels |
 | `make port` | The partition from RTL to GDS, with its views in `build/gmp_port/final/` (Liberty for SS, TT and FF, and a shift view at SS whose tclk latency the top balances to) |
 | `make port-early-views` | Partition views from its global-route database, for `make top PARTITION_VIEWS=build/gmp_port/early` |
-| `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB), and its line-input stage in four sessions, two side by side (about 18 minutes) |
+| `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB), its line-input stage in four sessions, two side by side (about 18 minutes), and its flat-hold stage in three sessions side by side and then one (about 15 minutes, about 6 GB a session while it loads) |
 | `make port-reports`, `make top-reports` | The project's measurements of each level: flops, SLVT share, chains, utilization, hold buffers, and the partition's clock trees |
 | `make line-port-room` | Four flat sessions (shift at SS, TT and FF, func at SS), then `line_port_room.py`: the delay each line input would need at the top to meet shift hold flat, against its setup in func |
 | `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
