@@ -60,6 +60,16 @@ its branch, bounded by the flat setup there. A chain's delay is the change
 of the arrival at the pin, with the flow's hold exceptions on the line and
 scan inputs lifted while it measures.
 
+Each part was seen to stop on a bad input: ``eco_flat_hold.tcl`` stopped
+at once with ``unparsed line`` (exit 1) on a need table whose need was not
+a number, before it read the database; ``flat_hold_table.tcl`` in mode
+func stopped at once with ``unparsed line`` on a shift table row of four
+fields, before the flat session, and wrote no table (exit 1, which the
+recipe in ``top.mk`` counts as a failed session); and
+``tests/test_flat_hold_need.py``, run by CI, has ``flat_hold_need.py``
+fail on an unparsed line, a missing table and a key without a func setup
+row.
+
 3 Dry runs on 5_17
 ==================
 

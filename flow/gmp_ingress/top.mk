@@ -186,13 +186,37 @@ $(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_e
 # input in shift at SS, TT and FF and in func at SS, two sessions side by
 # side (about 20 GB each while they load), and line_port_room.py gives each
 # input under +10 ps of shift hold at some corner the delay it needs at SS.
-# The recipe repeats that of line-port-room below on another netlist.
+# line-port-room below runs the same sessions (line_room_tables) on the
+# final netlist.
 TOP_LINE        := $(TOP_BUILD)/line_hold
 TOP_LINE_SCENES := shift_slow shift_typical shift_fast func_slow
 TOP_LINE_NEED   := $(TOP_LINE)/line_need.table
 TOP_LINE_INPUTS := $(TOP_BUILD)/5_16_eco_tclk_trim2.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
                    scripts/line_port_room.tcl scripts/line_port_room.py scripts/flat_timing.tcl $(TOP_SDC) \
                    $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
+
+# The four flat sessions from the line inputs, two side by side: the folder
+# with the top's netlist and extraction, the folder for the tables (a
+# report folder for each scene in it), and the logs' path and prefix.
+# Fails when a session fails or leaves no table.
+define line_room_tables
+failed=0; \
+for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
+  for scene in $$pair; do \
+    mode=$${scene%_*}; corner=$${scene#*_}; mkdir -p $(2)/$$scene; \
+    PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(1) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(2)/$$scene \
+      FLAT_MODE=$$mode FLAT_CORNER=$$corner LINE_TABLE=$(2)/line_$$scene.table \
+      sta -no_init -no_splash -threads 2 -exit scripts/line_port_room.tcl > $(3)$$scene.log 2>&1 & \
+  done; \
+  for job in 1 2; do wait -n || failed=1; done; \
+done; \
+for scene in $(TOP_LINE_SCENES); do \
+  if [ $$failed -ne 0 ] || [ ! -f $(2)/line_$$scene.table ]; then \
+    tail -5 $(3)$$scene.log; failed=1; \
+  fi; \
+done; \
+if [ $$failed -ne 0 ]; then echo "line tables: a session failed"; exit 1; fi
+endef
 
 $(TOP_LINE)/line.stamp: $(TOP_BUILD)/5_16_eco_tclk_trim2.odb $(PORT_BUILD)/6_final.odb FORCE
 	$(call write_stamp,$(TOP_LINE_INPUTS),$(TOP_VT))
@@ -203,22 +227,7 @@ $(TOP_LINE_NEED): $(TOP_LINE)/line.stamp
 	@echo "gmp_ingress: line tables (capture_netlist.tcl, line_port_room.tcl), logs in $(TOP_BUILD)/logs/5_17_line_*.log"
 	@$(TOP_ENV) INPUT_STAGE=5_16_eco_tclk_trim2 CAPTURE_DIR=$(TOP_LINE) $(OPENROAD) flow/gmp_ingress/capture_netlist.tcl \
 	  > $(TOP_BUILD)/logs/5_17_line_netlist.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/5_17_line_netlist.log; exit 1; }
-	@failed=0; \
-	for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
-	  for scene in $$pair; do \
-	    mode=$${scene%_*}; corner=$${scene#*_}; mkdir -p $(TOP_LINE)/$$scene; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_LINE) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_LINE)/$$scene \
-	      FLAT_MODE=$$mode FLAT_CORNER=$$corner LINE_TABLE=$(TOP_LINE)/line_$$scene.table \
-	      sta -no_init -no_splash -threads 2 -exit scripts/line_port_room.tcl > $(TOP_BUILD)/logs/5_17_line_$$scene.log 2>&1 & \
-	  done; \
-	  for job in 1 2; do wait -n || failed=1; done; \
-	done; \
-	for scene in $(TOP_LINE_SCENES); do \
-	  if [ $$failed -ne 0 ] || [ ! -f $(TOP_LINE)/line_$$scene.table ]; then \
-	    tail -5 $(TOP_BUILD)/logs/5_17_line_$$scene.log; failed=1; \
-	  fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "line tables: a session failed"; exit 1; fi
+	@$(call line_room_tables,$(TOP_LINE),$(TOP_LINE),$(TOP_BUILD)/logs/5_17_line_)
 	python3 scripts/line_port_room.py $(TOP_LINE) --need-table $@.new | tee $(TOP_BUILD)/reports/5_17_line_room.txt
 	@mv $@.new $@
 
@@ -323,15 +332,7 @@ TOP_ROOM := $(TOP_BUILD)/line_room
 .PHONY: line-port-room
 line-port-room: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
 	@mkdir -p $(TOP_ROOM) && rm -f $(TOP_ROOM)/line_*.table
-	@for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
-	  for scene in $$pair; do \
-	    mode=$${scene%_*}; corner=$${scene#*_}; \
-	    PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_ROOM) \
-	      FLAT_MODE=$$mode FLAT_CORNER=$$corner LINE_TABLE=$(TOP_ROOM)/line_$$scene.table \
-	      sta -no_init -no_splash -threads 2 -exit scripts/line_port_room.tcl > $(TOP_ROOM)/$$scene.log 2>&1 & \
-	  done; \
-	  wait; \
-	done
+	@$(call line_room_tables,$(TOP_FINAL),$(TOP_ROOM),$(TOP_ROOM)/)
 	python3 scripts/line_port_room.py $(TOP_ROOM) | tee $(TOP_BUILD)/reports/line_port_room.txt
 
 # ------------------------------------------------------------------------------
