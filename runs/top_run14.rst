@@ -193,6 +193,13 @@ and +2.9), SLVT 17.4 % of cells, utilization 60.28 % east of the
 partitions, 11,696 flops, chains up to 1,950. ``make scan-shift`` passed
 through all 38 chains (longest 2,399 flops in 2,462 shift cycles).
 
+After the run, the recipes of the line tables (``5_17``) and of ``make
+line-port-room`` came to share one definition in ``top.mk``
+(``line_room_tables``), which no stage's inputs hold; ``make
+line-port-room`` on T19's final database then read 0 misses at every
+corner, shift hold at the line inputs +16.5, +9.2 and +4.6 ps at SS, TT
+and FF and func setup +20.7 ps at SS, as flat timing.
+
 7 What is left
 ==============
 
