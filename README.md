@@ -63,8 +63,9 @@ What holds, with the run that showed it:
   partition input pin its path enters by, or the branch where a partition's path enters
   the top's logic), and put 73 delay cells (52 HB1, 20 HB2, one HB3) at the 73 pins under
   +3 ps at some corner, each sized by the change of arrival at its pin to reach +10 ps at
-  every corner (`flat_hold_need.py`) while keeping 30 ps of flat func setup at SS; 131 nets
-  rerouted clean. Flat timing met in both modes at every corner; sign-off as on T18 with
+  every corner (`flat_hold_need.py`) while aiming to keep 30 ps of flat func setup at SS
+  (the line inputs came out at +20.7 ps, its estimate about 10 ps low); 131 nets rerouted
+  clean. Flat timing met in both modes at every corner; sign-off as on T18 with
   shift hold +13.5 / +10.3 / +3.1 ps, power 305.32 mW, figures in `runs/signoff.csv`.
 - Top run T18 (flow of b227325, rebuilt from synthesis): stage `5_17_eco_line_hold` put 501
   delay cells (HB1 to HB4, up to two in series) between 496 line inputs and their partition
