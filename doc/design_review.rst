@@ -183,7 +183,13 @@ the testbench of 74ad644), together with the model tests of
 which the sign-off of the routed top of run T11c checks through the SRAM
 views and passes, and which flat timing reports apart (655.0 to 805.0 ps at
 SS and 397.4 to 490.3 ps at FF against 706.2 to 971.0 ps at SS for the cclk
-registers; the memory inputs' own hold has not been read out apart). R9 is
+registers). ``scripts/sram_advance.tcl`` (``make sram-advance``) reads the
+memory inputs' hold and the advance apart, flat at FF: on run T19 the
+inputs hold by +9.6 ps at worst, but the clock pins lead their launch
+registers by only -19.8 to +44.3 ps against the 45 ps of the fix. No
+memory input is driven by a hold buffer or delay cell (each by an inverter
+or buffer after its launch flop); whether hold repair added delay further up
+those paths was not read. The advance stays open. R9 is
 answered by the outline derived at RTL freeze (plan, section 4.9, a die of
 316.4 × 506.3 um), which has not been applied: the builds of this revision
 reach 59.19% in the partition (run P10) and 59.76% at the top (run T11c)

@@ -37,7 +37,7 @@ signoff-port: port
 signoff-top: signoff-port top
 	signoff run signoff/gmp_ingress.toml
 
-signoff: signoff-port signoff-top port-reports top-reports fourstate scan-shift flat-timing
+signoff: signoff-port signoff-top port-reports top-reports fourstate scan-shift flat-timing sram-advance
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -225,3 +225,41 @@ which shows in this run's figures:
   ``eco_line_hold.tcl`` and ``eco_capture.tcl``, whose proper home is
   ``eco_lib.tcl`` (moving them there reruns ``5_10`` and every stage after
   it).
+
+8 Memory clock advance
+======================
+
+A new project script, ``scripts/sram_advance.tcl`` (``make
+sram-advance``), reads what the plan's fix for design review row R8 asks
+for and flat timing had reported only as the memory pins' insertion: for
+each of the 2,016 data inputs of the 16 banks and 8 stamp RAMs, the worst
+hold path into it at FF in func, its slack, and the advance, the early
+clock arrival at its launch register less the later arrival at the
+memory's clock pins. On T19 with P11 (one flat session, 13 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - T19
+   * - Least advance over all memories
+     - 45 ps
+     - -19.8 ps (u_slice3.u_stamp.u_ram)
+   * - Advance, by memory
+     - 45 ps
+     - -19.8 to +44.3 ps; 11 of the 24 memories have an input under 0, none reaches 45 ps on every input
+   * - Memory input hold, worst
+     - 0 or more
+     - +9.6 ps (u_slice2.u_bank_b.u_ram)
+
+The script ends ``FAIL`` (exit 1) on the advance. The memories' inputs
+hold all the same: each is driven by an inverter (1,498) or a buffer (518)
+after its launch flop, none by a hold buffer or delay cell (read from the
+final database); whether hold repair added delay further up those paths
+was not read. The advance is a new open item in ``signoff/pending``.
+The script's own failures were seen: it stopped with an error where it
+took the launch pin for a clock pin, and where the register files' write
+clocks had no register arc, and a run with the limit lowered to -50 ps
+read the same figures and ended ``PASS`` (exit 0), so both outcomes were
+seen.

@@ -325,6 +325,16 @@ flat-timing: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_BUILD)/reports \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
+# The memories' clock advance over the registers that launch into them, and
+# their input hold, flat at FF in func (sram_advance.tcl; plan, section 6).
+.PHONY: sram-advance
+sram-advance: $(TOP_BUILD)/6_final.odb $(PORT_BUILD)/6_final.odb
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports/sram
+	@PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FINAL) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_BUILD)/reports/sram \
+	  sta -no_init -no_splash -threads 2 -exit scripts/sram_advance.tcl > $(TOP_BUILD)/logs/sram_advance.log 2>&1; \
+	rc=$$?; grep -E "^(sram_advance:|Error)" $(TOP_BUILD)/logs/sram_advance.log | tee $(TOP_BUILD)/reports/sram_advance.txt; \
+	grep -q "^sram_advance: fast .* PASS" $(TOP_BUILD)/reports/sram_advance.txt && exit $$rc; exit 1
+
 # The delay that each line input would need at the top to meet shift hold
 # flat, against its setup in func at SS: four flat sessions, two side by
 # side (about 20 GB each while they load), then line_port_room.py.

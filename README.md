@@ -147,6 +147,7 @@ What is open, each with its figure in `signoff/pending`:
 | Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
+| SRAM clock advance | -19.8 to +44.3 ps at FF over the registers that launch into the memories, against 45 ps (T19 with P11, `sram_advance.tcl`, first measured on T19) | the top's tree does not set the memory pins' offset to the plan's figure; the memories' input hold is met flat at FF all the same (+9.6 ps at worst), each input driven by an inverter or buffer after its launch flop and none by a hold buffer or delay cell (whether hold repair added delay further up was not read) |
 | Top utilization | 60.28 % east of the partitions against 52 % (T19; T18: 60.27 %) | the tree, repair and 9,549 hold buffers (the shift capture chains, line-input and flat-hold cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Weaknesses of the flow found in T13 to T19 | not measured | `eco_flat_hold.tcl` (T19) reads each chain's late delay up to about 10 ps low, since the pin's old wire loses its extraction in its session (flat func setup at the line inputs came out +20.7 ps where it kept 30 ps), takes a key's branch from the first corner's table that lists it, leaves the endpoints between +3 and +10 ps alone (the worst after it, +3.1 ps at FF, is one), and carries a third copy of `early_arrival` and `late_arrival` (their home is `eco_lib.tcl`; moving them reruns `5_10` and every stage after it); the func session of its tables waits for the three shift sessions, whose keys it reads; `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF in T18 (T19's stage mended them); it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
@@ -185,6 +186,7 @@ the run and commit that produced it. Slack is in ps.
 | lclk through the hierarchy, SS | 350 ps, 80 ps skew | 333.4 to 447.0 ps (113.0 ps spread; T17: 447.1) | T19 with P11 (as T18), flat timing |
 | tclk across the trees in shift | 100 ps | 92.3 ps at SS, 80.9 at TT, 96.0 at FF over the 26 trees (as T17 and T18) | T19 with P11, flat timing |
 | SRAM clock pins | reported apart | 670.4 to 824.3 ps at SS, 402.0 to 496.1 ps at FF | T19 with P11, flat timing |
+| SRAM clock advance over the launch registers, FF | at least 45 ps | -19.8 to +44.3 ps (missed); memory input hold +9.6 ps at worst | T19 with P11, `sram_advance.tcl` |
 | Detailed route | no violation | 0 at both levels, after every ECO of record | P11, T19 |
 | DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T19 |
 | Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +13.5 / +10.5 / +3.1, line ports met; shift: setup +551.7 at SS, hold +3.2 / +5.6 / +3.1 at SS / TT / FF, line and scan ports met | T19 with P11, `flat_timing.tcl` |
@@ -208,6 +210,7 @@ pytest.
 | `make top` | The top from RTL to GDS, reading the partition's views; its capture stage times the database before it flat in three sta sessions side by side (about 20 GB), its line-input stage in four sessions, two side by side (about 18 minutes), and its flat-hold stage in three sessions side by side and then one (about 15 minutes, about 6 GB a session while it loads) |
 | `make port-reports`, `make top-reports` | The project's measurements of each level: flops, SLVT share, chains, utilization, hold buffers, and the partition's clock trees |
 | `make line-port-room` | Four flat sessions (shift at SS, TT and FF, func at SS), then `line_port_room.py`: the delay each line input would need at the top to meet shift hold flat, against its setup in func |
+| `make sram-advance` | The memories' clock advance over the registers that launch into them and their input hold, flat at FF in func (`sram_advance.tcl`, one session, about 13 minutes); fails under 45 ps of advance or 0 ps of hold |
 | `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
 | `make bench` | The testbench on the RTL through `signoff` |
