@@ -136,7 +136,7 @@ What holds, with the run that showed it:
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
   (RTL of acdce6c).
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on 3f3f3e4 (18 minutes; b227325, cc9c376 and 653505e passed too),
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on b6b7c79 and 3f3f3e4 (18 minutes each; b227325, cc9c376 and 653505e passed too),
   with the testbench of 74ad644.
 
 What is open, each with its figure in `signoff/pending`:
@@ -221,15 +221,16 @@ routing must converge. `THREADS` (default 8) sets every tool's thread count; at 
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
-The test command is `make ci`. From a clean clone of 3f3f3e4, with an empty HOME and an
+The test command is `make ci`. From a clean clone of b6b7c79, with an empty HOME and an
 environment holding only PATH and FLOW_HOME, `.ci/run` printed `ci: 6 passed, 0 failed`
-in 18 minutes: model tests (the tests of `flat_hold_need.py` among them), the top's bench
-with coverage and mutants, the partition's design, the partition placed with its floorplan
-and scan checks (the chain-length miss open as listed), and `signoff run --early` on both
-levels. The commits after it change the run record, and the recipes of `top.mk` for the
-line tables and `make line-port-room`, which now share one definition (neither runs in CI;
-`make line-port-room` on T19 gave flat timing's figures again: shift hold at the line inputs
-+16.5 / +9.2 / +4.6 ps, func setup +20.7 ps).
+in 18 minutes (as on 3f3f3e4): model tests (the tests of `flat_hold_need.py` among them),
+the top's bench with coverage and mutants, the partition's design, the partition placed
+with its floorplan and scan checks (the chain-length miss open as listed), and
+`signoff run --early` on both levels. The recipes of `top.mk` for the line tables and
+`make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
+on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
++4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
+advance, as recorded. The commits after b6b7c79 change only this README.
 
 ## Layout of the repository
 
