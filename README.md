@@ -51,7 +51,9 @@ SS, shift hold +13.5 / +10.3 / +3.1 ps), and electrical, levels and every other 
 ends in FAIL on the clock trees' insertion and spread, which are open. The 26 tclk trees of
 shift lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / FF).
 `make top-reports` passes on T19 (hold +13.5 / +10.2 / +2.9 ps in both modes by
-`hold_report.tcl`, hold buffers 9.03 %). The RTL is
+`hold_report.tcl`, hold buffers 9.03 %). `make sram-advance`, first run on T19, finds the
+memories' clock pins only -19.8 to +44.3 ps ahead of their launch registers at FF against
+the plan's 45 ps (open), while their input hold is met (+9.6 ps at worst). The RTL is
 **frozen** at acdce6c (section 4.9 of the plan gives the outline derived from it). Both
 levels are routed clean and reach GDS from `make`.
 
