@@ -253,7 +253,11 @@ memory's clock pins. On T19 with P11 (one flat session, 13 minutes):
      - 0 or more
      - +9.6 ps (u_slice2.u_bank_b.u_ram)
 
-The script ends ``FAIL`` (exit 1) on the advance. The memories' inputs
+The advance so defined is the pessimistic one: the launch register's early
+arrival against the memory's late arrival, and for a register file the
+later of its read and write clocks for every input, so a read address is
+held against the write clock's arrival too. The script ends ``FAIL`` (exit
+1) on the advance. The memories' inputs
 hold all the same: each is driven by an inverter (1,498) or a buffer (518)
 after its launch flop, none by a hold buffer or delay cell (read from the
 final database); whether hold repair added delay further up those paths
