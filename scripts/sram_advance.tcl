@@ -46,19 +46,6 @@ foreach cell [get_cells *] {
 if {![llength $memories]} {
   error "sram_advance: no memory in the design"
 }
-set inputs {}
-set owner [dict create]
-foreach cell $memories {
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    set name [get_full_name $pin]
-    if {[dict exists $clock_pins $name] || [regexp {/(clk|rclk|wclk)$} $name]} {
-      continue
-    }
-    lappend inputs $pin
-    dict set owner $name [get_full_name $cell]
-  }
-}
-
 # Clock arrivals at a pin in this scene, in ps, every clock and side.
 proc clock_times {pin} {
   global scene
@@ -72,14 +59,20 @@ proc clock_times {pin} {
   return $times
 }
 
-# The latest clock arrival at each memory's clock pins.
+# Each memory's data inputs, and the latest clock arrival at its clock pins.
+set inputs {}
+set owner [dict create]
 set memory_clock [dict create]
 foreach cell $memories {
   set latest {}
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} {
+    set name [get_full_name $pin]
+    if {[dict exists $clock_pins $name] || [regexp {/(clk|rclk|wclk)$} $name]} {
       lappend latest {*}[clock_times $pin]
+      continue
     }
+    lappend inputs $pin
+    dict set owner $name [get_full_name $cell]
   }
   if {![llength $latest]} {
     error "sram_advance: [get_full_name $cell] has no clock pin"
@@ -98,16 +91,15 @@ foreach path_end [find_timing_paths -scenes $scene -path_delay min -to $inputs \
   # The startpoint is the launch register's output pin.
   set start [get_property $path_end startpoint]
   set cell  [get_cells -quiet -of_objects $start]
-  set register 0
+  set register_clock ""
   if {$cell ne ""} {
     foreach pin [get_pins -of_objects $cell] {
       if {[dict exists $clock_pins [get_full_name $pin]]} {
-        set register 1
         set register_clock $pin
       }
     }
   }
-  if {!$register} {
+  if {$register_clock eq ""} {
     error "sram_advance: the worst hold path into $name starts at [get_full_name $start], not at a register"
   }
   set launch [clock_times $register_clock]

@@ -195,6 +195,18 @@ TOP_LINE_INPUTS := $(TOP_BUILD)/5_16_eco_tclk_trim2.odb flow/common/design.tcl f
                    scripts/line_port_room.tcl scripts/line_port_room.py scripts/flat_timing.tcl $(TOP_SDC) \
                    $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
 
+# After flat sessions run in the background with failed=1 on any that
+# failed: each scene's table must exist (scenes, the tables' path and
+# prefix, the logs' path and prefix, a name for the message).
+define check_session_tables
+for scene in $(1); do \
+  if [ $$failed -ne 0 ] || [ ! -f $(2)$$scene.table ]; then \
+    tail -5 $(3)$$scene.log; failed=1; \
+  fi; \
+done; \
+if [ $$failed -ne 0 ]; then echo "$(4): a session failed"; exit 1; fi
+endef
+
 # The four flat sessions from the line inputs, two side by side: the folder
 # with the top's netlist and extraction, the folder for the tables (a
 # report folder for each scene in it), and the logs' path and prefix.
@@ -210,12 +222,7 @@ for pair in "shift_slow shift_typical" "shift_fast func_slow"; do \
   done; \
   for job in 1 2; do wait -n || failed=1; done; \
 done; \
-for scene in $(TOP_LINE_SCENES); do \
-  if [ $$failed -ne 0 ] || [ ! -f $(2)/line_$$scene.table ]; then \
-    tail -5 $(3)$$scene.log; failed=1; \
-  fi; \
-done; \
-if [ $$failed -ne 0 ]; then echo "line tables: a session failed"; exit 1; fi
+$(call check_session_tables,$(TOP_LINE_SCENES),$(2)/line_,$(3),line tables)
 endef
 
 $(TOP_LINE)/line.stamp: $(TOP_BUILD)/5_16_eco_tclk_trim2.odb $(PORT_BUILD)/6_final.odb FORCE
@@ -237,16 +244,16 @@ $(eval $(call top_stage,5_17_eco_line_hold,flow/gmp_ingress/eco_line_hold.tcl,5_
 # Shift hold that only flat timing sees, left after the line-input stage
 # (run T19, eco_flat_hold.tcl): the stage before it is timed flat in shift at
 # SS, TT and FF side by side, then in func at SS for the setup at the pins
-# found, and
-# flat_hold_need.py gives each top-level pin behind an endpoint under
-# +10 ps at some corner the delay it needs at SS.
+# found (flat_hold_table.tcl, which traces each endpoint under +10 ps to one
+# top-level pin), and flat_hold_need.py gives each pin under +3 ps at some
+# corner the delay it needs at SS.
 TOP_FLAT        := $(TOP_BUILD)/flat_hold
 TOP_FLAT_NEED   := $(TOP_FLAT)/flat_need.table
 TOP_FLAT_INPUTS := $(TOP_BUILD)/5_17_eco_line_hold.odb flow/common/design.tcl flow/gmp_ingress/capture_netlist.tcl \
                    scripts/flat_hold_table.tcl scripts/flat_hold_need.py scripts/flat_timing.tcl \
                    constraints/gmp_ingress/func.sdc constraints/gmp_ingress/shift.sdc \
                    $(PORT_FINAL)/gmp_port.v $(foreach corner,slow typical fast,$(PORT_FINAL)/gmp_port_$(corner).spef)
-# One flat session: mode, corner, log name, and settings.
+# One flat session: mode, corner, and further settings.
 define flat_hold_session
 mkdir -p $(TOP_FLAT)/$(1)_$(2); \
 PLATFORM_DIR=$(PLATFORM_DIR) TOP_FINAL=$(TOP_FLAT) PORT_FINAL=$(PORT_FINAL) REPORT_DIR=$(TOP_FLAT)/$(1)_$(2) \
@@ -268,12 +275,7 @@ $(TOP_FLAT_NEED): $(TOP_FLAT)/flat.stamp
 	  $(call flat_hold_session,shift,fast,) & \
 	  for job in 1 2 3; do wait -n || failed=1; done; }; \
 	$(call flat_hold_session,func,slow,SETUP_KEYS="$(foreach corner,slow typical fast,$(TOP_FLAT)/hold_shift_$(corner).table)") || failed=1; \
-	for scene in shift_slow shift_typical shift_fast func_slow; do \
-	  if [ $$failed -ne 0 ] || [ ! -f $(TOP_FLAT)/hold_$$scene.table ]; then \
-	    tail -5 $(TOP_BUILD)/logs/5_18_flat_$$scene.log; failed=1; \
-	  fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "flat hold tables: a session failed"; exit 1; fi
+	$(call check_session_tables,shift_slow shift_typical shift_fast func_slow,$(TOP_FLAT)/hold_,$(TOP_BUILD)/logs/5_18_flat_,flat hold tables)
 	python3 scripts/flat_hold_need.py $(TOP_FLAT) --need-table $@.new | tee $(TOP_BUILD)/reports/5_18_flat_need.txt
 	@mv $@.new $@
 
