@@ -232,7 +232,7 @@ with its floorplan and scan checks (the chain-length miss open as listed), and
 `make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
 on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
 +4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
-advance, as recorded. The commits after b6b7c79 change this README, the run record and, in c41ae06, two recipes of `top.mk` and `sram_advance.tcl` without changing their results.
+advance, as recorded. The same CI passed again on 8884383 (6 passed, 18 minutes), after c41ae06 changed two recipes of `top.mk` and `sram_advance.tcl` without changing their results; the commits after it change only this README.
 
 ## Layout of the repository
 
