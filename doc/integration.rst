@@ -206,9 +206,11 @@ The limits that integration must plan around are the following.
   path is being cleared.
 * A slot map can change only while its port is disabled, so a map change
   interrupts all tributaries of that port.
-* The rings hold two cells per slot. At full load, ``cell_ready`` held low
-  for more than about 700 ``cclk`` cycles drops cells (estimate from the
-  720-cycle reuse time of a ring location). Drops are counted per port in
+* The rings hold two cells per slot. At the load of 256 ODU0s,
+  ``cell_ready`` held low for more than about 100 ``cclk`` cycles can drop
+  cells, because an ODU0's ring location takes word 0 of the cell after next
+  about 411 cycles after its own cell completed, and a port's in-phase cells
+  take up to 288 cycles to read. Drops are counted per port in
   RING_DROPS_p.
 * The crossing FIFOs are sized for ``cclk`` at 1,000 MHz. A slower ``cclk``
   drops words at full load, counted in FIFO_DROPS.

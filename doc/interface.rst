@@ -433,6 +433,11 @@ the reference. Several changes in one multiframe add up modulo 1,024. The
 pending change is added to the phase count with the first beat of the
 tributary in round 0 of the next multiframe (section 5.1).
 
+A check uses the held bytes up, so a later JC3 without a new JC1 and JC2, or
+a later JC5 without a new JC4, is ignored and not counted. Before the first
+``line_mfs`` after the port is enabled, JC bytes are checked as in a
+multiframe.
+
 5 Words and cells
 =================
 
@@ -483,8 +488,8 @@ and ``wd_stamp`` is meaningful at word index 6.
 ---------------------
 
 A word leaves the partition no earlier than (6 + floor(q/8)) ``lclk`` periods
-plus 2 ``cclk`` periods after the ``lclk`` edge that registered the beat
-carrying its last byte. Here q is the index, from 0, of that byte among the
+plus 2 ``cclk`` periods after the ``lclk`` edge that registered the beat of
+its tributary's last slot in the round that carries its last byte. Here q is the index, from 0, of that byte among the
 data bytes of its tributary in that round. The testbench uses this bound to
 place the partition exit in time, because the word interface is not visible
 at the block ports.
@@ -600,9 +605,11 @@ Each port has the registers of the following table. The offsets are from
    * - 0x04
      - STATUS
      - ro
-     - 0
+     - 0x2
      - [0] LINE_ENABLED, ENABLE as seen by the line side.
-       [1] FLUSHING, the cell-path clear is in progress
+       [1] FLUSHING, the cell-path clear is in progress.
+       A line or core reset leaves LINE_ENABLED as it is and sets FLUSHING
+       while the clear lasts
    * - 0x08
      - SLOT_ACTIVE
      - rw
@@ -705,9 +712,9 @@ A ring location is pending from the arrival of word 6 of its cell until the
 last word of the cell has been read for the bus. A word that arrives for a
 pending location is dropped, and so are the following words of that cell up
 to its word 6. Each such cell counts once in RING_DROPS_p and its sequence
-number is missing on the bus. Rings overflow only when ``cell_ready`` is
-held low or the block runs above the load it is built for. Later cells of
-the tributary are intact and in order.
+number is missing on the bus. With ``cell_ready`` at 1 and every clock at
+its rate, no cell is dropped for any slot map and any Cm up to P. Later
+cells of the tributary are intact and in order.
 
 8.4 Refused register accesses
 -----------------------------
@@ -773,15 +780,17 @@ low are discarded by the clear that follows, also uncounted.
 9.4 APB reset
 -------------
 
-``prst_n`` alone returns all registers to their reset values. All ports are
-therefore disabled, which clears their line sides and cell paths as in
+``prst_n`` alone returns CTRL, SLOT_ACTIVE and SLOT_FIRST to their reset
+values, the maps as described below. The counters of both levels keep their
+values. All ports are therefore disabled, which clears their line sides and cell paths as in
 section 9.5. ENABLE clears at once, but SLOT_ACTIVE and SLOT_FIRST of a port
 keep their values until its LINE_ENABLED reads 0 and return to 0 only then,
 because the line side reads the map until it has seen the disable. A read of
 the map in that window returns the held value, and an ENABLE written 1
 reaches the line side only after the map has cleared. The synchronizer that
-returns LINE_ENABLED is not cleared by ``prst_n``. The line side stops at a beat boundary. The port counters keep
-their values until the port is enabled again. The top ``cclk`` logic keeps
+returns LINE_ENABLED is not cleared by ``prst_n``. The line side stops at a
+beat boundary. The port counters keep their values until the port is
+enabled again. The top ``cclk`` logic keeps
 running, so cells already queued in the top are still sent and CELL_COUNT
 keeps counting.
 
@@ -796,7 +805,13 @@ next ``line_mfs``. The line side stays clear until the cell-path clear has
 completed at both ends, that is until the handshake has returned and the top
 has seen ``wd_flush``, even when ENABLE returns to 1 sooner. The first beats
 after a fast re-enable can therefore be ignored for about 6 ``lclk`` cycles.
-STATUS reads 0x1 (LINE_ENABLED 1, FLUSHING 0) once the line side runs.
+STATUS reads 0x1 (LINE_ENABLED 1, FLUSHING 0) once the line side runs. A
+disabled port reads 0x2, since its clear is held (section 9.1).
+
+The line side takes beats and JC bytes from 10 ``lclk`` cycles after the
+write of ENABLE = 1 completes or ``lrst<p>_n`` is sampled high (later after
+a fast re-enable), and ignores them from 2 ``lclk`` cycles after the write of
+ENABLE = 0 completes. Between, either may happen.
 
 9.6 First access after a reset
 ------------------------------
@@ -828,7 +843,9 @@ in the following table.
    * - Bank write and cell read of the same bank in one cycle
      - The write goes first and the read waits. Only latency is affected
    * - Several complete cells in the ring of one port
-     - Read in completion order, oldest first, across tributaries
+     - Read in completion order, oldest first, across tributaries.
+       Completion is not visible at the ports, so a checker takes the order
+       between tributaries as free (section 6.3)
    * - Several ports with a cell ready for the bus
      - Round robin over the ports. The order between ports is free
    * - ``cell_ready`` low
@@ -838,7 +855,7 @@ in the following table.
    * - ENABLE written 0 and then 1 in consecutive accesses
      - The line side sees the disable, because each value lasts at least
        one ``pclk`` cycle, and the port restarts as in section 9.5
-   * - JC1 or JC2 of another slot before JC3
+   * - JC1 or JC2 of another tributary's last slot before JC3
      - The later byte replaces the held one, so the earlier slot's JC3 is
        ignored and not counted
    * - Two accepted Cm in one multiframe

@@ -250,7 +250,7 @@ rows (``model/gmp_model.py``).
      - 0.089 needed, 0.111 available per cycle
      - section 4.3
    * - Worst ring wait
-     - about 290 of 720 cycles
+     - about 290 of 411 cycles
      - section 4.4
    * - Crossing FIFO peak
      - about 10 of 12 entries
@@ -304,20 +304,23 @@ bench) read the cells of 32 ODU0s whose odd slots run a word ahead in 8.2
 cycles on average and at most 12, against the 10.4 that such a port needs.
 With random phases the worst was 15 and the average 8.1 to 8.7. The fixed
 select of the reviewed plan averaged 12.0 cycles in the skewed case and lost
-cells. The bank parity bounds only word 0, so no hard bound is claimed for
-arbitrary phases.
+cells. The bank parity bounds only word 0, so the service for arbitrary
+phases is shown by simulation rather than derived. With ``cell_ready`` at 1
+and every clock at its rate, no cell is dropped for any slot map and any Cm
+up to P (interface specification, section 8.3).
 
 4.4 Ring size and wait
 ----------------------
 
 An ODU0 gains 4.628 bytes per round, so a cell of 56 bytes fills in 12.1
 rounds of 32 ``lclk`` cycles, which is 360 ns or 360 ``cclk`` cycles. A
-tributary of M slots fills a cell M times faster but owns 2M locations, so
-for any size a location is reused 720 cycles after it was completed. When
+tributary of M slots fills a cell M times faster but owns 2M locations, so a
+location takes word 0 of the cell 2M cells later about 720 − 309/M cycles
+after its own cell completed, which is 411 cycles for an ODU0. When
 32 in-phase ODU0s of one port complete their cells within one or two rounds,
 the last of them is read after at most 32 × 9 = 288 cycles, and the bus
 needs 256 cycles for the 256 cells of all eight ports. The worst wait is
-thus about 290 cycles against the 720 available.
+thus about 290 cycles against the 411 available.
 
 4.5 Crossing FIFO depth and occupancy
 -------------------------------------
