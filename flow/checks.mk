@@ -18,6 +18,25 @@ early-top: $(TOP_BUILD)/synth.v
 	signoff run signoff/gmp_ingress.toml --early $(TOP_BUILD)/synth.v --out $(CI_OUT)/early_gmp_ingress
 
 # ------------------------------------------------------------------------------
+# Reset release with a late synchronizer stage
+# ------------------------------------------------------------------------------
+# RESET_SKEW_DEFINES can point the late stage at another synchronizer, for
+# example +define+APB_WRITE_LATE_STAGE=dut.u_port5.<stage>.
+SKEW_BUILD         := $(BUILD)/reset_skew
+SKEW_RTL           := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/gmp_ingress.json'))['files']))")
+RESET_SKEW_DEFINES ?=
+
+.PHONY: reset-skew
+reset-skew:
+	@mkdir -p $(SKEW_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module reset_skew_tb --Mdir $(SKEW_BUILD)/obj $(RESET_SKEW_DEFINES) \
+	  $(SKEW_RTL) tb/models/*.sv tb/reset_skew_tb.sv > $(SKEW_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(SKEW_BUILD)/build.log; echo "RESET SKEW FAIL (build)"; exit 1; }
+	$(SKEW_BUILD)/obj/Vreset_skew_tb | tee $(SKEW_BUILD)/run.log
+	@tail -1 $(SKEW_BUILD)/run.log | grep -qx "RESET SKEW PASS"
+
+# ------------------------------------------------------------------------------
 # Project measurements outside the sign-off command
 # ------------------------------------------------------------------------------
 .PHONY: fourstate scan-shift

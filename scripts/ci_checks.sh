@@ -30,6 +30,7 @@ check() {
 check model_tests   python3 -m pytest -q tests
 check bench_top     signoff run signoff/gmp_ingress.toml --only lock,design,bench,coverage,mutants --out "$out/gmp_ingress"
 check design_port   signoff run signoff/gmp_port.toml --only lock,design --out "$out/gmp_port"
+check reset_skew    make reset-skew
 
 # ------------------------------------------------------------------------------
 # Flow through global placement, and the early checks of each level
