@@ -82,7 +82,7 @@ scheme = "reset"
 from   = ["crst_n", "prst_n"]
 to     = ["u_crst_sync.u_sync.stage1_q", "u_prst_sync.u_sync.stage1_q"]
 modes  = ["func"]
-reason = "the top's own reset_sync on cclk_int and on pclk_int"
+reason = "the block's one reset_sync on cclk_int and on pclk_int, whose outputs also reset the partitions"
 
 [[crossing]]
 scheme = "reset"
@@ -91,14 +91,15 @@ to     = ["u_crst_sync.u_sync.stage1_q", "u_prst_sync.u_sync.stage1_q"]
 modes  = ["shift"]
 reason = "in test both reset_sync run on tclk and still take the raw reset"
 
-# The partitions' timing views give each raw reset pin a setup check on its
-# domain's clock pin. The reset_sync behind it is checked in each partition's
-# own sign-off.
+# The partitions' timing views give each raw line reset pin a setup check on
+# its lclk pin. The reset_sync behind it is checked in each partition's own
+# sign-off. crst_n and prst_n reach the partitions only through u_crst_sync
+# and u_prst_sync.
 [[crossing]]
 scheme = "other"
-from   = ["lrst*_n", "crst_n", "prst_n"]
+from   = ["lrst*_n"]
 to     = ["u_port*"]
-reason = "raw resets into the partitions, which synchronize them inside"
+reason = "raw line resets into the partitions, which synchronize them inside"
 
 [[crossing]]
 scheme = "synchroniser"

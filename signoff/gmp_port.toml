@@ -74,6 +74,25 @@ input_ns  = [0.0, 2.4]
 output_ns = [0.0, 2.4]
 against   = "mean"
 
+# crst_n leaves the last stage of the top's u_crst_sync and may cross the whole
+# die, about 800 um, to the partition's east edge. 600 ps covers the
+# clock-to-output and the repeated route, and leaves the partition 373 ps of
+# the 973 ps cclk budget to spread the reset over the crossing FIFO's flush.
+[[timing.port]]
+name      = ["crst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
+against   = "mean"
+
+# prst_n leaves the top's u_prst_sync on the same route. That is twice the
+# APB slice's 400 um to port 0, for which 0.6 ns is budgeted, so 1.0 ns,
+# which leaves port_regs 2.88 ns of the pclk period.
+[[timing.port]]
+name      = ["prst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+against   = "mean"
+
 # The tester's 4 ns at the top's north pins plus up to 1 ns of routing and
 # port buffers across the top to the partition's east edge.
 [[timing.port]]
@@ -122,17 +141,18 @@ reason = "APB3 ready is tied to 1 because every access completes without wait st
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
+# crst_n and prst_n come synchronized from the top and are timed inputs.
 [[crossing]]
 scheme = "reset"
-from   = ["lrst_n", "crst_n", "prst_n"]
+from   = ["lrst_n"]
 modes  = ["func"]
-reason = "each raw reset enters the reset_sync of the one domain that uses it"
+reason = "the raw line reset enters u_lrst_sync, the reset_sync of lclk"
 
 [[crossing]]
 scheme = "reset"
-from   = ["lrst_n", "crst_n", "prst_n"]
+from   = ["lrst_n"]
 modes  = ["shift"]
-reason = "in test every reset_sync runs on tclk and still takes its raw reset"
+reason = "in test u_lrst_sync runs on tclk and still takes the raw line reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -83,9 +83,10 @@ set_output_delay {*}$outside -min    0 $apb_outputs
 # ------------------------------------------------------------------------------
 # Asynchronous and test inputs
 # ------------------------------------------------------------------------------
-# Each raw reset enters a reset_sync in every domain that uses it: lrst<p>_n in
-# partition p, crst_n and prst_n at the top and in all partitions. Bound each
-# to one period of its domain, and drop hold because the pin has no clock.
+# Each raw reset enters one reset_sync: lrst<p>_n in partition p, crst_n and
+# prst_n in u_crst_sync and u_prst_sync of the top, whose outputs reset the
+# partitions as timed cclk and pclk signals. Bound each raw pin to one period
+# of its domain, and drop hold because the pin has no clock.
 foreach port {0 1 2 3 4 5 6 7} {
     set_max_delay -ignore_clock_latency -from [get_ports lrst${port}_n] 929.8
 }

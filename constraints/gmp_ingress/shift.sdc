@@ -63,6 +63,7 @@ set_output_delay {*}$outside -min    0 $data_outputs
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
 # The raw resets stay asynchronous in test. Bound each to one tclk period into
-# its reset_sync, and drop hold because the pin has no clock.
+# its reset_sync (crst_n and prst_n only into the top's), and drop hold
+# because the pin has no clock.
 set_max_delay -ignore_clock_latency -from [get_ports {lrst*_n crst_n prst_n}] 10000.0
 set_false_path -hold -from [get_ports {lrst*_n crst_n prst_n}]

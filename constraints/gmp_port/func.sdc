@@ -72,14 +72,25 @@ set_output_delay {*}$outside -max 2400 $apb_outputs
 set_output_delay {*}$outside -min    0 $apb_outputs
 
 # ------------------------------------------------------------------------------
+# Resets from the top on cclk and pclk, east edge
+# ------------------------------------------------------------------------------
+# Both leave the last stage of a reset_sync of the top and may cross the whole
+# die (about 800 um) to reach the partition.
+set outside [at_mean_arrival cclk]
+set_input_delay {*}$outside -max 600 [get_ports crst_n]
+set_input_delay {*}$outside -min   0 [get_ports crst_n]
+
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 1000 [get_ports prst_n]
+set_input_delay {*}$outside -min    0 [get_ports prst_n]
+
+# ------------------------------------------------------------------------------
 # Asynchronous and test inputs
 # ------------------------------------------------------------------------------
-# Each raw reset enters one reset_sync. Bound the wire to its first stage to
-# one period of that domain, and drop hold because the pin has no clock.
-set_max_delay -ignore_clock_latency -from [get_ports lrst_n]  929.8
-set_max_delay -ignore_clock_latency -from [get_ports crst_n] 1000.0
-set_max_delay -ignore_clock_latency -from [get_ports prst_n] 4000.0
-set_false_path -hold -from [get_ports {lrst_n crst_n prst_n}]
+# The raw line reset enters u_lrst_sync. Bound the wire to its first stage to
+# one lclk period, and drop hold because the pin has no clock.
+set_max_delay -ignore_clock_latency -from [get_ports lrst_n] 929.8
+set_false_path -hold -from [get_ports lrst_n]
 
 # The scan ports only meet scan-mux inputs that scan_en = 0 leaves unselected,
 # so they carry nothing here. A bound of one line period keeps the chain ends

@@ -52,7 +52,7 @@ set_output_delay {*}$outside -max 5000 $scan_outputs
 set_output_delay {*}$outside -min    0 $scan_outputs
 
 set data_inputs [get_ports {line_valid line_slot[*] line_data[*] line_mfs line_jc_valid line_jc_slot[*] line_jc_index[*] line_jc[*]
-                            wd_ready psel penable pwrite paddr[*] pwdata[*]}]
+                            wd_ready psel penable pwrite paddr[*] pwdata[*] crst_n prst_n}]
 set data_outputs [get_ports {wd_valid wd_data[*] wd_trib[*] wd_cell[*] wd_index[*] wd_wrap wd_seq[*] wd_stamp[*] wd_flush
                              prdata[*] pready pslverr}]
 set_input_delay  {*}$outside -max 4000 $data_inputs
@@ -63,7 +63,7 @@ set_output_delay {*}$outside -min    0 $data_outputs
 # ------------------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------------------
-# The raw resets stay asynchronous in test. Bound each to one tclk period into
-# its reset_sync, and drop hold because the pin has no clock.
-set_max_delay -ignore_clock_latency -from [get_ports {lrst_n crst_n prst_n}] 10000.0
-set_false_path -hold -from [get_ports {lrst_n crst_n prst_n}]
+# The raw line reset stays asynchronous in test. Bound it to one tclk period
+# into u_lrst_sync, and drop hold because the pin has no clock.
+set_max_delay -ignore_clock_latency -from [get_ports lrst_n] 10000.0
+set_false_path -hold -from [get_ports lrst_n]

@@ -62,8 +62,6 @@ module gmp_port (
   logic cclk_int;
   logic pclk_int;
   logic lrst_n_sync;
-  logic crst_n_sync;
-  logic prst_n_sync;
   logic line_enable;
   logic line_off;
   logic restart_hold;
@@ -98,17 +96,10 @@ module gmp_port (
     .rst_n_sync (lrst_n_sync)
   );
 
-  reset_sync u_crst_sync (
-    .clk        (cclk_int),
-    .raw_rst_n  (crst_n),
-    .rst_n_sync (crst_n_sync)
-  );
-
-  reset_sync u_prst_sync (
-    .clk        (pclk_int),
-    .raw_rst_n  (prst_n),
-    .rst_n_sync (prst_n_sync)
-  );
+  // crst_n and prst_n arrive from the top's synchronizers, timed on cclk and
+  // pclk, and act here as they come. They must not be synchronized again,
+  // because a second synchronizer can leave reset an edge after the top,
+  // which would then complete transfers that port_regs drops.
 
   // After a disable or line reset the line side waits for the cell-path
   // clear to finish before it takes beats again
@@ -351,7 +342,7 @@ module gmp_port (
     .restart_hold (restart_hold),
     .drop_pulse   (drop_pulse),
     .cclk         (cclk_int),
-    .cclk_reset   (!crst_n_sync),
+    .cclk_reset   (!crst_n),
     .wd_ready     (wd_ready),
     .wd_valid     (wd_valid),
     .wd_entry     (wd_entry),
@@ -374,7 +365,7 @@ module gmp_port (
 
   port_regs u_port_regs (
     .pclk        (pclk_int),
-    .pclk_reset  (!prst_n_sync),
+    .pclk_reset  (!prst_n),
     .psel        (psel),
     .penable     (penable),
     .pwrite      (pwrite),
