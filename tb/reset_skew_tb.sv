@@ -132,8 +132,10 @@ module reset_skew_tb;
       $display("RESET SKEW PASS");
       $finish;
     end
-    $display("RESET SKEW FAIL (%0d errors)", errors);
-    $fatal(1, "reset_skew_tb failed");
+    else begin
+      $display("RESET SKEW FAIL (%0d errors)", errors);
+      $fatal(1, "reset_skew_tb failed");
+    end
   endtask
 
   initial begin
