@@ -75,13 +75,14 @@ output_ns = [0.0, 2.4]
 against   = "mean"
 
 # crst_n leaves the last stage of the top's u_crst_sync and may cross the whole
-# die, about 800 um, to the partition's east edge. 600 ps covers the
-# clock-to-output and the repeated route, and leaves the partition 373 ps of
-# the 973 ps cclk budget to spread the reset over the crossing FIFO's flush.
+# die, about 800 um, to the partition's east edge. Half the period goes to the
+# top, as for the word. The partition keeps 473 ps of the 973 ps cclk budget
+# to spread the reset over the crossing FIFO's flush, which takes about 285 ps
+# with setup in the synthesized netlist, before placement.
 [[timing.port]]
 name      = ["crst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.500]
 against   = "mean"
 
 # prst_n leaves the top's u_prst_sync on the same route. That is twice the

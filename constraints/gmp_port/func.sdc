@@ -77,7 +77,7 @@ set_output_delay {*}$outside -min    0 $apb_outputs
 # Both leave the last stage of a reset_sync of the top and may cross the whole
 # die (about 800 um) to reach the partition.
 set outside [at_mean_arrival cclk]
-set_input_delay {*}$outside -max 600 [get_ports crst_n]
+set_input_delay {*}$outside -max 500 [get_ports crst_n]
 set_input_delay {*}$outside -min   0 [get_ports crst_n]
 
 set outside [at_mean_arrival pclk]
