@@ -111,7 +111,6 @@ module gmp_ingress_tb;
   int               error_count     = 0;
   int               max_errors      = 3;
   logic [PORTS-1:0] fifo_drop_ports = '0;
-  logic [31:0]      fifo_drops_base [PORTS] = '{default: '0};
   logic [PORTS-1:0] restart_ports   = '0;
 
   // Loop bounds are variables: the simulator unrolls constant-bound loops,
@@ -164,6 +163,8 @@ module gmp_ingress_tb;
       cclk_half_ns = cclk_period_ns / 2.0;
     if (test_name == "workload" || test_name == "workload_skew")
       watchdog_ns = 12000.0;
+    if (test_name == "reset_core")
+      watchdog_ns = 24000.0;
     // The power workload runs lclk and pclk at their own periods
     own_lclk = test_name == "latency" || $test$plusargs("own_clocks");
     own_pclk = test_name == "latency" || $test$plusargs("own_clocks");
@@ -1537,8 +1538,7 @@ module gmp_ingress_tb;
   endtask
 
   // Counters against the model. Ports in fifo_ports must show FIFO drops and
-  // may miss more cells than their ring drops. The others keep the FIFO drops
-  // in fifo_drops_base.
+  // may miss more cells than their ring drops.
   task automatic check_counters(input logic [PORTS-1:0] fifo_ports);
     logic [31:0] value;
     wait_cclk(25);
@@ -1546,7 +1546,7 @@ module gmp_ingress_tb;
       expect_register(port_address(p, REG_CM_ERRORS), 32'(expect_cm_errors[p]));
       expect_register(port_address(p, REG_CND_ERRORS), 32'(expect_cnd_errors[p]));
       if (!fifo_ports[p]) begin
-        expect_register(port_address(p, REG_FIFO_DROPS), fifo_drops_base[p]);
+        expect_register(port_address(p, REG_FIFO_DROPS), 32'h0);
         expect_register(ring_drops_address(p), 32'(ring_skips[p]));
         continue;
       end
@@ -2523,12 +2523,12 @@ module gmp_ingress_tb;
     restart_ports = 8'h25;
   endtask
 
-  task automatic core_reset();
+  task automatic core_reset(input int cycles = 24);
     if (!seek_after_core_reset)
       for (int p = 0; p < port_count; p++)
         clear_cell_path(p);
     crst_hold = 1'b1;
-    repeat (24) @(posedge cclk);
+    repeat (cycles) @(posedge cclk);
     apb_wait_idle();
     crst_hold = 1'b0;
     wait_reset_end();
@@ -2537,7 +2537,28 @@ module gmp_ingress_tb;
       expect_register(ring_drops_address(p), 32'h0);
   endtask
 
+  // Multiframes of a fixed number of rounds, each with a good Cm for every
+  // tributary of the port. The last JC byte goes just before the next
+  // line_mfs beat.
+  logic keep_multiframes = 1'b0;
+
+  task automatic run_multiframes(input int p, input int rounds, input int cm);
+    jc_late[p] = 1'b1;
+    while (keep_multiframes) begin
+      mfs_round[p] = mfs_sent_round[p] + rounds;
+      for (int t = 0; t < slot_count; t++)
+        if (trib_size[p][t] > 0)
+          queue_cm(p, t, cm, JC_GOOD);
+      while (mfs_round[p] >= 0)
+        @(posedge lclk[p]);
+    end
+    jc_late[p] = 1'b0;
+  endtask
+
   task automatic run_reset_core();
+    int          reset_cycles [9] = '{4, 6, 8, 12, 16, 24, 32, 64, 128};
+    logic [31:0] drops;
+
     plan_reset_traffic();
     start_traffic('1);
     wait_rounds(0, 3);
@@ -2574,17 +2595,48 @@ module gmp_ingress_tb;
       wait_status(p, STATUS_ENABLED);
     wait_rounds(0, 4);
     mark_seek('1);
-
-    // The line filled the FIFO while the cclk side was held in reset. How
-    // many of those words count as drops is left open, but none may count
-    // once the clear has ended.
-    for (int p = 0; p < port_count; p++)
-      apb_read(port_address(p, REG_FIFO_DROPS), fifo_drops_base[p]);
-    $display("reset_core: FIFO_DROPS after the reset with the line running %0d %0d %0d %0d %0d %0d %0d %0d",
-             fifo_drops_base[0], fifo_drops_base[1], fifo_drops_base[2], fifo_drops_base[3],
-             fifo_drops_base[4], fifo_drops_base[5], fifo_drops_base[6], fifo_drops_base[7]);
     wait_rounds(0, 20);
-    restart_ports = '1;
+    drain('1);
+    check_restarts('1);
+
+    // Port 0 alone at full rate, 32 ODU0s at Cm = P on the line clock's own
+    // period, through core resets of several lengths. The clear discards the
+    // words that the line writes around each reset, and none may count as a
+    // drop.
+    for (int p = 0; p < port_count; p++) begin
+      apb_write(port_address(p, REG_CTRL), 32'h0, 1'b0);
+      wait_status(p, STATUS_FLUSHING);
+      port_stopped(p);
+    end
+    plan_map(0, '1, '1);
+    plan_all_cm(0, GMP_P);
+    idle_percent[0] = 0;
+    configure_ports(port_bit(0));
+    use_own_line_clocks();
+    start_traffic(port_bit(0));
+    keep_multiframes = 1'b1;
+    fork
+      run_multiframes(0, 6, GMP_P);
+    join_none
+    wait_cclk(600);
+
+    foreach (reset_cycles[i]) begin
+      apb_wait_idle();
+      core_reset(reset_cycles[i]);
+      wait_status(0, STATUS_ENABLED);
+      wait_rounds(0, 4);
+      mark_seek(port_bit(0));
+      wait_cclk(700);
+      apb_read(port_address(0, REG_FIFO_DROPS), drops);
+      $display("reset_core: FIFO_DROPS %0d after a core reset of %0d cclk cycles",
+               drops, reset_cycles[i]);
+      if (drops != 0)
+        report_error($sformatf("port 0 FIFO_DROPS %0d after a core reset of %0d cclk cycles, expected 0",
+                               drops, reset_cycles[i]));
+      check_restarts(port_bit(0));
+    end
+    keep_multiframes = 1'b0;
+    restart_ports = port_bit(0);
   endtask
 
   task automatic queue_every_cnd(input logic [PORTS-1:0] ports, input int change);
