@@ -31,9 +31,6 @@ module cross_fifo (
   localparam logic [4:0] CODE_OFFSET   = 5'd4;
   localparam logic [4:0] START_GRAY    = 5'b00110;
 
-  // 15 cclk cycles outlast a late acknowledge for lclk up to four times slower.
-  localparam logic [3:0] QUIET_CYCLES  = 4'd15;
-
   // Pointers 0..23 map to reflected Gray indices 4..27. The two ends of that
   // range are mirror images, so the wrap from 23 to 0 also flips one bit.
   function automatic logic [4:0] pointer_to_gray(input logic [4:0] pointer);
@@ -159,9 +156,8 @@ module cross_fifo (
   logic       clear_ack_sync;
   logic       line_clear_sync;
   logic       reset_clear_due;
-  logic [3:0] ack_quiet_count;
-  logic       ack_quiet;
   logic       request_start;
+  logic       request_end;
   logic       clear_cause;
   logic       flush_active;
   logic       word_pop;
@@ -193,30 +189,23 @@ module cross_fifo (
   assign clear_cause  = cclk_reset | line_clear_sync | reset_clear_due;
   assign flush_active = clear_cause | clear_request | clear_ack_sync;
 
-  // A cclk reset drops the request and leaves a full handshake due. The new
-  // request waits until the acknowledge has read 0 for QUIET_CYCLES cycles,
-  // because a request cut short by the reset can still be crossing.
+  // A cclk reset raises the request in its first cycle, so that the line side
+  // stops writing a few lclk cycles later, and never cuts a handshake short.
+  // A reset that meets the acknowledge of the previous request still high is
+  // kept in reset_clear_due until that acknowledge has fallen.
+  assign request_start = clear_cause && !clear_request && !clear_ack_sync;
+  assign request_end   = !clear_cause && clear_ack_sync && (read_pointer == '0);
+
   always_ff @(posedge cclk) begin
-    if (cclk_reset || clear_ack_sync) begin
-      ack_quiet_count <= '0;
-    end else if (!ack_quiet) begin
-      ack_quiet_count <= ack_quiet_count + 4'd1;
+    if (request_start) begin
+      clear_request <= 1'b1;
+    end else if (request_end) begin
+      clear_request <= 1'b0;
     end
   end
 
-  assign ack_quiet     = (ack_quiet_count == QUIET_CYCLES);
-  assign request_start = !clear_ack_sync && (reset_clear_due ? ack_quiet : line_clear_sync);
-
   always_ff @(posedge cclk) begin
-    if (cclk_reset) begin
-      clear_request   <= 1'b0;
-      reset_clear_due <= 1'b1;
-    end else if (request_start) begin
-      clear_request   <= 1'b1;
-      reset_clear_due <= 1'b0;
-    end else if (!clear_cause && clear_ack_sync) begin
-      clear_request   <= 1'b0;
-    end
+    reset_clear_due <= (cclk_reset || reset_clear_due) && !clear_request && !request_start;
   end
 
   // next read position
@@ -225,12 +214,17 @@ module cross_fifo (
   assign read_gray_next    = pointer_to_gray(read_pointer_next);
   assign word_available    = (read_gray_next != write_gray_sync);
 
+  // The read pointer jumps back only once the acknowledge shows the write
+  // side held, because that jump changes several Gray bits at a time. The
+  // request falls a cycle later at the earliest.
   always_ff @(posedge cclk) begin
     wd_flush <= flush_active;
     if (flush_active) begin
-      read_pointer <= '0;
-      read_gray    <= START_GRAY;
-      wd_valid     <= 1'b0;
+      wd_valid <= 1'b0;
+      if (clear_ack_sync) begin
+        read_pointer <= '0;
+        read_gray    <= START_GRAY;
+      end
     end else begin
       read_pointer <= read_pointer_next;
       read_gray    <= read_gray_next;
