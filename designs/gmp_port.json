@@ -25,8 +25,8 @@
   ],
   "reset": {"port": "lrst_n", "active": "low", "sync": false},
   "more_resets": [
-    {"port": "crst_n", "active": "low", "sync": false},
-    {"port": "prst_n", "active": "low", "sync": false}
+    {"port": "crst_n", "active": "low", "sync": true},
+    {"port": "prst_n", "active": "low", "sync": true}
   ],
   "bench": {
     "top": "gmp_ingress_tb",
