@@ -160,8 +160,10 @@ block, and their insertion delay from the pin is planned at 595 ps at most.
 
 ``lrst<p>_n``, ``crst_n`` and ``prst_n`` are active low and may be asserted
 and released at any time, in any order and each one alone. The block
-synchronizes each of them into its domains, so no reset needs to be
-synchronous at the pin. The rules are:
+synchronizes each of them once into its domain, and all eight ports take
+``crst_n`` and ``prst_n`` from the same synchronizers as the APB slave, so no
+reset needs to be synchronous at the pin and no port leaves reset after the
+APB slave. The rules are:
 
 * the domain clock must run while its reset is asserted, because assertion
   is synchronized too,
@@ -225,7 +227,7 @@ The limits that integration must plan around are the following.
   memories must rerun the memory paths with their views.
 * The APB port holds ``pready`` at 0 while its logic is in reset, so an
   access started during a ``prst_n`` reset completes only after it.
-* At the partition boundary, the line and APB inputs need a hold time equal
+* At the partition boundary, the line, APB and reset inputs need a hold time equal
   to the partition's internal clock latency, which the top's budget does
   not give yet. Until the two levels' budgets agree, the hand-off views
   must not be used for chip timing.

@@ -183,7 +183,8 @@ is the port number 0 to 7, and the line ports of port p are sampled on
 
 ``gmp_port`` carries the line ports of section 2.1 without the port number
 (``lclk``, ``lrst_n``, ``line_valid`` and so on). It also has ``cclk``,
-``pclk``, ``tclk``, the raw ``crst_n`` and ``prst_n``, ``test_mode``,
+``pclk``, ``tclk``, ``crst_n`` and ``prst_n`` as synchronized by the top
+(section 3.3), ``test_mode``,
 ``scan_en``, four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``), an APB3
 slice with an 8-bit ``paddr``, and the word interface. With ``test_mode``
 at 1 every flop of the partition is clocked from its ``tclk`` pin, and its
@@ -302,12 +303,16 @@ and ``scan_out`` has no meaning.
 ----------
 
 ``lrst<p>_n``, ``crst_n`` and ``prst_n`` are active low and asynchronous at
-the pins. Each one is synchronized by two flops into each domain that uses
-it and then acts as a synchronous reset. Assertion and release therefore
-take effect at the second edge of the domain clock after the pin is sampled,
-and the domain clock must run while its reset is asserted. A domain is said
-to be in reset from that second edge after assertion until the second edge
-after release. What a reset of one domain alone does is given in section 9.
+the pins. Each one is synchronized by two flops into the domain that uses
+it and then acts as a synchronous reset. ``crst_n`` and ``prst_n`` are
+synchronized once, in the top, and every partition takes the synchronized
+resets, so the top and all partitions enter and leave each reset at the
+same edge. Assertion and release take effect at the second edge of the
+domain clock after the pin changes, the edge that samples the pin counting
+as the first. ``pready`` follows at once, and registered outputs such as
+``cell_valid`` one edge later. The domain clock must run while its reset is
+asserted. A domain is said to be in reset from that second edge after
+assertion until the second edge after release. What a reset of one domain alone does is given in section 9.
 
 4 Line interface
 ================
@@ -537,8 +542,8 @@ at bits 7:0. The bytes are laid out as in the following table.
 
 A cell is transferred at a ``cclk`` edge with ``cell_valid`` and
 ``cell_ready`` both 1. ``cell_valid`` and ``cell_data`` are held until then.
-``cell_ready`` may be low for any time. ``cell_valid`` is 0 while the top is
-in ``cclk`` reset.
+``cell_ready`` may be low for any time. ``cell_valid`` is 0 from the third
+``cclk`` edge after ``crst_n`` falls until the reset ends.
 
 6.3 Order and latency
 ---------------------
@@ -738,10 +743,15 @@ is held while any of its causes is present:
 * the port is disabled as seen by the line side,
 * the ``cclk`` side of the partition is in reset.
 
-During the clear, both FIFO pointers sit at their start value, FLUSHING and
-``wd_flush`` are 1 and the top clears the rings of the port. Words that the
+During the clear, FLUSHING and ``wd_flush`` are 1, the partition offers no
+word and the top clears the rings of the port. Both FIFO pointers return to
+their start value once both sides hold the clear. A cause seen by the line
+side clears the line side at once. A ``cclk`` reset reaches the line side
+through the clear request, so the line side can still write words to the
+FIFO for up to 3 ``cclk`` and 3 ``lclk`` cycles after ``crst_n`` is sampled
+low. The clear discards those words and does not count them. Words that the
 line side produces during the clear are discarded before they reach the
-FIFO and are not counted. When no
+FIFO and are not counted either. When no
 cause remains, the clear ends and the next cell of each tributary starts at
 word 0 of location 2t with sequence number 0. Its first byte is the first
 byte that the packer delivers after the clear. Which client byte that is
@@ -768,14 +778,15 @@ cell bus are not affected.
 
 ``crst_n`` alone clears the ``cclk`` logic of the top, that is the rings,
 the cell scheduler, the output register, CELL_COUNT and RING_DROPS_p.
-``cell_valid`` is 0 while the top is in reset. A cell on the bus when
-``crst_n`` falls may still be transferred at the first three ``cclk`` edges
-after the fall, and then counts as delivered. All ports clear their cell paths
-(section 9.1), so all tributaries restart at sequence number 0. The line
+``cell_valid`` is 0 from the third ``cclk`` edge after ``crst_n`` falls
+until the reset ends. A cell on the bus when ``crst_n`` falls may still be
+transferred at the first three ``cclk`` edges after the fall, and then
+counts as delivered. All ports clear their cell paths (section 9.1), so all tributaries restart at sequence number 0. The line
 side keeps running with its Cm, positions, ΣCnD references and phase counts,
 so stamps continue without a step. Words produced while the clear lasts
-are discarded and not counted. Up to 12 words written while ``crst_n`` is
-low are discarded by the clear that follows, also uncounted.
+are discarded and not counted. Words that the line side writes before the
+clear reaches it (section 9.1) are discarded by the clear and are not
+counted either.
 
 9.4 APB reset
 -------------
@@ -818,7 +829,10 @@ ENABLE = 0 completes. Between, either may happen.
 
 An APB access whose setup phase begins in the first ``pclk`` cycle after
 any reset has ended is served normally. For ``prst_n`` the reset ends at the
-second ``pclk`` edge after the pin is sampled high (section 3.3). No access
+second ``pclk`` edge after the pin rises, the edge that samples it counting
+as the first (section 3.3). The top and every partition leave the ``pclk``
+reset at that edge, so the access is served by every register of the block.
+No access
 completes while the APB logic is in reset, because ``pready`` is 0 then. An
 access that was waiting completes once the reset has ended, with the
 registers at their reset values, and a write in it takes effect.

@@ -206,13 +206,21 @@ and the partition balances them itself (section 6). Its ``cclk`` and
 ``pclk`` pins carry nothing in mode shift. ``tclk`` thus drives ten trees at
 the top (eight partitions, ``cclk`` and ``pclk``).
 
-Each level synchronizes each raw reset into each domain that uses it with
-``reset_sync`` and uses the result as a synchronous reset. No flop has an
-asynchronous reset. The top passes the raw ``crst_n`` and ``prst_n`` to
-each partition. The cell path of a port spans ``lclk`` and ``cclk``, and it
+Each raw reset is synchronized once with ``reset_sync`` and the result is
+used as a synchronous reset. No flop has an asynchronous reset. The
+partition synchronizes ``lrst_n`` in ``u_lrst_sync``. The top synchronizes
+``crst_n`` in ``u_crst_sync`` on ``cclk_int`` and ``prst_n`` in
+``u_prst_sync`` on ``pclk_int``, and drives their outputs to the ``crst_n``
+and ``prst_n`` pins of every partition, which uses them without a further
+stage. The top and all partitions therefore enter and leave each reset at
+the same edge. In mode shift both synchronizers and the partitions' ``cclk``
+and ``pclk`` trees run on ``tclk``. The cell path of a port spans ``lclk`` and ``cclk``, and it
 is cleared as one unit through a four-phase request and acknowledge between
 the two sides of ``cross_fifo``, so the two ends of the path never disagree
-after a reset of one domain.
+after a reset of one domain. A ``cclk`` reset raises the request in its
+first cycle and never cuts a running handshake short. Each side returns its
+FIFO pointer to the start code only while the request or acknowledge shows
+the other side held.
 
 Register rows that share a write enable, such as the per-tributary Cm and
 ΣCnD rows and the 512-bit cell registers, are clocked through
@@ -538,7 +546,11 @@ after uncertainty. ``cell_data`` leaves the output register in the east
 strip, and ``cell_ready`` has 1,000 − 455 − 27 ps less setup, about 480 ps,
 to reach the enables of the 512-bit output register and the pool. Its
 buffer tree takes about 300 ps (estimate). The APB ports keep about 2 ns
-inside the block.
+inside the block. The partition's ``crst_n`` and ``prst_n`` pins are timed
+inputs driven by the last stage of the top's synchronizers. Their budgets at
+the partition pin are 0.5 ns of the ``cclk`` period and 1.0 ns of the
+``pclk`` period, which cover a route across the die (about 800 um) and leave
+the partition 473 ps and 2.88 ns.
 
 5 Floorplan
 ===========
@@ -694,13 +706,18 @@ Its runs are listed in the following table.
      - Line reset of one port in mid-traffic
      - Sequence restart, other ports unaffected, first APB access served
    * - ``test=reset_core``
-     - Core reset in mid-traffic
-     - Sequence restart, stamps continue, first APB access served
+     - Core reset in mid-traffic, then core resets of 4 to 128 ``cclk``
+       cycles under 32 ODU0s at Cm = P
+     - Sequence restart, stamps continue, first APB access served,
+       FIFO_DROPS 0 after every reset
    * - ``test=reset_apb``
      - APB reset in mid-traffic
      - Ports disabled, registers at reset, first APB access served
 
-Beside the testbench, a scan shift simulation passes a pattern through each
+A directed testbench (``make reset-skew``) releases the APB and core resets
+with one synchronizer stage resolving an edge late, and checks the first
+access after the reset and that every partition's resets match the top's.
+Beside the testbenches, a scan shift simulation passes a pattern through each
 chain, a short four-state simulation shows no unknown control output after
 reset, and flat timing covers paths across the hierarchy. Project scripts
 report utilization per level, hold-buffer area with the hold slack at TT,
