@@ -2595,6 +2595,41 @@ module gmp_ingress_tb;
             queue_cnd(p, t, (29 * t + 7 * p + change * (t + 3)) % 1024, JC_GOOD);
   endtask
 
+  // One access waits through a pclk reset of six cycles. prst_n is sampled
+  // low first at edge k. The setup phase is driven after edge k + 1, or so
+  // that it is sampled at the edge at which the synchronized reset ends.
+  localparam int PRST_CYCLES = 6;
+
+  task automatic apb_across_reset(input apb_request_t request, input logic setup_at_end);
+    apb_wait_idle();
+    @(negedge pclk);
+    prst_hold = 1'b1;
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    if (!setup_at_end)
+      apb_submit(request);
+    repeat (PRST_CYCLES - 2) @(posedge pclk);
+    @(negedge pclk);
+    prst_hold = 1'b0;
+    @(posedge pclk);
+    @(negedge pclk);
+    if (setup_at_end)
+      apb_submit(request);
+    apb_wait_idle();
+  endtask
+
+  task automatic read_across_reset(input logic [11:0] address, input logic [31:0] expected_value,
+                                   input logic expect_error, input logic setup_at_end);
+    apb_across_reset('{write: 1'b0, address: address, data: '0, check_data: 1'b1,
+                       expected: expected_value, expect_error: expect_error}, setup_at_end);
+  endtask
+
+  task automatic write_across_reset(input logic [11:0] address, input logic [31:0] value,
+                                    input logic expect_error, input logic setup_at_end);
+    apb_across_reset('{write: 1'b1, address: address, data: value, check_data: 1'b0,
+                       expected: '0, expect_error: expect_error}, setup_at_end);
+  endtask
+
   task automatic run_reset_apb();
     int held_accesses;
 
@@ -2605,9 +2640,11 @@ module gmp_ingress_tb;
     begin_traffic('1);
     queue_cm(1, 12, 9000, JC_BAD_CRC);
     queue_cnd(1, 28, 5, JC_BAD_CRC);
+    for (int i = 0; i < 3; i++)
+      queue_cm(6, 14, 9000, JC_BAD_CRC);
     finish_traffic('1);
     wait_rounds(0, 3);
-    if (expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1)
+    if (expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1 || expect_cm_errors[6] != 3)
       report_error("the model's JC error counts differ from the planned ones");
 
     // pclk reset disables every port in mid-traffic, and the line keeps
@@ -2643,6 +2680,16 @@ module gmp_ingress_tb;
     // The counters keep their values until the port is enabled again
     expect_register(port_address(1, REG_CM_ERRORS), 32'h1);
     expect_register(port_address(1, REG_CND_ERRORS), 32'h1);
+    expect_register(port_address(6, REG_CM_ERRORS), 32'h3);
+
+    // Port accesses held over a pclk reset are served once it ends
+    for (int at_end = 0; at_end < 2; at_end++) begin
+      read_across_reset(port_address(6, REG_CM_ERRORS), 32'h3, 1'b0, 1'(at_end));
+      read_across_reset(port_address(6, 8'h1C), 32'h0, 1'b1, 1'(at_end));
+      write_across_reset(port_address(6, REG_STATUS), '1, 1'b1, 1'(at_end));
+      write_across_reset(port_address(6, REG_SLOT_ACTIVE), 32'h0000_0F00 << at_end, 1'b0, 1'(at_end));
+      expect_register(port_address(6, REG_SLOT_ACTIVE), 32'h0000_0F00 << at_end);
+    end
     ready_mode = READY_ALWAYS;
     wait_cclk(60);
     for (int p = 0; p < port_count; p++)

@@ -185,14 +185,16 @@ module port_regs (
     endcase
   end
 
-  // read data and error, setup phase
+  // Registered in the setup phase, and in every cycle of an access held by a
+  // reset. The top's pready stays low until the reset ends, so such an access
+  // is answered with the values of the last reset cycle.
   always_ff @(posedge pclk) begin
-    if (pclk_reset) begin
-      prdata  <= '0;
-      pslverr <= 1'b0;
-    end else if (setup_phase) begin
+    if (setup_phase || (psel && pclk_reset)) begin
       prdata  <= pwrite ? '0 : read_value;
       pslverr <= address_error | (pwrite & write_refused);
+    end else if (pclk_reset) begin
+      prdata  <= '0;
+      pslverr <= 1'b0;
     end
   end
 
