@@ -268,6 +268,29 @@ module port_regs (
     map_first_seen   <= slot_first;
   end
 
+  // Each Gray bit crosses on its own, so a count may change by one bit per
+  // lclk edge at most. The check starts once the first line reset has ended.
+  logic        gray_check_armed = 1'b0;
+  logic        gray_reset_seen  = 1'b0;
+  logic [15:0] gray_seen [COUNTERS];
+
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      gray_reset_seen <= 1'b1;
+    end
+    if (gray_reset_seen && !lclk_reset) begin
+      gray_check_armed <= 1'b1;
+    end
+    gray_seen <= count_gray;
+  end
+
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_gray_check
+    always @(posedge lclk) begin
+      gray_one_step: assert (!gray_check_armed || $countones(count_gray[n] ^ gray_seen[n]) <= 1)
+        else $error("port_regs: Gray count %0d changed from %04h to %04h", n, gray_seen[n], count_gray[n]);
+    end
+  end
+
   always @(posedge pclk) begin
     map_held_while_enabled: assert (!map_check_armed || !map_enabled_seen
                                     || (slot_active == map_active_seen && slot_first == map_first_seen))

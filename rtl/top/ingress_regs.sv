@@ -156,6 +156,33 @@ module ingress_regs (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Simulation check
+  // --------------------------------------------------------------------------
+
+  // Each Gray bit crosses on its own, so a count may change by one bit per
+  // cclk edge at most. The check starts once the first core reset has ended.
+  logic        gray_check_armed = 1'b0;
+  logic        gray_reset_seen  = 1'b0;
+  logic [15:0] gray_seen [CounterCount];
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      gray_reset_seen <= 1'b1;
+    end
+    if (gray_reset_seen && !cclk_reset) begin
+      gray_check_armed <= 1'b1;
+    end
+    gray_seen <= counter_gray_q;
+  end
+
+  for (genvar c = 0; c < CounterCount; c++) begin : g_gray_check
+    always @(posedge cclk) begin
+      gray_one_step: assert (!gray_check_armed || $countones(counter_gray_q[c] ^ gray_seen[c]) <= 1)
+        else $error("ingress_regs: Gray count %0d changed from %04h to %04h", c, gray_seen[c], counter_gray_q[c]);
+    end
+  end
+
   assign prdata  = select_q[3] ? top_rdata_q : port_prdata[select_q[2:0]];
   assign pslverr = select_q[3] ? top_error_q : port_pslverr[select_q[2:0]];
   // No transfer completes while the APB logic is in reset
