@@ -102,8 +102,14 @@ reason = "raw resets into the partitions, which synchronize them inside"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress_regs.counter_gray_q"]
-reason = "CELL_COUNT and RING_DROPS as Gray codes, each bit through its own sync_cell"
+from   = ["u_ingress_regs.hold_request_q", "u_ingress_regs.hold_ack_q"]
+reason = "request and acknowledge toggles of the hold register of CELL_COUNT and RING_DROPS"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_regs.counter_hold_q"]
+to     = ["u_ingress_regs.counter_read_q"]
+reason = "CELL_COUNT and RING_DROPS, held in cclk from a request until its acknowledge and taken in pclk when the synchronized request changes"
 
 # In func the scan inputs are untimed (scan_en holds every scan mux on its
 # functional input), so each partition's chain input seems to come from no

@@ -153,8 +153,14 @@ reason = "levels: CTRL.ENABLE into lclk, and LINE_ENABLED and FLUSHING back into
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs.count_gray"]
-reason = "error counters as Gray codes, each bit through its own sync_cell"
+from   = ["u_port_regs.hold_request", "u_port_regs.hold_ack"]
+reason = "request and acknowledge toggles of the error counters' hold register"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port_regs.count_hold"]
+to     = ["u_port_regs.count_read"]
+reason = "error counters, held in lclk from a request until its acknowledge and taken in pclk when the synchronized request changes"
 
 [[crossing]]
 scheme = "qualified"

@@ -1287,6 +1287,14 @@ module gmp_ingress_tb;
     @(negedge pclk);
   endtask
 
+  // A counter cleared by a line or core reset reaches pclk once its source
+  // has waited 20 of its own cycles after the reset and one handshake has run
+  task automatic wait_counter_restart();
+    repeat (20) @(posedge cclk);
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+  endtask
+
   // Writes and checked reads are queued and the caller goes on. A read whose
   // value the caller needs waits for the queue to empty.
   task automatic apb_submit(input apb_request_t request);
@@ -2462,6 +2470,7 @@ module gmp_ingress_tb;
   endtask
 
   task automatic expect_line_restart(input logic [PORTS-1:0] ports);
+    wait_counter_restart();
     for (int p = 0; p < port_count; p++) begin
       if (ports[p]) begin
         expect_register(port_address(p, REG_CM_ERRORS), 32'h0);
@@ -2532,6 +2541,7 @@ module gmp_ingress_tb;
     apb_wait_idle();
     crst_hold = 1'b0;
     wait_reset_end();
+    wait_counter_restart();
     expect_register(REG_CELL_COUNT, 32'h0);
     for (int p = 0; p < port_count; p++)
       expect_register(ring_drops_address(p), 32'h0);

@@ -105,9 +105,14 @@ set_false_path -hold -to   [get_ports scan_out*]
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
-# The top's own logic crosses one way only: CELL_COUNT and RING_DROPS go to
-# pclk as Gray codes through sync_cell. A count can step on every cclk edge,
-# so the bound is one cclk period rather than the pclk period, and hold is not
-# checked because the first stage resolves it.
+# The top's own logic crosses only in the handshake of CELL_COUNT and
+# RING_DROPS. The hold register and its request go to pclk and the acknowledge
+# returns to cclk, each bit into a sync_cell or into registers that take the
+# held value. pclk takes the hold register two edges after the request, but
+# the bound is one cclk period, because the quiet time in ingress_regs after a
+# core reset counts on the request arriving within it. Hold is not checked,
+# because the first stage resolves it and the held value is steady.
 set_max_delay -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks pclk] 1000.0
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks cclk] 1000.0
 set_false_path -hold -from [get_clocks cclk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks cclk]

@@ -104,12 +104,15 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks {lclk cclk}]
 set_max_delay -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks cclk] 929.8
 set_max_delay -ignore_clock_latency -from [get_clocks cclk] -to [get_clocks lclk] 929.8
 
-# The error counters cross to pclk as Gray codes that can step on every lclk
-# edge, so they get one lclk period rather than the pclk period.
+# The error counters' hold register and its request toggle, and LINE_ENABLED
+# into its STATUS synchronizer. pclk takes the hold register two edges after
+# the request, but the bound stays at one lclk period, because the quiet time
+# in port_regs after a line reset counts on the request arriving within it.
 set_max_delay -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks pclk] 929.8
 
-# CTRL.ENABLE into its synchronizer and the slot map, which the line side reads
-# only while the synchronized enable is set. One lclk period.
+# CTRL.ENABLE and the counters' acknowledge into their synchronizers, and the
+# slot map, which the line side reads only while the synchronized enable is
+# set. One lclk period.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks lclk] 929.8
 
 # The FIFO's flushing flag into its STATUS synchronizer. One cclk period.

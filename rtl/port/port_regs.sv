@@ -43,19 +43,6 @@ module port_regs (
   localparam int          DROP_COUNTER       = 2;
   localparam logic [15:0] COUNT_LIMIT        = 16'hFFFF;
 
-  function automatic logic [15:0] binary_to_gray(input logic [15:0] value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-    logic [15:0] value;
-    value[15] = gray[15];
-    for (int i = 14; i >= 0; i--) begin
-      value[i] = value[i+1] ^ gray[i];
-    end
-    return value;
-  endfunction
-
   // --------------------------------------------------------------------------
   // Enable and status crossings
   // --------------------------------------------------------------------------
@@ -91,9 +78,7 @@ module port_regs (
   logic                line_enable_q;
   logic                counter_clear;
   logic [COUNTERS-1:0] count_event;
-  logic [15:0]         count_value     [COUNTERS];
-  logic [15:0]         count_gray      [COUNTERS];
-  logic [15:0]         count_gray_sync [COUNTERS];
+  logic [15:0]         count_value [COUNTERS];
 
   assign count_event[CM_COUNTER]   = cm_error;
   assign count_event[CND_COUNTER]  = cnd_error;
@@ -105,28 +90,85 @@ module port_regs (
 
   assign counter_clear = lclk_reset | (line_enable & ~line_enable_q);
 
-  // The binary copy only feeds the increment. The Gray copy is the one that
-  // crosses, so it must come straight from a flop.
   always_ff @(posedge lclk) begin
     for (int n = 0; n < COUNTERS; n++) begin
       if (counter_clear) begin
         count_value[n] <= '0;
-        count_gray[n]  <= '0;
       end else if (count_event[n] && count_value[n] != COUNT_LIMIT) begin
         count_value[n] <= count_value[n] + 16'd1;
-        count_gray[n]  <= binary_to_gray(count_value[n] + 16'd1);
       end
     end
   end
 
-  // counters into pclk
-  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
-    for (genvar i = 0; i < 16; i++) begin : g_bit
-      sync_cell u_sync (
-        .clk (pclk),
-        .d   (count_gray[n][i]),
-        .q   (count_gray_sync[n][i])
-      );
+  // --------------------------------------------------------------------------
+  // Counter crossing into pclk
+  // --------------------------------------------------------------------------
+
+  // A request cut short by a line reset can still be taken up to three pclk
+  // edges later (about 13 ns with the lclk path bound), and its acknowledge
+  // takes two more lclk cycles. 20 lclk cycles cover both with margin.
+  localparam logic [4:0] QUIET_CYCLES = 5'd20;
+
+  logic [15:0] count_hold [COUNTERS];
+  logic [15:0] count_read [COUNTERS];
+  logic        hold_request;
+  logic        hold_request_sync;
+  logic        hold_ack;
+  logic        hold_ack_sync;
+  logic        hold_wait;
+  logic [4:0]  quiet_count;
+  logic        hold_quiet;
+  logic        hold_load;
+
+  sync_cell u_request_sync (
+    .clk (pclk),
+    .d   (hold_request),
+    .q   (hold_request_sync)
+  );
+
+  sync_cell u_ack_sync (
+    .clk (lclk),
+    .d   (hold_ack),
+    .q   (hold_ack_sync)
+  );
+
+  // hold register and request toggle (lclk)
+  always_ff @(posedge lclk) begin
+    if (lclk_reset || hold_ack_sync != hold_request) begin
+      quiet_count <= '0;
+    end else if (!hold_quiet) begin
+      quiet_count <= quiet_count + 5'd1;
+    end
+  end
+
+  assign hold_quiet = (quiet_count == QUIET_CYCLES);
+  assign hold_load  = !lclk_reset && hold_ack_sync == hold_request && (!hold_wait || hold_quiet);
+
+  // A line reset drops the request and can cut a handshake short, so pclk
+  // may still take the old request. The hold register stays put until the
+  // acknowledge has matched the request for QUIET_CYCLES cycles.
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      hold_request <= 1'b0;
+      hold_wait    <= 1'b1;
+    end else if (hold_load) begin
+      hold_request <= ~hold_request;
+      hold_wait    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge lclk) begin
+    if (hold_load) begin
+      count_hold <= count_value;
+    end
+  end
+
+  // Capture when the request changes. No pclk reset here, because the
+  // counters keep their values through it.
+  always_ff @(posedge pclk) begin
+    hold_ack <= hold_request_sync;
+    if (hold_request_sync != hold_ack) begin
+      count_read <= count_hold;
     end
   end
 
@@ -168,15 +210,15 @@ module port_regs (
         write_refused = slot_map_locked;
       end
       CM_ERRORS_OFFSET: begin
-        read_value[15:0] = gray_to_binary(count_gray_sync[CM_COUNTER]);
+        read_value[15:0] = count_read[CM_COUNTER];
         write_refused    = 1'b1;
       end
       CND_ERRORS_OFFSET: begin
-        read_value[15:0] = gray_to_binary(count_gray_sync[CND_COUNTER]);
+        read_value[15:0] = count_read[CND_COUNTER];
         write_refused    = 1'b1;
       end
       FIFO_DROPS_OFFSET: begin
-        read_value[15:0] = gray_to_binary(count_gray_sync[DROP_COUNTER]);
+        read_value[15:0] = count_read[DROP_COUNTER];
         write_refused    = 1'b1;
       end
       default: begin
@@ -268,33 +310,40 @@ module port_regs (
     map_first_seen   <= slot_first;
   end
 
-  // Each Gray bit crosses on its own, so a count may change by one bit per
-  // lclk edge at most. The check starts once the first line reset has ended.
-  logic        gray_check_armed = 1'b0;
-  logic        gray_reset_seen  = 1'b0;
-  logic [15:0] gray_seen [COUNTERS];
-
-  always_ff @(posedge lclk) begin
-    if (lclk_reset) begin
-      gray_reset_seen <= 1'b1;
-    end
-    if (gray_reset_seen && !lclk_reset) begin
-      gray_check_armed <= 1'b1;
-    end
-    gray_seen <= count_gray;
-  end
-
-  for (genvar n = 0; n < COUNTERS; n++) begin : g_gray_check
-    always @(posedge lclk) begin
-      gray_one_step: assert (!gray_check_armed || $countones(count_gray[n] ^ gray_seen[n]) <= 1)
-        else $error("port_regs: Gray count %0d changed from %04h to %04h", n, gray_seen[n], count_gray[n]);
-    end
-  end
-
   always @(posedge pclk) begin
     map_held_while_enabled: assert (!map_check_armed || !map_enabled_seen
                                     || (slot_active == map_active_seen && slot_first == map_first_seen))
       else $error("port_regs: slot map changed while LINE_ENABLED was 1");
+  end
+
+  // pclk takes count_hold two edges after the request reaches the first
+  // synchronizer stage, so the hold register must be steady over those edges.
+  // The check starts once both the line and the pclk reset have been seen.
+  logic        hold_reset_seen  = 1'b0;
+  logic        hold_check_armed = 1'b0;
+  logic [15:0] hold_seen       [COUNTERS];
+  logic [15:0] hold_seen_early [COUNTERS];
+
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      hold_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (map_check_armed && hold_reset_seen) begin
+      hold_check_armed <= 1'b1;
+    end
+    hold_seen       <= count_hold;
+    hold_seen_early <= hold_seen;
+  end
+
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_hold_check
+    always @(posedge pclk) begin
+      hold_stable_at_capture: assert (!hold_check_armed || hold_request_sync == hold_ack
+                                      || (count_hold[n] == hold_seen[n] && hold_seen[n] == hold_seen_early[n]))
+        else $error("port_regs: count %0d hold register changed while pclk took it", n);
+    end
   end
 
 endmodule

@@ -27,38 +27,26 @@ module ingress_regs (
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam logic [31:0] IdValue       = 32'h474D_5031;
-  localparam logic [15:0] GraySaturated = 16'h8000;
-  localparam int          CounterCount  = 9;
+  localparam logic [31:0] IdValue      = 32'h474D_5031;
+  localparam logic [15:0] CountLimit   = 16'hFFFF;
+  localparam int          CounterCount = 9;
 
-  // Gray code
-  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-    logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int i = 14; i >= 0; i--) begin
-      binary[i] = binary[i + 1] ^ gray[i];
-    end
-    return binary;
-  endfunction
-
-  function automatic logic [15:0] gray_increment(input logic [15:0] gray);
-    logic [15:0] binary;
-    binary = gray_to_binary(gray) + 16'd1;
-    return binary ^ (binary >> 1);
-  endfunction
+  // A request cut short by a core reset can still be taken up to three pclk
+  // edges later (about 13 ns with the cclk path bound), and its acknowledge
+  // takes two more cclk cycles. 20 cclk cycles cover both with margin.
+  localparam logic [4:0]  QuietCycles  = 5'd20;
 
   // --------------------------------------------------------------------------
   // Core clock counters
   // --------------------------------------------------------------------------
 
   logic [CounterCount-1:0] count_event;
-  logic [15:0]             counter_gray_q [CounterCount];
+  logic [15:0]             counter_q [CounterCount];
 
   // Counter 0 is CELL_COUNT, counter 1 + p is RING_DROPS_p
   assign count_event = {ring_drop, cell_sent};
 
-  // CELL_COUNT wraps. The ring drop counters stop at 0xFFFF, which is 0x8000
-  // in Gray code.
+  // CELL_COUNT wraps, the ring drop counters stop at 0xFFFF
   for (genvar c = 0; c < CounterCount; c++) begin : g_counter
     logic advance;
 
@@ -66,15 +54,15 @@ module ingress_regs (
       assign advance = count_event[c];
     end
     else begin : g_saturate
-      assign advance = count_event[c] & (counter_gray_q[c] != GraySaturated);
+      assign advance = count_event[c] & (counter_q[c] != CountLimit);
     end
 
     always_ff @(posedge cclk) begin
       if (cclk_reset) begin
-        counter_gray_q[c] <= '0;
+        counter_q[c] <= '0;
       end
       else if (advance) begin
-        counter_gray_q[c] <= gray_increment(counter_gray_q[c]);
+        counter_q[c] <= counter_q[c] + 16'd1;
       end
     end
   end
@@ -83,15 +71,68 @@ module ingress_regs (
   // Counter crossing into pclk
   // --------------------------------------------------------------------------
 
-  logic [15:0] counter_sync [CounterCount];
+  logic [15:0] counter_hold_q [CounterCount];
+  logic [15:0] counter_read_q [CounterCount];
+  logic        hold_request_q;
+  logic        hold_request_sync;
+  logic        hold_ack_q;
+  logic        hold_ack_sync;
+  logic        hold_wait_q;
+  logic [4:0]  quiet_count_q;
+  logic        hold_quiet;
+  logic        hold_load;
 
-  for (genvar c = 0; c < CounterCount; c++) begin : g_crossing
-    for (genvar i = 0; i < 16; i++) begin : g_bit
-      sync_cell u_sync (
-        .clk (pclk),
-        .d   (counter_gray_q[c][i]),
-        .q   (counter_sync[c][i])
-      );
+  sync_cell u_request_sync (
+    .clk (pclk),
+    .d   (hold_request_q),
+    .q   (hold_request_sync)
+  );
+
+  sync_cell u_ack_sync (
+    .clk (cclk),
+    .d   (hold_ack_q),
+    .q   (hold_ack_sync)
+  );
+
+  // Hold register and request toggle
+  always_ff @(posedge cclk) begin
+    if (cclk_reset || hold_ack_sync != hold_request_q) begin
+      quiet_count_q <= '0;
+    end
+    else if (!hold_quiet) begin
+      quiet_count_q <= quiet_count_q + 5'd1;
+    end
+  end
+
+  assign hold_quiet = (quiet_count_q == QuietCycles);
+  assign hold_load  = !cclk_reset && hold_ack_sync == hold_request_q && (!hold_wait_q || hold_quiet);
+
+  // A core reset drops the request and can cut a handshake short, so pclk
+  // may still take the old request. The hold register stays put until the
+  // acknowledge has matched the request for QuietCycles cycles.
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      hold_request_q <= 1'b0;
+      hold_wait_q    <= 1'b1;
+    end
+    else if (hold_load) begin
+      hold_request_q <= ~hold_request_q;
+      hold_wait_q    <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (hold_load) begin
+      counter_hold_q <= counter_q;
+    end
+  end
+
+  // Capture when the request changes. No pclk reset here, because the
+  // counters keep their values through it.
+  always_ff @(posedge pclk) begin
+    hold_ack_q <= hold_request_sync;
+    if (hold_request_sync != hold_ack_q) begin
+      counter_read_q <= counter_hold_q;
     end
   end
 
@@ -123,11 +164,11 @@ module ingress_regs (
       end
       else if (paddr[5:2] == 4'd1) begin
         top_hit   = 1'b1;
-        top_value = {16'd0, gray_to_binary(counter_sync[0])};
+        top_value = {16'd0, counter_read_q[0]};
       end
       else if (paddr[5:2] >= 4'd4 && paddr[5:2] <= 4'd11) begin
         top_hit   = 1'b1;
-        top_value = {16'd0, gray_to_binary(counter_sync[counter_index])};
+        top_value = {16'd0, counter_read_q[counter_index]};
       end
     end
   end
@@ -156,36 +197,44 @@ module ingress_regs (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Simulation check
-  // --------------------------------------------------------------------------
-
-  // Each Gray bit crosses on its own, so a count may change by one bit per
-  // cclk edge at most. The check starts once the first core reset has ended.
-  logic        gray_check_armed = 1'b0;
-  logic        gray_reset_seen  = 1'b0;
-  logic [15:0] gray_seen [CounterCount];
-
-  always_ff @(posedge cclk) begin
-    if (cclk_reset) begin
-      gray_reset_seen <= 1'b1;
-    end
-    if (gray_reset_seen && !cclk_reset) begin
-      gray_check_armed <= 1'b1;
-    end
-    gray_seen <= counter_gray_q;
-  end
-
-  for (genvar c = 0; c < CounterCount; c++) begin : g_gray_check
-    always @(posedge cclk) begin
-      gray_one_step: assert (!gray_check_armed || $countones(counter_gray_q[c] ^ gray_seen[c]) <= 1)
-        else $error("ingress_regs: Gray count %0d changed from %04h to %04h", c, gray_seen[c], counter_gray_q[c]);
-    end
-  end
-
   assign prdata  = select_q[3] ? top_rdata_q : port_prdata[select_q[2:0]];
   assign pslverr = select_q[3] ? top_error_q : port_pslverr[select_q[2:0]];
   // No transfer completes while the APB logic is in reset
   assign pready  = ~pclk_reset;
+
+
+  // --------------------------------------------------------------------------
+  // Simulation check
+  // --------------------------------------------------------------------------
+
+  // pclk takes counter_hold_q two edges after the request reaches the first
+  // synchronizer stage, so the hold register must be steady over those edges.
+  // The check starts once both the core and the pclk reset have been seen.
+  logic        hold_core_reset_seen = 1'b0;
+  logic        hold_check_armed     = 1'b0;
+  logic [15:0] hold_seen       [CounterCount];
+  logic [15:0] hold_seen_early [CounterCount];
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      hold_core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (pclk_reset && hold_core_reset_seen) begin
+      hold_check_armed <= 1'b1;
+    end
+    hold_seen       <= counter_hold_q;
+    hold_seen_early <= hold_seen;
+  end
+
+  for (genvar c = 0; c < CounterCount; c++) begin : g_hold_check
+    always @(posedge pclk) begin
+      hold_stable_at_capture: assert (!hold_check_armed || hold_request_sync == hold_ack_q
+                                      || (counter_hold_q[c] == hold_seen[c] && hold_seen[c] == hold_seen_early[c]))
+        else $error("ingress_regs: counter %0d hold register changed while pclk took it", c);
+    end
+  end
 
 endmodule
