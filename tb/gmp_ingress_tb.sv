@@ -2641,7 +2641,8 @@ module gmp_ingress_tb;
   endtask
 
   task automatic run_reset_apb();
-    int held_accesses;
+    int          held_accesses;
+    logic [31:0] count_seen [2];
 
     plan_reset_traffic();
     ready_mode        = READY_RANDOM;
@@ -2650,11 +2651,37 @@ module gmp_ingress_tb;
     begin_traffic('1);
     queue_cm(1, 12, 9000, JC_BAD_CRC);
     queue_cnd(1, 28, 5, JC_BAD_CRC);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 3; i++) begin
+      queue_cm(0, 3, 9000, JC_BAD_CRC);
       queue_cm(6, 14, 9000, JC_BAD_CRC);
+    end
+
+    // Each counted Cm error is visible 8 lclk and 8 pclk cycles after its JC3.
+    // A later error can already be counted by then.
+    fork
+      for (int count = 1; count <= 3; count++) begin
+        wait (expect_cm_errors[0] >= count);
+        repeat (8) @(posedge lclk[0]);
+        repeat (8) @(posedge pclk);
+        @(negedge pclk);
+        apb_read(port_address(0, REG_CM_ERRORS), count_seen[0]);
+        if (count_seen[0] < 32'(count))
+          report_error($sformatf("port 0 CM_ERRORS %0d soon after error %0d", count_seen[0], count));
+      end
+      for (int count = 1; count <= 3; count++) begin
+        wait (expect_cm_errors[6] >= count);
+        repeat (8) @(posedge lclk[6]);
+        repeat (8) @(posedge pclk);
+        @(negedge pclk);
+        apb_read(port_address(6, REG_CM_ERRORS), count_seen[1]);
+        if (count_seen[1] < 32'(count))
+          report_error($sformatf("port 6 CM_ERRORS %0d soon after error %0d", count_seen[1], count));
+      end
+    join_none
     finish_traffic('1);
     wait_rounds(0, 3);
-    if (expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1 || expect_cm_errors[6] != 3)
+    if (expect_cm_errors[0] != 3 || expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1
+        || expect_cm_errors[6] != 3)
       report_error("the model's JC error counts differ from the planned ones");
 
     // pclk reset disables every port in mid-traffic, and the line keeps
