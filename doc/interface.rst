@@ -568,7 +568,9 @@ access takes one setup and one access phase. While the APB logic is in reset
 ``pready`` is 0, so an access started then waits in its access phase and
 completes in the first cycle after the reset has ended. Read data and ``pslverr`` are
 registered in the setup phase (``psel`` = 1, ``penable`` = 0) and presented
-in the access phase. A write takes effect at the edge that ends the access
+in the access phase. While the APB logic is in reset they are registered
+again in every cycle of a waiting access, so the access completes with the
+read data and ``pslverr`` of the last reset cycle. A write takes effect at the edge that ends the access
 phase (``psel``, ``penable`` and ``pwrite`` all 1). ``prdata`` is meaningful
 only in the access phase of a read. ``pslverr`` is 0 while the APB logic is
 in reset and no access is in progress.
@@ -651,9 +653,15 @@ written 1.
 
 The three counters are kept in ``lclk`` and stop at 0xFFFF. They clear on a
 line reset of their port and when the port is enabled, but not on a
-``pclk`` reset. A counted event is visible to a read whose setup phase
-starts 5 ``pclk`` cycles or more after the beat or word that caused it. A
-read taken while a counter changes returns the old or the new value.
+``pclk`` reset. They reach ``pclk`` as a snapshot that is taken in ``lclk``
+and passed by a request and acknowledge handshake, so a read returns a value
+that the counter has held. A counted event, or the clear on enable, is
+visible to a read whose setup phase starts 8 ``pclk`` cycles and 8 ``lclk``
+cycles or more after the beat or word that caused it, about 10 ``pclk``
+cycles at the nominal clocks. After a line reset the counters read 0 to a
+read whose setup phase starts 8 ``pclk`` cycles and 24 ``lclk`` cycles or
+more after the reset has ended, and until then a read returns the value from
+before the reset.
 
 7.4 Top registers
 -----------------
@@ -686,8 +694,9 @@ The top registers are listed in the following table.
      - [15:0] cells dropped in the ring of port p, saturating
 
 CELL_COUNT and RING_DROPS are kept in ``cclk`` and clear on a ``cclk``
-reset. The visibility rule of section 7.3 applies to them with the cell
-transfer or the dropped word as the event.
+reset. The rules of section 7.3 apply to them with ``cclk`` in place of
+``lclk``, the cell transfer or the dropped word as the event, and a ``cclk``
+reset in place of a line reset.
 
 8 Errors and overflow
 =====================
@@ -769,7 +778,8 @@ cell of the port that follows the clear.
 JC bytes held, the ΣCnD references and pending changes, the multiframe
 position, the phase counts and the three counters. It also clears the cell
 path of the port (section 9.1). After release the port behaves as after
-enable (sections 4.6 and 5.3). The registers keep their values, so a port
+enable (sections 4.6 and 5.3). The counters read 0 once the time given in
+section 7.3 has passed after the reset. The registers keep their values, so a port
 that was enabled runs again without an APB access. The other ports and the
 cell bus are not affected.
 
@@ -786,7 +796,8 @@ side keeps running with its Cm, positions, ΣCnD references and phase counts,
 so stamps continue without a step. Words produced while the clear lasts
 are discarded and not counted. Words that the line side writes before the
 clear reaches it (section 9.1) are discarded by the clear and are not
-counted either.
+counted either. CELL_COUNT and RING_DROPS_p read 0 once the time given in
+section 7.4 has passed after the reset.
 
 9.4 APB reset
 -------------
@@ -801,7 +812,8 @@ the map in that window returns the held value, and an ENABLE written 1
 reaches the line side only after the map has cleared. The synchronizer that
 returns LINE_ENABLED is not cleared by ``prst_n``. The line side stops at a
 beat boundary. The port counters keep their values until the port is
-enabled again. The top ``cclk`` logic keeps
+enabled again. Their ``pclk`` copy is not cleared by ``prst_n``, so they can
+be read throughout the reset. The top ``cclk`` logic keeps
 running, so cells already queued in the top are still sent and CELL_COUNT
 keeps counting.
 
@@ -835,7 +847,9 @@ reset at that edge, so the access is served by every register of the block.
 No access
 completes while the APB logic is in reset, because ``pready`` is 0 then. An
 access that was waiting completes once the reset has ended, with the
-registers at their reset values, and a write in it takes effect.
+registers at their reset values, and a write in it takes effect. A read of a
+counter in such an access returns its current value, and ``pslverr`` follows
+section 7.1 for the address and direction of the access.
 
 10 Contention and order
 =======================
@@ -876,8 +890,9 @@ in the following table.
      - The later one goes in force at the next ``line_mfs``
    * - Two accepted ΣCnD values in one multiframe
      - Their changes add up modulo 1,024 (section 4.6)
-   * - Counter read while the counter changes
-     - Old or new value
+   * - Counter read while the counter changes, a clear by reset or enable
+       included
+     - Old or new value, never a mix of the two
    * - Line reset, core reset and disable overlapping
      - One cell-path clear, held until the last cause ends
    * - ENABLE written 1 while FLUSHING is 1

@@ -76,8 +76,9 @@ units are listed in data-flow order in the following table.
    * - ``cross_fifo`` (``u_cross_fifo``)
      - Flop FIFO from ``lclk`` to ``cclk`` and the cell-path clear handshake
    * - ``port_regs`` (``u_port_regs``)
-     - APB slice with control, slot map and error counters, and their
-       crossings
+     - APB slice with control, slot map and error counters. The counters
+       pass to ``pclk`` as a held snapshot under a request and acknowledge
+       handshake
 
 The GMP decision uses the accumulator form of the rule. Because all slots
 of a tributary see the same position and Cm, each slot keeps a copy of the
@@ -481,7 +482,7 @@ The top estimate is built up in the following table.
      - about 1,550
    * - Registers, counters and their synchronizers
      -
-     - about 450
+     - about 470
    * - Total
      -
      - about 11,500

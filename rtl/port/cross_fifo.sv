@@ -5,6 +5,7 @@
 module cross_fifo (
   input  logic         lclk,
   input  logic         line_clear,
+  input  logic         line_reset,
   input  logic         write_valid,
   input  logic [101:0] write_entry,
   output logic         path_clear_l,
@@ -118,10 +119,12 @@ module cross_fifo (
   assign write_drop   = write_valid & ~line_clear & (path_clear_l | fifo_full);
 
   // A line clear is held pending until the read side has acknowledged a
-  // request, so that even a one-cycle line_clear reaches cclk.
+  // request, so that even a one-cycle line_clear reaches cclk. No acknowledge
+  // leaves during a line reset, which gives the handshake a known start after
+  // power-up, since neither side's request or acknowledge has a reset value.
   always_ff @(posedge lclk) begin
     line_clear_pending <= line_clear | (line_clear_pending & ~clear_ack);
-    clear_ack          <= clear_request_sync;
+    clear_ack          <= clear_request_sync & ~line_reset;
     drop_pulse         <= write_drop;
   end
 
@@ -197,11 +200,7 @@ module cross_fifo (
   assign request_end   = !clear_cause && clear_ack_sync && (read_pointer == '0);
 
   always_ff @(posedge cclk) begin
-    if (request_start) begin
-      clear_request <= 1'b1;
-    end else if (request_end) begin
-      clear_request <= 1'b0;
-    end
+    clear_request <= (clear_cause && !clear_ack_sync) || (clear_request && !request_end);
   end
 
   always_ff @(posedge cclk) begin

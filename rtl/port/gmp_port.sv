@@ -336,6 +336,7 @@ module gmp_port (
   cross_fifo u_cross_fifo (
     .lclk         (lclk_int),
     .line_clear   (line_off),
+    .line_reset   (!lrst_n_sync),
     .write_valid  (fifo_write),
     .write_entry  (fifo_entry),
     .path_clear_l (path_clear_l),
