@@ -571,3 +571,13 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``bench_run1.rst``
+   * - B2
+     - gmp_ingress
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``bench_run2.rst``; RTL repairs of 0758335, 12 of 12 runs, reset-skew and four-state pass

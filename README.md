@@ -28,6 +28,20 @@ among them. Figures below that name T11c to T18 come from earlier runs of record
 
 ## Status
 
+**The layout is of the RTL before its repairs.** Commits 4f1f303 to 0758335 mend four
+faults of the RTL of acdce6c (record `runs/bench_run2.rst`): a core reset no longer lets
+the crossing FIFO count dropped words (FIFO_DROPS read 14 to 375 after core resets of 4
+to 128 cclk cycles under 32 ODU0s at Cm = P, now 0), a port register access that waits
+through an APB reset is answered with the register's value, `crst_n` and `prst_n` are
+synchronized once in the top and passed to the partitions so that the whole block leaves
+each reset at the same edge, and the counters cross to pclk as a held snapshot, so that a
+clear can no longer be read as a mix of old and new bits. Each has a test that failed on
+the old RTL. On 0758335 the testbench passes 12 of 12 runs (30.4 s of simulation), `make
+reset-skew` passes and the four-state check passes on the partition's synthesized netlist.
+Both levels must be laid out again from this RTL (runs P12 and T20, `make port` and `make
+top`, started on 0758335); until they land, every layout, timing, power and sign-off figure
+below belongs to the RTL of acdce6c and says nothing about the current RTL.
+
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
 `SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
 1.6d. After the build folder was lost again, `make port THREADS=8` rebuilt it from the flow
@@ -53,9 +67,9 @@ shift lie within the 100 ps at every corner (92.3 / 80.9 / 96.0 ps at SS / TT / 
 `make top-reports` passes on T19 (hold +13.5 / +10.2 / +2.9 ps in both modes by
 `hold_report.tcl`, hold buffers 9.03 %). `make sram-advance`, first run on T19, finds the
 memories' clock pins only -19.8 to +44.3 ps ahead of their launch registers at FF against
-the plan's 45 ps (open), while their input hold is met (+9.6 ps at worst). The RTL is
-**frozen** at acdce6c (section 4.9 of the plan gives the outline derived from it). Both
-levels are routed clean and reach GDS from `make`.
+the plan's 45 ps (open), while their input hold is met (+9.6 ps at worst). These layouts
+are of the RTL of acdce6c (section 4.9 of the plan gives the outline derived from it); both
+levels were routed clean and reached GDS from `make` on that RTL.
 
 What holds, with the run that showed it:
 
@@ -137,7 +151,11 @@ What holds, with the run that showed it:
   (T11c and every top run since, T19 the last: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
-  (RTL of acdce6c).
+  (RTL of acdce6c), and on the partition's synthesized netlist of 0758335 (the top's was
+  not yet synthesized from it). On the RTL of 4f1f303 it had failed (`wd_valid` and
+  `wd_flush` unknown from 310.6 ns), which 0758335 mended.
+- On the repaired RTL (0758335): the testbench passes 12 of 12 runs (25 of 25 items) with
+  FIFO_DROPS expected 0 after every core reset, and `make reset-skew` passes.
 - CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 6 passed, 0 failed` on b6b7c79 and 3f3f3e4 (18 minutes each; b227325, cc9c376 and 653505e passed too),
   with the testbench of 74ad644.
 
@@ -146,7 +164,8 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Partition flops and chains | 9,593 flops, chains of 2,399 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
+| Layout of the repaired RTL | not yet built | P12 and T20 from 0758335 were started and had not finished at this commit; every layout figure in this file is of acdce6c |
+| Partition flops and chains | 9,593 flops, chains of 2,399 (P10, acdce6c); 9,552 flops after synthesis of 0758335 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
 | SRAM clock advance | -19.8 to +44.3 ps at FF over the registers that launch into the memories, against 45 ps (T19 with P11, `sram_advance.tcl`, first measured on T19) | the top's tree does not set the memory pins' offset to the plan's figure; the memories' input hold is met flat at FF all the same (+9.6 ps at worst), each input driven by an inverter or buffer after its launch flop and none by a hold buffer or delay cell (whether hold repair added delay further up was not read) |
@@ -162,7 +181,7 @@ the run and commit that produced it. Slack is in ps.
 |---|---|---|---|
 | Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | sign-off bench, P10 and T11c |
 | Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T11c |
-| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | T11c sign-off, testbench of 74ad644 |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of 0758335 (`runs/bench_run2.rst`); T11c sign-off on 74ad644 before it |
 | Coverage, lines / branches | 90 % / 90 % | 99.56 % / 99.07 % | T11c sign-off |
 | Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | T11c sign-off |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off, testbench of 74ad644 |
@@ -193,7 +212,7 @@ the run and commit that produced it. Slack is in ps.
 | DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T19 |
 | Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +13.5 / +10.5 / +3.1, line ports met; shift: setup +551.7 at SS, hold +3.2 / +5.6 / +3.1 at SS / TT / FF, line and scan ports met | T19 with P11, `flat_timing.tcl` |
 | Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T19, `scan_shift_sim.py` |
-| Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) | acdce6c, `fourstate_sim.py` |
+| Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) on acdce6c; pass on the partition of 0758335, top not yet run | acdce6c, 0758335, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
 
@@ -216,6 +235,7 @@ pytest.
 | `make flat-timing` | Flat timing of both levels' final netlists and parasitics in sta, setup at SS and hold at SS, TT and FF in both modes, the top's data ports against the flat mean clock arrival, and each clock's insertion and spread through the hierarchy; six sessions side by side, about 36 GB of memory |
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
 | `make bench` | The testbench on the RTL through `signoff` |
+| `make reset-skew` | The directed reset bench (`tb/reset_skew_tb.sv`, Verilator): one synchronizer's first stage resolves an edge late, and the first access after the reset and the partitions' resets against the top's are checked |
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
 with its violations counted, as runs P3 and P4 did; left empty, as in every later run,
