@@ -2537,6 +2537,18 @@ module gmp_ingress_tb;
       expect_register(ring_drops_address(p), 32'h0);
   endtask
 
+  // Two short core resets gap cycles apart, from one falling pclk edge to the
+  // next, so that a sweep of pairs keeps to a grid of whole cclk cycles
+  task automatic core_reset_pair(input int first_cycles, input int gap, input int second_cycles);
+    crst_hold = 1'b1;
+    repeat (first_cycles) @(negedge pclk);
+    crst_hold = 1'b0;
+    repeat (gap) @(negedge pclk);
+    crst_hold = 1'b1;
+    repeat (second_cycles) @(negedge pclk);
+    crst_hold = 1'b0;
+  endtask
+
   // Multiframes of a fixed number of rounds, each with a good Cm for every
   // tributary of the port. The last JC byte goes just before the next
   // line_mfs beat.
@@ -2635,7 +2647,35 @@ module gmp_ingress_tb;
                                drops, reset_cycles[i]));
       check_restarts(port_bit(0));
     end
+
+    // Pairs of one-cycle core resets six cycles apart, on a grid of 67 cclk
+    // cycles that moves the line clock's phase by 0.054 ns a pair. The second
+    // reset meets the first clear after its request has fallen and before its
+    // acknowledge has returned. It must get a whole handshake of its own, so
+    // FLUSHING still reads 1 in an access that starts 11 cycles after it.
+    // The short resets leave the model to the core reset ahead of them,
+    // because no cell completes until the pairs are over.
+    core_reset(8);
+    apb_wait_idle();
+    @(negedge pclk);
+    for (int i = 0; i < 18; i++) begin
+      core_reset_pair(1, 6, 1);
+      repeat (11) @(negedge pclk);
+      expect_register(port_address(0, REG_STATUS), STATUS_ENABLED | STATUS_FLUSHING);
+      repeat (48) @(negedge pclk);
+    end
     keep_multiframes = 1'b0;
+    expect_register(REG_CELL_COUNT, 32'h0);
+    expect_register(ring_drops_address(0), 32'h0);
+    wait_status(0, STATUS_ENABLED);
+    wait_rounds(0, 4);
+    mark_seek(port_bit(0));
+    wait_cclk(700);
+    apb_read(port_address(0, REG_FIFO_DROPS), drops);
+    $display("reset_core: FIFO_DROPS %0d after pairs of core resets", drops);
+    if (drops != 0)
+      report_error($sformatf("port 0 FIFO_DROPS %0d after pairs of core resets, expected 0", drops));
+    check_restarts(port_bit(0));
     restart_ports = port_bit(0);
   endtask
 
