@@ -2653,15 +2653,16 @@ module gmp_ingress_tb;
     // reset meets the first clear after its request has fallen and before its
     // acknowledge has returned. It must get a whole handshake of its own, so
     // FLUSHING still reads 1 in an access that starts 11 cycles after it.
-    // The short resets leave the model to the core reset ahead of them,
-    // because no cell completes until the pairs are over.
+    // Ports 1 to 7 are enabled with their lines stopped, and one port is read
+    // a pair, since only one access fits the window.
+    configure_ports(8'hFE);
     core_reset(8);
     apb_wait_idle();
     @(negedge pclk);
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 3 * PORTS; i++) begin
       core_reset_pair(1, 6, 1);
       repeat (11) @(negedge pclk);
-      expect_register(port_address(0, REG_STATUS), STATUS_ENABLED | STATUS_FLUSHING);
+      expect_register(port_address(i % PORTS, REG_STATUS), STATUS_ENABLED | STATUS_FLUSHING);
       repeat (48) @(negedge pclk);
     end
     keep_multiframes = 1'b0;
