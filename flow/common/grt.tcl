@@ -32,7 +32,12 @@ global_route \
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+# Routed wires come out slower than these estimates: in run P12 the slot
+# map's long nets reached 427 ps of slew at SS against the 320 ps limit, and
+# the 28 buffers that the routed ECO then put on them left 32 violations on
+# V5 that two detailed routes could not clear. The margins buffer those nets
+# here, before detailed routing.
+repair_design -slew_margin 30 -cap_margin 20
 # In run P4 the repair reached +1.9 ps within 90 iterations and then spent
 # more than 600 on the remaining endpoints' TNS without a gain; the bound
 # keeps that tail out of the run.
