@@ -1223,7 +1223,7 @@ module gmp_ingress_tb;
   int           apb_phase      = APB_IDLE;
   int           apb_issued     = 0;
   int           apb_done       = 0;
-  logic [31:0]  apb_last_data  = '0;
+  logic [31:0]  apb_read_data  [int];
 
   task automatic apb_start();
     if (apb_requests.size() == 0) begin
@@ -1251,7 +1251,8 @@ module gmp_ingress_tb;
         apb_phase = APB_ACCESS;
       end
       APB_ACCESS: if (pready === 1'b1) begin
-        apb_last_data = prdata;
+        if (!apb_current.write && !apb_current.check_data)
+          apb_read_data[apb_done] = prdata;
         if (pslverr !== apb_current.expect_error)
           report_error($sformatf("APB %s %03h: pslverr %b, expected %b",
                                  apb_current.write ? "write" : "read", apb_current.address,
@@ -1297,7 +1298,8 @@ module gmp_ingress_tb;
   endtask
 
   // Writes and checked reads are queued and the caller goes on. A read whose
-  // value the caller needs waits for the queue to empty.
+  // value the caller needs waits for its own access, which it finds by its
+  // place in the queue, because several threads can read at once.
   task automatic apb_submit(input apb_request_t request);
     apb_requests.push_back(request);
     apb_issued++;
@@ -1314,10 +1316,13 @@ module gmp_ingress_tb;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+    int index;
+    index = apb_issued;
     apb_submit('{write: 1'b0, address: address, data: '0,
                  check_data: 1'b0, expected: '0, expect_error: 1'b0});
-    apb_wait_idle();
-    value = apb_last_data;
+    wait (apb_done > index);
+    value = apb_read_data[index];
+    apb_read_data.delete(index);
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected_value);
@@ -2733,9 +2738,19 @@ module gmp_ingress_tb;
                        expected: '0, expect_error: expect_error}, setup_at_end);
   endtask
 
+  task automatic check_cm_errors_soon(input int p, input int count);
+    logic [31:0] value;
+    wait (expect_cm_errors[p] >= count);
+    repeat (8) @(posedge lclk[p]);
+    repeat (8) @(posedge pclk);
+    @(negedge pclk);
+    apb_read(port_address(p, REG_CM_ERRORS), value);
+    if (value < 32'(count))
+      report_error($sformatf("port %0d CM_ERRORS %0d soon after error %0d", p, value, count));
+  endtask
+
   task automatic run_reset_apb();
-    int          held_accesses;
-    logic [31:0] count_seen [2];
+    int held_accesses;
 
     plan_reset_traffic();
     ready_mode        = READY_RANDOM;
@@ -2744,36 +2759,32 @@ module gmp_ingress_tb;
     begin_traffic('1);
     queue_cm(1, 12, 9000, JC_BAD_CRC);
     queue_cnd(1, 28, 5, JC_BAD_CRC);
-    for (int i = 0; i < 3; i++) begin
-      queue_cm(0, 3, 9000, JC_BAD_CRC);
+    for (int i = 0; i < 3; i++)
       queue_cm(6, 14, 9000, JC_BAD_CRC);
-    end
+
+    // Port 0 takes six errors. Their JC bytes need at least 15 lclk cycles,
+    // so the errors meet the counter handshake at several phases.
+    for (int i = 0; i < 6; i++)
+      queue_cm(0, 3, 9000, JC_BAD_CRC);
 
     // Each counted Cm error is visible 8 lclk and 8 pclk cycles after its JC3.
-    // A later error can already be counted by then.
+    // Every error has its own check, since the next error can come before the
+    // read of the last one ends. The checks are listed out because the
+    // simulator shares the locals of processes forked in a loop.
     fork
-      for (int count = 1; count <= 3; count++) begin
-        wait (expect_cm_errors[0] >= count);
-        repeat (8) @(posedge lclk[0]);
-        repeat (8) @(posedge pclk);
-        @(negedge pclk);
-        apb_read(port_address(0, REG_CM_ERRORS), count_seen[0]);
-        if (count_seen[0] < 32'(count))
-          report_error($sformatf("port 0 CM_ERRORS %0d soon after error %0d", count_seen[0], count));
-      end
-      for (int count = 1; count <= 3; count++) begin
-        wait (expect_cm_errors[6] >= count);
-        repeat (8) @(posedge lclk[6]);
-        repeat (8) @(posedge pclk);
-        @(negedge pclk);
-        apb_read(port_address(6, REG_CM_ERRORS), count_seen[1]);
-        if (count_seen[1] < 32'(count))
-          report_error($sformatf("port 6 CM_ERRORS %0d soon after error %0d", count_seen[1], count));
-      end
+      check_cm_errors_soon(0, 1);
+      check_cm_errors_soon(0, 2);
+      check_cm_errors_soon(0, 3);
+      check_cm_errors_soon(0, 4);
+      check_cm_errors_soon(0, 5);
+      check_cm_errors_soon(0, 6);
+      check_cm_errors_soon(6, 1);
+      check_cm_errors_soon(6, 2);
+      check_cm_errors_soon(6, 3);
     join_none
     finish_traffic('1);
     wait_rounds(0, 3);
-    if (expect_cm_errors[0] != 3 || expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1
+    if (expect_cm_errors[0] != 6 || expect_cm_errors[1] != 1 || expect_cnd_errors[1] != 1
         || expect_cm_errors[6] != 3)
       report_error("the model's JC error counts differ from the planned ones");
 
@@ -2795,6 +2806,9 @@ module gmp_ingress_tb;
     prst_hold = 1'b0;
     wait_reset_end();
     apb_wait_idle();
+
+    // The reset has cleared the map that port 0 ran on
+    expect_register(port_address(0, REG_SLOT_ACTIVE), 32'h0);
     apb_write(port_address(0, REG_SLOT_ACTIVE), 32'h0F0F_F0F0, 1'b0);
     expect_register(port_address(0, REG_SLOT_ACTIVE), 32'h0F0F_F0F0);
     for (int p = 0; p < port_count; p++) begin
@@ -2815,6 +2829,7 @@ module gmp_ingress_tb;
     // Port accesses held over a pclk reset are served once it ends
     for (int at_end = 0; at_end < 2; at_end++) begin
       read_across_reset(port_address(6, REG_CM_ERRORS), 32'h3, 1'b0, 1'(at_end));
+      read_across_reset(port_address(0, REG_CM_ERRORS), 32'h6, 1'b0, 1'(at_end));
       read_across_reset(port_address(6, 8'h1C), 32'h0, 1'b1, 1'(at_end));
       write_across_reset(port_address(6, REG_STATUS), '1, 1'b1, 1'(at_end));
       write_across_reset(port_address(6, REG_SLOT_ACTIVE), 32'h0000_0F00 << at_end, 1'b0, 1'(at_end));
