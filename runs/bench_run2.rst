@@ -170,19 +170,55 @@ The table gives the bench before and after the repairs.
 The cell load (71.15 %) and the uncontended latency (14 cycles) are
 unchanged.
 
-6 Unchecked and open
+6 Mutants
+=========
+
+The draw of CI on 5efbfad caught 26 of 30 and 18 of 20 (the bars are 26 and
+14), with lines at 99.57 % and branches at 99.14 %. Six mutants survived.
+Three are the earlier ones at ``kept_flop.sv:15``, ``clock_mux.sv:12`` and
+``jc_check.sv:334`` (first record, section on survivors). The argument for
+``kept_flop.sv:15`` now holds by construction, because the top and the
+partitions take one synchronized core reset. The other three were answered
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change to the testbench
+     - On the mutant
+   * - ``port_regs.sv:150``, u_port0, ``hold_wait`` stuck at 1 (every
+       snapshot waits 20 more ``lclk`` cycles)
+     - reset_apb sends six Cm errors on port 0 and checks each of them, on
+       ports 0 and 6, at the 8 ``lclk`` plus 8 ``pclk`` bound in parallel;
+       ``apb_read`` returns its own access's data
+     - fails on seeds 1 to 9 (port 0 CM_ERRORS 1 soon after error 2)
+   * - ``gmp_port.sv:369``, u_port0, ``prst_n`` stuck at 1 in the cone of
+       the map release and the held-access capture
+     - reset_apb reads port 0's SLOT_ACTIVE after the long APB reset, and
+       holds a read of port 0's CM_ERRORS over a reset
+     - fails on seeds 1 to 9 (read 008 = ffffffff, expected 0)
+   * - ``cross_fifo.sv:200``, ``read_pointer == '0`` stuck at 1 in
+       ``request_end``
+     - none
+     - the term guards a one-edge spread of a synchronizer, which zero-delay
+       simulation cannot show; not proved
+
+The mutant checks above ran on the draw's own mutated model with the new
+testbench (b1655b9). The full draw was not repeated on that testbench
+before this record; CI on f48ddcf repeats it. The check of a second core
+reset six cycles after the first (b446cb7) reads FLUSHING 11 cycles after
+the pair, a handshake length that the interface specification does not
+state, so it ties the testbench to this design's clear.
+
+7 Unchecked and open
 ====================
 
 - The crossings check needs a layout and has not run on the new
   structures. The names in its new entries are not yet checked against a
   netlist.
-- Mutants on the final testbench and RTL are still to be drawn. On the
-  RTL of 4f1f303 the draw caught 27 of 30 and 18 of 20. Two survivors sit in
-  the new clear logic of ``cross_fifo``: the acknowledge term of
-  ``request_start`` stuck at 1, which needs a core reset within a few cycles
-  of the previous clear's end, and the pointer term of ``request_end`` stuck
-  at 1, which guards a synchronizer's one-edge spread that zero-delay
-  simulation cannot show.
+- The counter timing checks of reset_apb run at equal ``lclk`` and ``pclk``
+  periods of 1 ns, on ports 0 and 6 only.
 - The 8-cycle and 24-cycle visibility figures of the counters are derived,
   not measured at their edges. The bench checks the 8 + 8 rule on ports 0
   and 6 only.
@@ -190,4 +226,5 @@ unchanged.
 - The handshake of the FIFO clear rests on the line reset at power-up for
   its known start. A ``crst_n`` of one cycle from random power-up states was
   not analysed.
-- The layout of both levels has not yet been rebuilt from this RTL.
+- The partition's draw (its own mutants through the top's testbench) was
+  not run on this RTL.
