@@ -205,8 +205,9 @@ as follows.
        simulation cannot show; not proved
 
 The mutant checks above ran on the draw's own mutated model with the new
-testbench (b1655b9). The full draw was not repeated on that testbench
-before this record; CI on f48ddcf repeats it. The check of a second core
+testbench (b1655b9). The full draw of CI on f48ddcf then caught 27 of 30
+and 19 of 20, with the four survivors named above and 36.4 s of simulation
+on a machine busy with a layout run (30.1 s on 5efbfad). The check of a second core
 reset six cycles after the first (b446cb7) reads FLUSHING 11 cycles after
 the pair, a handshake length that the interface specification does not
 state, so it ties the testbench to this design's clear.

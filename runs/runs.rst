@@ -581,3 +581,33 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``bench_run2.rst``; RTL repairs of 0758335, 12 of 12 runs, reset-skew and four-state pass
+   * - P12-try1
+     - gmp_port
+     - 5_3_eco (stopped: 32 routing violations after the ECO's second route)
+     - -18.9 (extracted, before the ECO)
+     - -
+     - +2.2
+     - -
+     - 32
+     - -
+     - ``port_run6.rst``, section 1; RTL of 0758335, flow of 0758335
+   * - P12
+     - gmp_port
+     - GDS, views (flow of fa48d86)
+     - +17.8 (sign-off)
+     - 0
+     - +3.0 (sign-off, all corners)
+     - -
+     - 0
+     - 7,251.7
+     - ``port_run6.rst``; SIGNOFF FAIL: gatesim (test=latency from random starts, open) and record (exception counts), 25 passed
+   * - T20
+     - gmp_ingress
+     - 5_2_route running when this row was written (THREADS=12)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - on P12's views; not recorded yet

@@ -2871,7 +2871,11 @@ module gmp_ingress_tb;
     crst_hold = 1'b0;
     for (int p = 0; p < port_count; p++)
       lrst_hold[p] = 1'b0;
-    repeat (4) @(posedge pclk);
+
+    // The counters reach pclk 8 pclk and 24 source cycles after their reset
+    // ends, and read the value from before it until then, which is arbitrary
+    // after power-up.
+    repeat (40) @(posedge pclk);
 
     case (test_name)
       "workload":      run_workload();

@@ -13,9 +13,11 @@ and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
 ![Top after routing and its ECOs (run T19): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t19.png)
 
-![Partition after routing (run P10)](runs/gmp_port_p10.png)
+![Partition after routing (run P12, repaired RTL of 0758335)](runs/gmp_port_p12.png)
 
-The pictures are the final databases of runs T19 and P10, built from the RTL of acdce6c.
+The top's picture is the final database of run T19, built from the RTL of acdce6c; the
+partition's is run P12 (`runs/port_run6.rst`), built from the repaired RTL of 0758335 with
+the flow of fa48d86.
 T19 is the top's run of record (flow of 9fd4018, record `runs/top_run14.rst`): run T18
 (flow of b227325, `runs/top_run13.rst`, the whole top rebuilt from synthesis on a new
 machine with the stage `5_17_eco_line_hold`) continued with one more stage,
@@ -38,9 +40,15 @@ each reset at the same edge, and the counters cross to pclk as a held snapshot, 
 clear can no longer be read as a mix of old and new bits. Each has a test that failed on
 the old RTL. On 0758335 the testbench passes 12 of 12 runs (30.4 s of simulation), `make
 reset-skew` passes and the four-state check passes on the partition's synthesized netlist.
-Both levels must be laid out again from this RTL (runs P12 and T20, `make port` and `make
-top`, started on 0758335); until they land, every layout, timing, power and sign-off figure
-below belongs to the RTL of acdce6c and says nothing about the current RTL.
+Both levels must be laid out again from this RTL. The partition was (run P12, `make port
+THREADS=8`, flow of fa48d86, after a first attempt stopped on 32 routing violations of the
+routed ECO, which a slew margin at global route removed): its sign-off without `--record`
+passed 25 checks (setup +17.8 ps at SS, hold +3.0 ps, crossings, lvs, drc, mutants 30 of 30
+and 17 of 20 among them) and failed gatesim and record, both open in `signoff/pending`
+(rows partition_gatesim and partition_record). The top's run T20 on P12's views (`make top
+THREADS=12`) was in detailed routing when this was written and has not landed. Until it
+does, every figure below that names T10 to T19, P10 or P11 belongs to the RTL of acdce6c
+and says nothing about the current RTL.
 
 The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
 `SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
@@ -174,7 +182,7 @@ What is open, each with its figure in `signoff/pending`:
 | Top utilization | 60.28 % east of the partitions against 52 % (T19; T18: 60.27 %) | the tree, repair and 9,549 hold buffers (the shift capture chains, line-input and flat-hold cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Weaknesses of the flow found in T13 to T19 | not measured | `eco_flat_hold.tcl` (T19) reads each chain's late delay up to about 10 ps low, since the pin's old wire loses its extraction in its session (flat func setup at the line inputs came out +20.7 ps where it kept 30 ps), takes a key's branch from the first corner's table that lists it, leaves the endpoints between +3 and +10 ps alone (the worst after it, +3.1 ps at FF, is one), and carries a third copy of `early_arrival` and `late_arrival` (their home is `eco_lib.tcl`; moving them reruns `5_10` and every stage after it); the func session of its tables waits for the three shift sessions, whose keys it reads; `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF in T18 (T19's stage mended them); it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
-| Mutant survivors | four at the top (repaired RTL, CI on 5efbfad, after two more were answered by the testbench of b1655b9), two in the partition's draw of acdce6c | described in `runs/bench_run1.rst` and `runs/bench_run2.rst` (section 6) with the reason each cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
+| Mutant survivors | four at the top (repaired RTL, CI on f48ddcf), two in the partition's draw of acdce6c | described in `runs/bench_run1.rst` and `runs/bench_run2.rst` (section 6) with the reason each cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
 the run and commit that produced it. Slack is in ps.
@@ -185,7 +193,7 @@ the run and commit that produced it. Slack is in ps.
 | Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T11c |
 | Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of 0758335 (`runs/bench_run2.rst`); T11c sign-off on 74ad644 before it |
 | Coverage, lines / branches | 90 % / 90 % | 99.57 % / 99.14 % | CI on 5efbfad (repaired RTL); T11c sign-off read 99.56 / 99.07 on acdce6c |
-| Mutants caught, top, all / control logic | 85 % / 70 % | 26 of 30 / 18 of 20 | CI on 5efbfad (repaired RTL); T11c sign-off read 27 / 19 on acdce6c |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f48ddcf (repaired RTL; 26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off, testbench of 74ad644 |
 | Setup at SS, partition, func | 0 or more | +18.2 (sign-off) | P10, acdce6c |
 | Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
