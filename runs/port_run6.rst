@@ -82,8 +82,10 @@ routing and mutants (30 of 30, 17 of 20) passed.
       gmp_ingress_tb.dut.u_ingress_regs.g_hold_check[0].hold_stable_at_capture
 
   The failure is at the edge of the first snapshot load after the resets
-  (released at 40 ns, 20 quiet ``cclk`` cycles). Its cause was not found,
-  and it stays open as a miss.
+  (released at 40 ns, 20 quiet ``cclk`` cycles), an edge that ``pclk`` and
+  ``cclk`` share in this run. The order in which the simulator takes the two
+  clocks' events at a shared edge is suspected, not shown. The cause was not
+  found, and the failure stays open as a miss.
 
 4 Measurements
 ==============

@@ -39,7 +39,7 @@ synchronized once in the top and passed to the partitions so that the whole bloc
 each reset at the same edge, and the counters cross to pclk as a held snapshot, so that a
 clear can no longer be read as a mix of old and new bits. Each has a test that failed on
 the old RTL. On 0758335 the testbench passes 12 of 12 runs (30.4 s of simulation), `make
-reset-skew` passes and the four-state check passes on the partition's synthesized netlist.
+reset-skew` passes and the four-state check passes on both levels' synthesized netlists.
 Both levels must be laid out again from this RTL. The partition was (run P12, `make port
 THREADS=8`, flow of fa48d86, after a first attempt stopped on 32 routing violations of the
 routed ECO, which a slew margin at global route removed): its sign-off without `--record`
@@ -159,8 +159,8 @@ What holds, with the run that showed it:
   (T11c and every top run since, T19 the last: longest chain 2,399 flops in 2,462 shift cycles) and through the
   four chains of P10 alone, each exactly its length.
 - The four-state reset simulation passes on the synthesized netlists of both levels
-  (RTL of acdce6c), and on the partition's synthesized netlist of 0758335 (the top's was
-  not yet synthesized from it). On the RTL of 4f1f303 it had failed (`wd_valid` and
+  (RTL of acdce6c), and again on both synthesized netlists of 0758335 (T20's and P12's
+  synthesis). On the RTL of 4f1f303 it had failed (`wd_valid` and
   `wd_flush` unknown from 310.6 ns), which 0758335 mended.
 - On the repaired RTL (0758335): the testbench passes 12 of 12 runs (25 of 25 items) with
   FIFO_DROPS expected 0 after every core reset, and `make reset-skew` passes.
@@ -222,7 +222,7 @@ the run and commit that produced it. Slack is in ps.
 | DRC and LVS | pass | pass at both levels (top drc on 312 of 1,560 windows, as the command draws them) | P11, T19 |
 | Flat timing, setup SS / hold SS, TT, FF, both modes | 0 or more | func: setup +0.3 at SS, hold +13.5 / +10.5 / +3.1, line ports met; shift: setup +551.7 at SS, hold +3.2 / +5.6 / +3.1 at SS / TT / FF, line and scan ports met | T19 with P11, `flat_timing.tcl` |
 | Scan shift simulation | pass | 4 of 4 partition chains, 38 of 38 top chains, each exactly its length | P10, T19, `scan_shift_sim.py` |
-| Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) on acdce6c; pass on the partition of 0758335, top not yet run | acdce6c, 0758335, `fourstate_sim.py` |
+| Four-state reset | no unknown control output | pass at both levels (control outputs known from 80.3 ns) on acdce6c; pass at both levels on 0758335 | acdce6c, 0758335, `fourstate_sim.py` |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 35,904 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P10 / T11c sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.8 × 518.4 um | plan, section 4.9 |
 
