@@ -174,9 +174,9 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Layout of the repaired RTL | not yet built | P12 and T20 from 0758335 were started and had not finished at this commit; every layout figure in this file is of acdce6c |
-| Partition flops and chains | 9,593 flops, chains of 2,399 (P10, acdce6c); 9,552 flops after synthesis of 0758335 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
-| lclk tree | 353.7 to 468.2 ps, 114.4 ps spread (SS, P10) | one gated tree for 9,255 of the 9,593 flops; limits 350 and 80 ps |
+| Layout of the repaired RTL | partition built (P12), top not yet | P12's sign-off failed gatesim (test=latency from random starts, on the snapshot assertion of `ingress_regs`) and record (exception counts changed by the reset constraints); T20 was in detailed routing at this commit; every top-level layout figure in this file is of acdce6c |
+| Partition flops and chains | 9,552 flops, chains of 2,388 (P12, 0758335; P10: 9,593 and 2,399) | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
+| lclk tree | 343.2 to 452.9 ps, 109.7 ps spread (SS, P12; P10: 353.7 to 468.2, 114.4) | one gated tree for most of the partition's flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
 | SRAM clock advance | -19.8 to +44.3 ps at FF over the registers that launch into the memories, against 45 ps (T19 with P11, `sram_advance.tcl`, first measured on T19) | the top's tree does not set the memory pins' offset to the plan's figure; the memories' input hold is met flat at FF all the same (+9.6 ps at worst), each input driven by an inverter or buffer after its launch flop and none by a hold buffer or delay cell (whether hold repair added delay further up was not read) |
 | Top utilization | 60.28 % east of the partitions against 52 % (T19; T18: 60.27 %) | the tree, repair and 9,549 hold buffers (the shift capture chains, line-input and flat-hold cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied |
@@ -194,12 +194,12 @@ the run and commit that produced it. Slack is in ps.
 | Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of 0758335 (`runs/bench_run2.rst`); T11c sign-off on 74ad644 before it |
 | Coverage, lines / branches | 90 % / 90 % | 99.57 % / 99.14 % | CI on 5efbfad (repaired RTL); T11c sign-off read 99.56 / 99.07 on acdce6c |
 | Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f48ddcf (repaired RTL; 26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
-| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 18 of 20 | P10 sign-off, testbench of 74ad644 |
-| Setup at SS, partition, func | 0 or more | +18.2 (sign-off) | P10, acdce6c |
-| Hold, partition, both modes | 0 or more | +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
-| Hold buffers, partition | under 8 % of cell area | 3.24 % | P10, `hold_report.tcl` |
-| SLVT share, partition | at most 35 % | 17.4 % of cells | P10 final netlist |
-| Utilization, partition | 58 % | 59.19 % | P10, `utilization.tcl` |
+| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 17 of 20 | P12 sign-off (0758335, testbench of f48ddcf); P10 read 30 / 18 |
+| Setup at SS, partition, func | 0 or more | +17.8 (sign-off) | P12, 0758335 (P10: +18.2) |
+| Hold, partition, both modes | 0 or more | +3.0 over all corners (sign-off, P12; shift +5.4 / +7.2 / +2.3 at SS / TT / FF by `hold_report.tcl`); P10: +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
+| Hold buffers, partition | under 8 % of cell area | 2.53 % (P12; P10: 3.24 %) | P12, `hold_report.tcl` |
+| SLVT share, partition | at most 35 % | 18.1 % of cells (P12; P10: 17.4 %) | P12 final netlist |
+| Utilization, partition | 58 % | 58.94 % (P12; P10: 59.19 %) | P12, `utilization.tcl` |
 | Partition flops | at most 8,000 | 9,593 | P10 |
 | Longest scan chain, partition | at most 2,000 | 2,399 | P10 |
 | lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
