@@ -81,11 +81,16 @@ routing and mutants (30 of 30, 17 of 20) passed.
       [60000] %Error: ingress_regs.sv:236: Assertion failed in
       gmp_ingress_tb.dut.u_ingress_regs.g_hold_check[0].hold_stable_at_capture
 
-  The failure is at the edge of the first snapshot load after the resets
-  (released at 40 ns, 20 quiet ``cclk`` cycles), an edge that ``pclk`` and
-  ``cclk`` share in this run. The order in which the simulator takes the two
-  clocks' events at a shared edge is suspected, not shown. The cause was not
-  found, and the failure stays open as a miss.
+  The RTL fails the same way when Verilator fills its variables at random
+  (``+verilator+rand+reset+2``, seeds 1 and 2), so the netlists are not the
+  cause. A debug copy of ``ingress_regs`` (not kept) showed ``hold_ack_q``
+  still at a random 1 against a synchronized request of 0 at the failing
+  edge, so ``pclk`` captured the snapshot at the same edge as the source's
+  first load after the resets. That is inside the window in which the
+  interface specification leaves a counter's value open after power-up
+  (section 7.3), but the assertion is armed by then. Whether the design must
+  hold off such a capture, or the assertion arm later, is not decided, and
+  the failure stays open as a miss.
 
 4 Measurements
 ==============
