@@ -227,5 +227,11 @@ state, so it ties the testbench to this design's clear.
 - The handshake of the FIFO clear rests on the line reset at power-up for
   its known start. A ``crst_n`` of one cycle from random power-up states was
   not analysed.
-- The partition's draw (its own mutants through the top's testbench) was
-  not run on this RTL.
+- Gate-level simulation from random starts (partition sign-off of run P12)
+  first failed test=apb, whose CELL_COUNT read came before a snapshot could
+  reach ``pclk``; the testbench now waits 40 ``pclk`` cycles after the
+  resets. test=latency then fails from seeds 1 and 2 on
+  ``hold_stable_at_capture``, on RTL with random fill as well (sixth
+  partition record, section 3). It is open.
+- The twelve runs took 30.0 s of simulation on an idle machine and up to
+  36.4 s on a busy one, against the 40 s the command allows.

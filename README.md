@@ -165,8 +165,8 @@ What holds, with the run that showed it:
 - On the repaired RTL (0758335): the testbench passes 12 of 12 runs (25 of 25 items) with
   FIFO_DROPS expected 0 after every core reset, and `make reset-skew` passes.
 - CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 7 passed, 0 failed` on 5efbfad
-  (the repaired RTL and its tests, `make reset-skew` among the checks, 38 minutes on a
-  machine busy with a layout run); before the repairs `ci: 6 passed, 0 failed` on b6b7c79,
+  and on f48ddcf (the repaired RTL and its tests, `make reset-skew` among the checks, about
+  35 minutes each on a machine busy with a layout run); before the repairs `ci: 6 passed, 0 failed` on b6b7c79,
   3f3f3e4 and 8884383.
 
 What is open, each with its figure in `signoff/pending`:
