@@ -270,7 +270,7 @@ advance, as recorded.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` partition units, `top/` top units |
-| `tb/` | Top-level testbench, its model package, and SRAM models |
+| `tb/` | Top-level testbench, its model package, the reset skew bench, and SRAM and clock-gate models |
 | `model/`, `tests/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and the openroad stage scripts |
