@@ -164,8 +164,9 @@ What holds, with the run that showed it:
   `wd_flush` unknown from 310.6 ns), which 0758335 mended.
 - On the repaired RTL (0758335): the testbench passes 12 of 12 runs (25 of 25 items) with
   FIFO_DROPS expected 0 after every core reset, and `make reset-skew` passes.
-- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 7 passed, 0 failed` on 5efbfad
-  and on f48ddcf (the repaired RTL and its tests, `make reset-skew` among the checks, about
+- CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 7 passed, 0 failed` on 5efbfad,
+  f48ddcf and 2f83e91 (the repaired RTL and its tests, on 2f83e91 mutants 27 of 30 and 19
+  of 20 and 34.5 s of simulation, `make reset-skew` among the checks, about
   35 minutes each on a machine busy with a layout run); before the repairs `ci: 6 passed, 0 failed` on b6b7c79,
   3f3f3e4 and 8884383.
 
@@ -259,7 +260,8 @@ model tests (the tests of `flat_hold_need.py` among them), the top's bench with 
 and mutants (lines 99.57 %, branches 99.14 %, mutants 26 of 30 and 18 of 20, 30.1 s of
 simulation), the partition's design, `make reset-skew`, the partition placed with its
 floorplan and scan checks (the chain-length miss open as listed), and `signoff run
---early` on both levels. The flow change of fa48d86 (`grt.tcl`) came after that run. The recipes of `top.mk` for the line tables and
+--early` on both levels. The same CI passed on 2f83e91, after the flow change of fa48d86 (`grt.tcl`) and the
+testbench's wait after the resets; the commits after it change only documents and records. The recipes of `top.mk` for the line tables and
 `make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
 on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
 +4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
