@@ -2552,6 +2552,20 @@ module gmp_ingress_tb;
       expect_register(ring_drops_address(p), 32'h0);
   endtask
 
+  // Port 0 restarts after a core reset, and the clear counts no drop
+  task automatic expect_no_fifo_drops(input string after);
+    logic [31:0] drops;
+    wait_status(0, STATUS_ENABLED);
+    wait_rounds(0, 4);
+    mark_seek(port_bit(0));
+    wait_cclk(700);
+    apb_read(port_address(0, REG_FIFO_DROPS), drops);
+    $display("reset_core: FIFO_DROPS %0d %s", drops, after);
+    if (drops != 0)
+      report_error($sformatf("port 0 FIFO_DROPS %0d %s, expected 0", drops, after));
+    check_restarts(port_bit(0));
+  endtask
+
   // Two short core resets gap cycles apart, from one falling pclk edge to the
   // next, so that a sweep of pairs keeps to a grid of whole cclk cycles
   task automatic core_reset_pair(input int first_cycles, input int gap, input int second_cycles);
@@ -2583,8 +2597,7 @@ module gmp_ingress_tb;
   endtask
 
   task automatic run_reset_core();
-    int          reset_cycles [9] = '{4, 6, 8, 12, 16, 24, 32, 64, 128};
-    logic [31:0] drops;
+    int reset_cycles [9] = '{4, 6, 8, 12, 16, 24, 32, 64, 128};
 
     plan_reset_traffic();
     start_traffic('1);
@@ -2650,17 +2663,7 @@ module gmp_ingress_tb;
     foreach (reset_cycles[i]) begin
       apb_wait_idle();
       core_reset(reset_cycles[i]);
-      wait_status(0, STATUS_ENABLED);
-      wait_rounds(0, 4);
-      mark_seek(port_bit(0));
-      wait_cclk(700);
-      apb_read(port_address(0, REG_FIFO_DROPS), drops);
-      $display("reset_core: FIFO_DROPS %0d after a core reset of %0d cclk cycles",
-               drops, reset_cycles[i]);
-      if (drops != 0)
-        report_error($sformatf("port 0 FIFO_DROPS %0d after a core reset of %0d cclk cycles, expected 0",
-                               drops, reset_cycles[i]));
-      check_restarts(port_bit(0));
+      expect_no_fifo_drops($sformatf("after a core reset of %0d cclk cycles", reset_cycles[i]));
     end
 
     // Pairs of one-cycle core resets six cycles apart, on a grid of 67 cclk
@@ -2683,15 +2686,7 @@ module gmp_ingress_tb;
     keep_multiframes = 1'b0;
     expect_register(REG_CELL_COUNT, 32'h0);
     expect_register(ring_drops_address(0), 32'h0);
-    wait_status(0, STATUS_ENABLED);
-    wait_rounds(0, 4);
-    mark_seek(port_bit(0));
-    wait_cclk(700);
-    apb_read(port_address(0, REG_FIFO_DROPS), drops);
-    $display("reset_core: FIFO_DROPS %0d after pairs of core resets", drops);
-    if (drops != 0)
-      report_error($sformatf("port 0 FIFO_DROPS %0d after pairs of core resets, expected 0", drops));
-    check_restarts(port_bit(0));
+    expect_no_fifo_drops("after pairs of core resets");
     restart_ports = port_bit(0);
   endtask
 

@@ -261,7 +261,10 @@ and mutants (lines 99.57 %, branches 99.14 %, mutants 26 of 30 and 18 of 20, 30.
 simulation), the partition's design, `make reset-skew`, the partition placed with its
 floorplan and scan checks (the chain-length miss open as listed), and `signoff run
 --early` on both levels. The same CI passed on 2f83e91, after the flow change of fa48d86 (`grt.tcl`) and the
-testbench's wait after the resets; the commits after it change only documents and records. The recipes of `top.mk` for the line tables and
+testbench's wait after the resets. The commits after it change documents and records, and
+one folds the two copies of reset_core's FIFO_DROPS check into one task (`expect_no_fifo_drops`),
+after which `signoff run --only design,bench` passed 12 of 12 runs with the same messages;
+coverage and mutants were not drawn again on it. The recipes of `top.mk` for the line tables and
 `make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
 on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
 +4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
