@@ -109,8 +109,8 @@ reason = "request and acknowledge toggles of the hold register of CELL_COUNT and
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ingress_regs.counter_hold_q"]
-to     = ["u_ingress_regs.counter_read_q"]
-reason = "CELL_COUNT and RING_DROPS, held in cclk from a request until its acknowledge and taken in pclk when the synchronized request changes"
+to     = ["u_ingress_regs.counter_read_q", "u_ingress_regs.top_rdata_q"]
+reason = "CELL_COUNT and RING_DROPS, held in cclk from a request until its acknowledge and taken in pclk, into the copy and into read data, only while the synchronized request differs from the acknowledge"
 
 # In func the scan inputs are untimed (scan_en holds every scan mux on its
 # functional input), so each partition's chain input seems to come from no

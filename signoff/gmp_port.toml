@@ -180,8 +180,8 @@ reason = "request and acknowledge toggles of the error counters' hold register"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_port_regs.count_hold"]
-to     = ["u_port_regs.count_read"]
-reason = "error counters, held in lclk from a request until its acknowledge and taken in pclk when the synchronized request changes"
+to     = ["u_port_regs.count_read", "u_port_regs.prdata"]
+reason = "error counters, held in lclk from a request until its acknowledge and taken in pclk, into the copy and into read data, only while the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -1289,8 +1289,8 @@ module gmp_ingress_tb;
     @(negedge pclk);
   endtask
 
-  // A counter cleared by a line or core reset reaches pclk once its source
-  // has waited 20 of its own cycles after the reset and one handshake has run
+  // A counter's snapshot handshake starts again once its source has waited
+  // 20 of its own cycles after a line or core reset, and one handshake has run
   task automatic wait_counter_restart();
     repeat (20) @(posedge cclk);
     repeat (4) @(posedge pclk);
@@ -2232,7 +2232,14 @@ module gmp_ingress_tb;
     drain(8'h10);
     expect_register(port_address(4, REG_FIFO_DROPS), fifo_drops);
 
-    // A cclk reset clears the ring drop counters
+    // A line reset clears FIFO_DROPS, read first in the first pclk cycle
+    // after the reset
+    hold_line_reset(port_bit(4), 24);
+    fifo_drop_ports = 8'h00;
+    expect_line_restart(port_bit(4));
+
+    // A cclk reset clears CELL_COUNT and the ring drop counters, read from
+    // the first pclk cycle after the reset
     core_reset();
     for (int p = 0; p < port_count; p++)
       if (p == 0 || p == 3 || p == 4)
@@ -2474,15 +2481,21 @@ module gmp_ingress_tb;
     wait_reset_end();
   endtask
 
+  // Called in the first pclk cycle after the line reset has ended, so the
+  // first read's setup phase falls in that cycle (interface specification,
+  // sections 9.2 and 9.6): the counters read 0 at once.
   task automatic expect_line_restart(input logic [PORTS-1:0] ports);
-    wait_counter_restart();
     for (int p = 0; p < port_count; p++) begin
       if (ports[p]) begin
         expect_register(port_address(p, REG_CM_ERRORS), 32'h0);
         expect_register(port_address(p, REG_CND_ERRORS), 32'h0);
-        wait_status(p, STATUS_ENABLED);
+        expect_register(port_address(p, REG_FIFO_DROPS), 32'h0);
       end
     end
+    wait_counter_restart();
+    for (int p = 0; p < port_count; p++)
+      if (ports[p])
+        wait_status(p, STATUS_ENABLED);
     wait_cclk(60);
     for (int p = 0; p < port_count; p++)
       if (ports[p])
@@ -2546,10 +2559,12 @@ module gmp_ingress_tb;
     apb_wait_idle();
     crst_hold = 1'b0;
     wait_reset_end();
-    wait_counter_restart();
+    // First read's setup phase in the first pclk cycle after the core reset
+    // (interface specification, sections 9.3 and 9.6)
     expect_register(REG_CELL_COUNT, 32'h0);
     for (int p = 0; p < port_count; p++)
       expect_register(ring_drops_address(p), 32'h0);
+    wait_counter_restart();
   endtask
 
   // Port 0 restarts after a core reset, and the clear counts no drop
@@ -2867,10 +2882,18 @@ module gmp_ingress_tb;
     for (int p = 0; p < port_count; p++)
       lrst_hold[p] = 1'b0;
 
-    // The counters reach pclk 8 pclk and 24 source cycles after their reset
-    // ends, and read the value from before it until then, which is arbitrary
-    // after power-up.
-    repeat (40) @(posedge pclk);
+    // Every counter reads 0 from the first pclk cycle after the resets,
+    // whatever its flops held at power-up (interface specification, sections
+    // 9.2, 9.3 and 9.6); the runs start 4 pclk cycles after the release.
+    wait_reset_end();
+    expect_register(REG_CELL_COUNT, 32'h0);
+    for (int p = 0; p < port_count; p++) begin
+      expect_register(port_address(p, REG_CM_ERRORS), 32'h0);
+      expect_register(port_address(p, REG_CND_ERRORS), 32'h0);
+      expect_register(port_address(p, REG_FIFO_DROPS), 32'h0);
+      expect_register(ring_drops_address(p), 32'h0);
+    end
+    repeat (2) @(posedge pclk);
 
     case (test_name)
       "workload":      run_workload();

@@ -107,7 +107,12 @@ module port_regs (
   // A request cut short by a line reset can still be taken up to three pclk
   // edges later (about 13 ns with the lclk path bound), and its acknowledge
   // takes two more lclk cycles. 20 lclk cycles cover both with margin.
+  // The clear of the pclk copy ends CLEAR_CYCLES into that wait: the clear
+  // lasts 9 lclk cycles or more (two pclk periods at the rated clocks), and
+  // its end reaches pclk at least one pclk edge before the first request
+  // after the reset, 12 lclk cycles later.
   localparam logic [4:0] QUIET_CYCLES = 5'd20;
+  localparam logic [4:0] CLEAR_CYCLES = 5'd8;
 
   logic [15:0] count_hold [COUNTERS];
   logic [15:0] count_read [COUNTERS];
@@ -119,11 +124,19 @@ module port_regs (
   logic [4:0]  quiet_count;
   logic        hold_quiet;
   logic        hold_load;
+  logic        hold_clear;
+  logic        hold_clear_sync;
 
   sync_cell u_request_sync (
     .clk (pclk),
     .d   (hold_request),
     .q   (hold_request_sync)
+  );
+
+  sync_cell u_clear_sync (
+    .clk (pclk),
+    .d   (hold_clear),
+    .q   (hold_clear_sync)
   );
 
   sync_cell u_ack_sync (
@@ -157,18 +170,40 @@ module port_regs (
     end
   end
 
+  // The line reset clears the pclk copy through hold_clear, which is set at
+  // the edge that clears the counters and held until the handshake has been
+  // quiet for CLEAR_CYCLES after the reset.
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      hold_clear <= 1'b1;
+    end else if (quiet_count == CLEAR_CYCLES) begin
+      hold_clear <= 1'b0;
+    end
+  end
+
   always_ff @(posedge lclk) begin
     if (hold_load) begin
       count_hold <= count_value;
     end
   end
 
-  // Capture when the request changes. No pclk reset here, because the
-  // counters keep their values through it.
+  // While a capture is due, reads take the hold register itself, which is
+  // steady then: a new snapshot reaches a read one pclk edge sooner.
+  logic [15:0] count_view [COUNTERS];
+
+  always_comb begin
+    count_view = (hold_request_sync != hold_ack) ? count_hold : count_read;
+  end
+
+  // Capture when the request changes, and read 0 while the line reset's
+  // clear is seen. No pclk reset here, because the counters keep their values
+  // through it.
   always_ff @(posedge pclk) begin
     hold_ack <= hold_request_sync;
     if (hold_request_sync != hold_ack) begin
       count_read <= count_hold;
+    end else if (hold_clear_sync) begin
+      count_read <= '{default: '0};
     end
   end
 
@@ -210,15 +245,15 @@ module port_regs (
         write_refused = slot_map_locked;
       end
       CM_ERRORS_OFFSET: begin
-        read_value[15:0] = count_read[CM_COUNTER];
+        read_value[15:0] = count_view[CM_COUNTER];
         write_refused    = 1'b1;
       end
       CND_ERRORS_OFFSET: begin
-        read_value[15:0] = count_read[CND_COUNTER];
+        read_value[15:0] = count_view[CND_COUNTER];
         write_refused    = 1'b1;
       end
       FIFO_DROPS_OFFSET: begin
-        read_value[15:0] = count_read[DROP_COUNTER];
+        read_value[15:0] = count_view[DROP_COUNTER];
         write_refused    = 1'b1;
       end
       default: begin
@@ -318,20 +353,18 @@ module port_regs (
 
   // pclk takes count_hold two edges after the request reaches the first
   // synchronizer stage, so the hold register must be steady over those edges.
-  // The check starts once both the line and the pclk reset have been seen.
-  logic        hold_reset_seen  = 1'b0;
+  // The check starts once pclk has seen the clear of a line reset end, since
+  // the handshake's state before it is arbitrary in a netlist simulation.
+  logic        hold_clear_seen  = 1'b0;
   logic        hold_check_armed = 1'b0;
   logic [15:0] hold_seen       [COUNTERS];
   logic [15:0] hold_seen_early [COUNTERS];
 
-  always_ff @(posedge lclk) begin
-    if (lclk_reset) begin
-      hold_reset_seen <= 1'b1;
-    end
-  end
-
   always_ff @(posedge pclk) begin
-    if (map_check_armed && hold_reset_seen) begin
+    if (hold_clear_sync === 1'b1) begin
+      hold_clear_seen <= 1'b1;
+    end
+    if (hold_clear_seen && hold_clear_sync === 1'b0) begin
       hold_check_armed <= 1'b1;
     end
     hold_seen       <= count_hold;

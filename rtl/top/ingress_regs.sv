@@ -34,7 +34,12 @@ module ingress_regs (
   // A request cut short by a core reset can still be taken up to three pclk
   // edges later (about 13 ns with the cclk path bound), and its acknowledge
   // takes two more cclk cycles. 20 cclk cycles cover both with margin.
+  // The clear of the pclk copy ends ClearCycles into that wait: the clear
+  // lasts 9 cclk cycles or more (two pclk periods at the rated clocks), and
+  // its end reaches pclk at least one pclk edge before the first request
+  // after the reset, 12 cclk cycles later.
   localparam logic [4:0]  QuietCycles  = 5'd20;
+  localparam logic [4:0]  ClearCycles  = 5'd8;
 
   // --------------------------------------------------------------------------
   // Core clock counters
@@ -81,11 +86,19 @@ module ingress_regs (
   logic [4:0]  quiet_count_q;
   logic        hold_quiet;
   logic        hold_load;
+  logic        hold_clear_q;
+  logic        hold_clear_sync;
 
   sync_cell u_request_sync (
     .clk (pclk),
     .d   (hold_request_q),
     .q   (hold_request_sync)
+  );
+
+  sync_cell u_clear_sync (
+    .clk (pclk),
+    .d   (hold_clear_q),
+    .q   (hold_clear_sync)
   );
 
   sync_cell u_ack_sync (
@@ -121,18 +134,42 @@ module ingress_regs (
     end
   end
 
+  // The core reset clears the pclk copy through hold_clear_q, which is set at
+  // the edge that clears the counters and held until the handshake has been
+  // quiet for ClearCycles after the reset.
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      hold_clear_q <= 1'b1;
+    end
+    else if (quiet_count_q == ClearCycles) begin
+      hold_clear_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge cclk) begin
     if (hold_load) begin
       counter_hold_q <= counter_q;
     end
   end
 
-  // Capture when the request changes. No pclk reset here, because the
-  // counters keep their values through it.
+  // While a capture is due, reads take the hold register itself, which is
+  // steady then: a new snapshot reaches a read one pclk edge sooner.
+  logic [15:0] counter_view [CounterCount];
+
+  always_comb begin
+    counter_view = (hold_request_sync != hold_ack_q) ? counter_hold_q : counter_read_q;
+  end
+
+  // Capture when the request changes, and read 0 while the core reset's
+  // clear is seen. No pclk reset here, because the counters keep their values
+  // through it.
   always_ff @(posedge pclk) begin
     hold_ack_q <= hold_request_sync;
     if (hold_request_sync != hold_ack_q) begin
       counter_read_q <= counter_hold_q;
+    end
+    else if (hold_clear_sync) begin
+      counter_read_q <= '{default: '0};
     end
   end
 
@@ -164,11 +201,11 @@ module ingress_regs (
       end
       else if (paddr[5:2] == 4'd1) begin
         top_hit   = 1'b1;
-        top_value = {16'd0, counter_read_q[0]};
+        top_value = {16'd0, counter_view[0]};
       end
       else if (paddr[5:2] >= 4'd4 && paddr[5:2] <= 4'd11) begin
         top_hit   = 1'b1;
-        top_value = {16'd0, counter_read_q[counter_index]};
+        top_value = {16'd0, counter_view[counter_index]};
       end
     end
   end
@@ -209,20 +246,18 @@ module ingress_regs (
 
   // pclk takes counter_hold_q two edges after the request reaches the first
   // synchronizer stage, so the hold register must be steady over those edges.
-  // The check starts once both the core and the pclk reset have been seen.
-  logic        hold_core_reset_seen = 1'b0;
-  logic        hold_check_armed     = 1'b0;
+  // The check starts once pclk has seen the clear of a core reset end, since
+  // the handshake's state before it is arbitrary in a netlist simulation.
+  logic        hold_clear_seen  = 1'b0;
+  logic        hold_check_armed = 1'b0;
   logic [15:0] hold_seen       [CounterCount];
   logic [15:0] hold_seen_early [CounterCount];
 
-  always_ff @(posedge cclk) begin
-    if (cclk_reset) begin
-      hold_core_reset_seen <= 1'b1;
-    end
-  end
-
   always_ff @(posedge pclk) begin
-    if (pclk_reset && hold_core_reset_seen) begin
+    if (hold_clear_sync === 1'b1) begin
+      hold_clear_seen <= 1'b1;
+    end
+    if (hold_clear_seen && hold_clear_sync === 1'b0) begin
       hold_check_armed <= 1'b1;
     end
     hold_seen       <= counter_hold_q;
