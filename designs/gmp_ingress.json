@@ -152,7 +152,7 @@
       "+test=multiframe",
       "+test=backpressure",
       "+test=overflow",
-      "+test=apb",
+      "+test=apb +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_line",
       "+test=reset_core",
       "+test=reset_apb",

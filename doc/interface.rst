@@ -657,11 +657,18 @@ line reset of their port and when the port is enabled, but not on a
 and passed by a request and acknowledge handshake, so a read returns a value
 that the counter has held. A counted event, or the clear on enable, is
 visible to a read whose setup phase starts 8 ``pclk`` cycles and 8 ``lclk``
-cycles or more after the beat or word that caused it, about 10 ``pclk``
-cycles at the nominal clocks. After a line reset the counters read 0 to a
-read whose setup phase starts 8 ``pclk`` cycles and 24 ``lclk`` cycles or
-more after the reset has ended, and until then a read returns the value from
-before the reset.
+cycles or more after the beat or word that caused it, and at the rated
+clocks of section 3.1 to one whose setup phase starts 5 ``pclk`` cycles or
+more after the ``lclk`` edge that takes that beat or word.
+
+A line reset clears the ``pclk`` copy of the counters as well. A read whose
+setup phase starts 3 ``lclk`` cycles and 5 ``pclk`` cycles or more after
+``lrst<p>_n`` is sampled low returns 0, during the reset and after it until
+the counters count again, so the first access after the reset (section
+9.6) reads 0 once the reset has lasted that long. The handshake starts again
+20 ``lclk`` cycles after the reset has ended, so an event counted in those
+cycles is visible to a read whose setup phase starts 24 ``lclk`` cycles and
+3 ``pclk`` cycles or more after the reset has ended.
 
 7.4 Top registers
 -----------------
@@ -778,8 +785,9 @@ cell of the port that follows the clear.
 JC bytes held, the ΣCnD references and pending changes, the multiframe
 position, the phase counts and the three counters. It also clears the cell
 path of the port (section 9.1). After release the port behaves as after
-enable (sections 4.6 and 5.3). The counters read 0 once the time given in
-section 7.3 has passed after the reset. The registers keep their values, so a port
+enable (sections 4.6 and 5.3). The counters read 0 from the time given in
+section 7.3, through the reset and after it until they count again. The
+registers keep their values, so a port
 that was enabled runs again without an APB access. The other ports and the
 cell bus are not affected.
 
@@ -796,8 +804,8 @@ side keeps running with its Cm, positions, ΣCnD references and phase counts,
 so stamps continue without a step. Words produced while the clear lasts
 are discarded and not counted. Words that the line side writes before the
 clear reaches it (section 9.1) are discarded by the clear and are not
-counted either. CELL_COUNT and RING_DROPS_p read 0 once the time given in
-section 7.4 has passed after the reset.
+counted either. CELL_COUNT and RING_DROPS_p read 0 from the time given in
+section 7.4, through the reset and after it until they count again.
 
 9.4 APB reset
 -------------

@@ -78,7 +78,8 @@ units are listed in data-flow order in the following table.
    * - ``port_regs`` (``u_port_regs``)
      - APB slice with control, slot map and error counters. The counters
        pass to ``pclk`` as a held snapshot under a request and acknowledge
-       handshake
+       handshake, and a line reset clears the ``pclk`` copy through a
+       synchronized clear
 
 The GMP decision uses the accumulator form of the rule. Because all slots
 of a tributary see the same position and Cm, each slot keeps a copy of the

@@ -37,6 +37,24 @@ reset-skew:
 	@grep -qx "RESET SKEW PASS" $(SKEW_BUILD)/run.log
 
 # ------------------------------------------------------------------------------
+# Counter visibility at the rated clocks (interface specification, 7.3, 7.4)
+# ------------------------------------------------------------------------------
+# VISIBILITY_DEFINES can set another bound: +define+VISIBILITY_LIMIT_PS=20000
+VISIBILITY_BUILD   := $(BUILD)/counter_visibility
+VISIBILITY_DEFINES ?=
+
+.PHONY: counter-visibility
+counter-visibility:
+	@mkdir -p $(VISIBILITY_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module counter_visibility_tb --Mdir $(VISIBILITY_BUILD)/obj $(VISIBILITY_DEFINES) \
+	  rtl/common/sync_cell.sv rtl/port/port_regs.sv rtl/top/ingress_regs.sv \
+	  tb/counter_visibility_tb.sv > $(VISIBILITY_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(VISIBILITY_BUILD)/build.log; echo "VISIBILITY FAIL (build)"; exit 1; }
+	$(VISIBILITY_BUILD)/obj/Vcounter_visibility_tb +verilator+quiet | tee $(VISIBILITY_BUILD)/run.log
+	@grep -qx "VISIBILITY PASS" $(VISIBILITY_BUILD)/run.log
+
+# ------------------------------------------------------------------------------
 # Project measurements outside the sign-off command
 # ------------------------------------------------------------------------------
 .PHONY: fourstate scan-shift

@@ -31,6 +31,7 @@ check model_tests   python3 -m pytest -q tests
 check bench_top     signoff run signoff/gmp_ingress.toml --only lock,design,bench,coverage,mutants --out "$out/gmp_ingress"
 check design_port   signoff run signoff/gmp_port.toml --only lock,design --out "$out/gmp_port"
 check reset_skew    make reset-skew
+check visibility    make counter-visibility
 
 # ------------------------------------------------------------------------------
 # Flow through global placement, and the early checks of each level

@@ -1744,6 +1744,32 @@ module gmp_ingress_tb;
     send_mfs(8'h08);
     wait_cells(3, 0, 16);
     drain('1);
+    latency_on = 1'b0;
+
+    // At the rated clocks, each refused Cm of port 0 is read with a setup
+    // phase 5 to 6 pclk cycles after its JC3 beat. Their JC bytes need at
+    // least 15 lclk cycles, so the errors meet the counter handshake at
+    // several phases. The checks are listed out because the simulator shares
+    // the locals of processes forked in a loop.
+    fork
+      check_cm_errors_soon(0, 1);
+      check_cm_errors_soon(0, 2);
+      check_cm_errors_soon(0, 3);
+      check_cm_errors_soon(0, 4);
+      check_cm_errors_soon(0, 5);
+      check_cm_errors_soon(0, 6);
+      check_cm_errors_soon(0, 7);
+      check_cm_errors_soon(0, 8);
+    join_none
+    resume_framers(8'h01);
+    for (int i = 0; i < 8; i++)
+      queue_cm(0, 9, NOMINAL_CM, JC_BAD_CRC);
+    wait_jc_sent(8'h01);
+    wait (expect_cm_errors[0] >= 8);
+    repeat (12) @(posedge pclk);
+    apb_wait_idle();
+    stop_framers(8'h01);
+    drain('1);
 
     $display("latency: %0d uncontended cells, cycles after the partition transit bound %0d to %0d",
              uncontended_cells, best_latency, worst_latency);
@@ -2748,11 +2774,18 @@ module gmp_ingress_tb;
                        expected: '0, expect_error: expect_error}, setup_at_end);
   endtask
 
+  // The read's setup phase starts 8 lclk and 8 pclk cycles after the JC3
+  // beat, or at the rated clocks 5 to 6 pclk cycles after it (interface
+  // specification, section 7.3)
   task automatic check_cm_errors_soon(input int p, input int count);
     logic [31:0] value;
     wait (expect_cm_errors[p] >= count);
-    repeat (8) @(posedge lclk[p]);
-    repeat (8) @(posedge pclk);
+    if (own_lclk && own_pclk) begin
+      repeat (5) @(posedge pclk);
+    end else begin
+      repeat (8) @(posedge lclk[p]);
+      repeat (8) @(posedge pclk);
+    end
     @(negedge pclk);
     apb_read(port_address(p, REG_CM_ERRORS), value);
     if (value < 32'(count))

@@ -37,10 +37,23 @@ to 128 cclk cycles under 32 ODU0s at Cm = P, now 0), a port register access that
 through an APB reset is answered with the register's value, `crst_n` and `prst_n` are
 synchronized once in the top and passed to the partitions so that the whole block leaves
 each reset at the same edge, and the counters cross to pclk as a held snapshot, so that a
-clear can no longer be read as a mix of old and new bits. Each has a test that failed on
-the old RTL. On 0758335 the testbench passes 12 of 12 runs (30.4 s of simulation), `make
-reset-skew` passes and the four-state check passes on both levels' synthesized netlists.
-Both levels must be laid out again from this RTL. The partition was (run P12, `make port
+clear can no longer be read as a mix of old and new bits. Commit a65c33f mends a fifth
+fault, of that snapshot crossing: after a line or core reset, and after power-up, a
+counter's pclk copy kept its value from before the reset, or its power-up contents, until
+the first snapshot after the reset reached pclk, about 9 pclk cycles after the reset had
+ended. The reset now clears the pclk copy through a synchronized clear, and reads take the
+hold register while its capture is due, so a count reaches a read one pclk edge sooner
+(`make counter-visibility`: at most 21.2 ns from a count to the pclk edge that registers
+it, against the 22.0 ns that give the interface specification's 5 pclk cycles at the
+rated clocks, section 7.3; 25.2 ns before). Each repair has a test that failed on the RTL
+before it: the testbench reads every counter with the first setup phase in the first pclk
+cycle after line resets, core resets and the power-up resets (test=apb runs from
+Verilator's random fill), and its runs start 4 pclk cycles after the resets again. On
+a65c33f the testbench passes 12 of 12 runs, and the tests of the fifth repair fail on the
+RTL of 9eccc12 (reset_line, reset_core and overflow read 2, 0x19 and 0x33 for 0; test=apb
+from the random fill reads power-up contents). Both levels are being laid out again from
+this RTL (runs P13 and T21, started on a65c33f); until they land, the layout figures below
+belong to older RTL. Before it, the partition was built from 0758335 (run P12, `make port
 THREADS=8`, flow of fa48d86, after a first attempt stopped on 32 routing violations of the
 routed ECO, which a slew margin at global route removed): its sign-off without `--record`
 passed 25 checks (setup +17.8 ps at SS, hold +3.0 ps, crossings, lvs, drc, mutants 30 of 30
@@ -162,8 +175,11 @@ What holds, with the run that showed it:
   (RTL of acdce6c), and again on both synthesized netlists of 0758335 (T20's and P12's
   synthesis). On the RTL of 4f1f303 it had failed (`wd_valid` and
   `wd_flush` unknown from 310.6 ns), which 0758335 mended.
-- On the repaired RTL (0758335): the testbench passes 12 of 12 runs (25 of 25 items) with
-  FIFO_DROPS expected 0 after every core reset, and `make reset-skew` passes.
+- On the repaired RTL (a65c33f): the testbench passes 12 of 12 runs (25 of 25 items) with
+  FIFO_DROPS expected 0 after every core reset and every counter read 0 from the first pclk
+  cycle after its reset, `make reset-skew` passes, and `make counter-visibility` passes
+  (port_regs 21.2 ns, ingress_regs 20.5 ns over 3,000 counts each, limit 22.0 ns; the RTL
+  without the read of the hold register reads 25.2 and 24.5 ns and fails).
 - CI on a fresh clone with an empty HOME (`.ci/run`): `ci: 7 passed, 0 failed` on 5efbfad,
   f48ddcf and 2f83e91 (the repaired RTL and its tests, on 2f83e91 mutants 27 of 30 and 19
   of 20 and 34.5 s of simulation, `make reset-skew` among the checks, about
@@ -175,7 +191,7 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Layout of the repaired RTL | partition built (P12), top not yet | P12's sign-off failed gatesim (test=latency from random starts, on the snapshot assertion of `ingress_regs`) and record (exception counts changed by the reset constraints); T20 was in detailed routing at this commit; every top-level layout figure in this file is of acdce6c |
+| Layout of the repaired RTL | runs P13 and T21 on a65c33f started, not landed | P12 and T20 were of 0758335, before the counter repair of a65c33f; P12's sign-off failed gatesim (test=latency from random starts, on the snapshot assertion of `ingress_regs`, which a65c33f arms only once pclk has seen a reset's clear end) and record (exception counts changed by the reset constraints); every top-level layout figure in this file is of acdce6c |
 | Partition flops and chains | 9,552 flops, chains of 2,388 (P12, 0758335; P10: 9,593 and 2,399) | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 343.2 to 452.9 ps, 109.7 ps spread (SS, P12; P10: 353.7 to 468.2, 114.4) | one gated tree for most of the partition's flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
@@ -192,7 +208,8 @@ the run and commit that produced it. Slack is in ps.
 |---|---|---|---|
 | Cell bus load, 256 ODU0 | at least 70.5 % | 71.15 % | sign-off bench, P10 and T11c |
 | Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T11c |
-| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of 0758335 (`runs/bench_run2.rst`); T11c sign-off on 74ad644 before it |
+| Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of a65c33f; of 0758335 in `runs/bench_run2.rst`; T11c sign-off on 74ad644 before it |
+| Counter visibility at the rated clocks | a read 5 pclk cycles after the event | at most 21.2 ns from a count to the registering pclk edge (limit 22.0 ns) | `make counter-visibility`, a65c33f |
 | Coverage, lines / branches | 90 % / 90 % | 99.57 % / 99.14 % | CI on 5efbfad (repaired RTL); T11c sign-off read 99.56 / 99.07 on acdce6c |
 | Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f48ddcf (repaired RTL; 26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 17 of 20 | P12 sign-off (0758335, testbench of f48ddcf); P10 read 30 / 18 |
@@ -247,6 +264,7 @@ pytest.
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make reset-skew` | The directed reset bench (`tb/reset_skew_tb.sv`, Verilator): one synchronizer's first stage resolves an edge late, and the first access after the reset and the partitions' resets against the top's are checked |
+| `make counter-visibility` | `port_regs` and `ingress_regs` alone at the rated clocks (`tb/counter_visibility_tb.sv`, Verilator): 3,000 single counts each at random gaps, the worst time from a count to the pclk edge that registers it for a read, against 22.0 ns |
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
 with its violations counted, as runs P3 and P4 did; left empty, as in every later run,
@@ -264,7 +282,9 @@ floorplan and scan checks (the chain-length miss open as listed), and `signoff r
 testbench's wait after the resets. The commits after it change documents and records, and
 one folds the two copies of reset_core's FIFO_DROPS check into one task (`expect_no_fifo_drops`),
 after which `signoff run --only design,bench` passed 12 of 12 runs with the same messages;
-coverage and mutants were not drawn again on it. The recipes of `top.mk` for the line tables and
+coverage and mutants were not drawn again on it. Since a65c33f the CI runs `make
+counter-visibility` as an eighth check, and test=apb starts from Verilator's random fill;
+the CI has not yet run on it. The recipes of `top.mk` for the line tables and
 `make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
 on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
 +4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
@@ -275,7 +295,7 @@ advance, as recorded.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `port/` partition units, `top/` top units |
-| `tb/` | Top-level testbench, its model package, the reset skew bench, and SRAM and clock-gate models |
+| `tb/` | Top-level testbench, its model package, the reset skew bench, the counter visibility bench, and SRAM and clock-gate models |
 | `model/`, `tests/` | Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Synthesis settings and the openroad stage scripts |
