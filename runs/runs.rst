@@ -603,11 +603,31 @@ without fill. A dash means the stage did not produce the figure.
      - ``port_run6.rst``; SIGNOFF FAIL: gatesim (test=latency from random starts, open) and record (exception counts), 25 passed
    * - T20
      - gmp_ingress
-     - 5_2_route running when this row was written (THREADS=12)
+     - 5_3_eco (ended with the session; superseded)
+     - +76.3 (5_2_route, SS)
+     - 0
+     - -44.2 SS, -45.8 FF (5_2_route)
+     - -
+     - -
+     - -
+     - on P12's views (RTL of 0758335, THREADS=12); superseded by the counter repair of a65c33f before its ECO stages ran
+   * - P13
+     - gmp_port
+     - running (RTL of a65c33f, flow of fa48d86, THREADS=8)
      - -
      - -
      - -
      - -
      - -
      - -
-     - on P12's views; not recorded yet
+     - not recorded yet
+   * - T21
+     - gmp_ingress
+     - waits for P13 (``make top THREADS=12``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - not recorded yet
