@@ -210,8 +210,8 @@ the run and commit that produced it. Slack is in ps.
 | Uncontended latency | at most 15 cclk cycles | 14 | sign-off bench, P10 and T11c |
 | Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of a65c33f; of 0758335 in `runs/bench_run2.rst`; T11c sign-off on 74ad644 before it |
 | Counter visibility at the rated clocks | a read 5 pclk cycles after the event | at most 21.2 ns from a count to the registering pclk edge (limit 22.0 ns) | `make counter-visibility`, a65c33f |
-| Coverage, lines / branches | 90 % / 90 % | 99.57 % / 99.14 % | CI on 5efbfad (repaired RTL); T11c sign-off read 99.56 / 99.07 on acdce6c |
-| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f48ddcf (repaired RTL; 26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
+| Coverage, lines / branches | 90 % / 90 % | 99.58 % / 99.16 % | CI on f2969bc (RTL of a65c33f); 99.57 / 99.14 on 5efbfad; T11c sign-off read 99.56 / 99.07 on acdce6c |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f2969bc and f48ddcf (26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 17 of 20 | P12 sign-off (0758335, testbench of f48ddcf); P10 read 30 / 18 |
 | Setup at SS, partition, func | 0 or more | +17.8 (sign-off) | P12, 0758335 (P10: +18.2) |
 | Hold, partition, both modes | 0 or more | +3.0 over all corners (sign-off, P12; shift +5.4 / +7.2 / +2.3 at SS / TT / FF by `hold_report.tcl`); P10: +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
@@ -284,7 +284,9 @@ one folds the two copies of reset_core's FIFO_DROPS check into one task (`expect
 after which `signoff run --only design,bench` passed 12 of 12 runs with the same messages;
 coverage and mutants were not drawn again on it. Since a65c33f the CI runs `make
 counter-visibility` as an eighth check, and test=apb starts from Verilator's random fill;
-the CI has not yet run on it. The recipes of `top.mk` for the line tables and
+`.ci/run` on a fresh clone of f2969bc, with an empty HOME, printed `ci: 8 passed, 0 failed`
+(lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 of 20 with the same four
+survivors, about 32 minutes beside a partition run). The recipes of `top.mk` for the line tables and
 `make line-port-room` now share one definition (neither runs in CI; `make line-port-room`
 on T19 gave flat timing's figures again: shift hold at the line inputs +16.5 / +9.2 /
 +4.6 ps, func setup +20.7 ps), and `make sram-advance` on T19 ends in its FAIL on the
