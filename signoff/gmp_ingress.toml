@@ -103,8 +103,8 @@ reason = "raw line resets into the partitions, which synchronize them inside"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress_regs.hold_request_q", "u_ingress_regs.hold_ack_q"]
-reason = "request and acknowledge toggles of the hold register of CELL_COUNT and RING_DROPS"
+from   = ["u_ingress_regs.hold_request_q", "u_ingress_regs.hold_ack_q", "u_ingress_regs.hold_clear_q"]
+reason = "request and acknowledge toggles of the hold register of CELL_COUNT and RING_DROPS, and the core reset's clear of their pclk copy"
 
 [[crossing]]
 scheme = "qualified"

@@ -174,8 +174,8 @@ reason = "levels: CTRL.ENABLE into lclk, and LINE_ENABLED and FLUSHING back into
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_port_regs.hold_request", "u_port_regs.hold_ack"]
-reason = "request and acknowledge toggles of the error counters' hold register"
+from   = ["u_port_regs.hold_request", "u_port_regs.hold_ack", "u_port_regs.hold_clear"]
+reason = "request and acknowledge toggles of the error counters' hold register, and the line reset's clear of their pclk copy"
 
 [[crossing]]
 scheme = "qualified"
