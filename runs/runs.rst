@@ -613,14 +613,14 @@ without fill. A dash means the stage did not produce the figure.
      - on P12's views (RTL of 0758335, THREADS=12); superseded by the counter repair of a65c33f before its ECO stages ran
    * - P13
      - gmp_port
-     - running (RTL of a65c33f, flow of fa48d86, THREADS=8)
+     - GDS, views (RTL of a65c33f, flow of fa48d86, THREADS=8)
+     - +14.2 (sign-off)
+     - 0
+     - +2.1 (sign-off, all corners)
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - not recorded yet
+     - 0
+     - 7,375.5
+     - ``port_run7.rst``; SIGNOFF PASS gmp_port: 26 passed (``--record``)
    * - T21
      - gmp_ingress
      - waits for P13 (``make top THREADS=12``)

@@ -15,17 +15,17 @@ gmp_ingress,synth_cells,41930
 gmp_ingress,timed_endpoints,66635
 gmp_ingress,wire_length_um,766792
 gmp_port,bench_cell_load_pct,71.15
-gmp_port,bench_uncontended_latency_cycles,14
-gmp_port,cell_area_um2,7373.94
-gmp_port,core_area_um2,12522.5
-gmp_port,die_area_um2,12880.8
-gmp_port,excepted_endpoints,731
-gmp_port,exceptions,21
-gmp_port,hold_slack_ns,0.003617
-gmp_port,max_delays_ns,15.9298
+gmp_port,bench_uncontended_latency_cycles,13
+gmp_port,cell_area_um2,7375.45
+gmp_port,core_area_um2,12471.1
+gmp_port,die_area_um2,12828.5
+gmp_port,excepted_endpoints,761
+gmp_port,exceptions,19
+gmp_port,hold_slack_ns,0.00211
+gmp_port,max_delays_ns,11.9298
 gmp_port,period_ns,0.9298
-gmp_port,power_mw,16.8012
-gmp_port,setup_slack_ns,0.018173
-gmp_port,synth_cells,38779
-gmp_port,timed_endpoints,49682
-gmp_port,wire_length_um,268102
+gmp_port,power_mw,17.319
+gmp_port,setup_slack_ns,0.014199
+gmp_port,synth_cells,38743
+gmp_port,timed_endpoints,49492
+gmp_port,wire_length_um,275133

@@ -51,9 +51,10 @@ cycle after line resets, core resets and the power-up resets (test=apb runs from
 Verilator's random fill), and its runs start 4 pclk cycles after the resets again. On
 a65c33f the testbench passes 12 of 12 runs, and the tests of the fifth repair fail on the
 RTL of 9eccc12 (reset_line, reset_core and overflow read 2, 0x19 and 0x33 for 0; test=apb
-from the random fill reads power-up contents). Both levels are being laid out again from
-this RTL (runs P13 and T21, started on a65c33f); until they land, the layout figures below
-belong to older RTL. Before it, the partition was built from 0758335 (run P12, `make port
+from the random fill reads power-up contents). The partition has been laid out again and
+signed off on this RTL (run P13, below); the top's run T21 on P13's views was running
+when this was written, so every top-level layout figure below belongs to older RTL. Before
+it, the partition was built from 0758335 (run P12, `make port
 THREADS=8`, flow of fa48d86, after a first attempt stopped on 32 routing violations of the
 routed ECO, which a slew margin at global route removed): its sign-off without `--record`
 passed 25 checks (setup +17.8 ps at SS, hold +3.0 ps, crossings, lvs, drc, mutants 30 of 30
@@ -63,9 +64,12 @@ THREADS=12`) was in detailed routing when this was written and has not landed. U
 does, every figure below that names T10 to T19, P10 or P11 belongs to the RTL of acdce6c
 and says nothing about the current RTL.
 
-The partition is **signed off**: `signoff run signoff/gmp_port.toml --record` on run P10 ended
-`SIGNOFF PASS gmp_port: 26 passed`, and again on the testbench of 74ad644 with signoff
-1.6d. After the build folder was lost again, `make port THREADS=8` rebuilt it from the flow
+The partition is **signed off** on the repaired RTL: `signoff run signoff/gmp_port.toml -j 3
+--record` on run P13 (RTL of a65c33f, flow of fa48d86, `make port THREADS=8`, record
+`runs/port_run7.rst`) ended `SIGNOFF PASS gmp_port: 26 passed` (setup +14.2 ps at SS, hold
++2.1 ps, gatesim from seeds 1 to 3 and all ones, mutants 29 of 30 and 17 of 20). Before the
+repairs, the same command on run P10 ended `SIGNOFF PASS gmp_port: 26 passed`, and again on
+the testbench of 74ad644 with signoff 1.6d. After the build folder was lost again, `make port THREADS=8` rebuilt it from the flow
 of 0b264a8 with the same stage figures (run P11), and `signoff run signoff/gmp_port.toml -j 7`
 on it ended `SIGNOFF PASS gmp_port: 27 passed` (setup +18.2 ps, hold +3.6 ps). Its `_min`
 views for hold now come from a session of their own and lie 13.9 to 20.5 ps before the model
@@ -191,7 +195,7 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Layout of the repaired RTL | runs P13 and T21 on a65c33f started, not landed | P12 and T20 were of 0758335, before the counter repair of a65c33f; P12's sign-off failed gatesim (test=latency from random starts, on the snapshot assertion of `ingress_regs`, which a65c33f arms only once pclk has seen a reset's clear end) and record (exception counts changed by the reset constraints); every top-level layout figure in this file is of acdce6c |
+| Layout of the repaired RTL | partition signed off (P13), top run T21 not landed | T21 runs on P13's views; P12 and T20 were of 0758335, before the counter repair of a65c33f; every top-level layout figure in this file is of acdce6c |
 | Partition flops and chains | 9,552 flops, chains of 2,388 (P12, 0758335; P10: 9,593 and 2,399) | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 343.2 to 452.9 ps, 109.7 ps spread (SS, P12; P10: 353.7 to 468.2, 114.4) | one gated tree for most of the partition's flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
@@ -212,17 +216,17 @@ the run and commit that produced it. Slack is in ps.
 | Counter visibility at the rated clocks | a read 5 pclk cycles after the event | at most 21.2 ns from a count to the registering pclk edge (limit 22.0 ns) | `make counter-visibility`, a65c33f |
 | Coverage, lines / branches | 90 % / 90 % | 99.58 % / 99.16 % | CI on f2969bc (RTL of a65c33f); 99.57 / 99.14 on 5efbfad; T11c sign-off read 99.56 / 99.07 on acdce6c |
 | Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on f2969bc and f48ddcf (26 / 18 on 5efbfad); T11c sign-off read 27 / 19 on acdce6c |
-| Mutants caught, partition, all / control logic | 85 % / 70 % | 30 of 30 / 17 of 20 | P12 sign-off (0758335, testbench of f48ddcf); P10 read 30 / 18 |
-| Setup at SS, partition, func | 0 or more | +17.8 (sign-off) | P12, 0758335 (P10: +18.2) |
-| Hold, partition, both modes | 0 or more | +3.0 over all corners (sign-off, P12; shift +5.4 / +7.2 / +2.3 at SS / TT / FF by `hold_report.tcl`); P10: +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
-| Hold buffers, partition | under 8 % of cell area | 2.53 % (P12; P10: 3.24 %) | P12, `hold_report.tcl` |
-| SLVT share, partition | at most 35 % | 18.1 % of cells (P12; P10: 17.4 %) | P12 final netlist |
-| Utilization, partition | 58 % | 58.94 % (P12; P10: 59.19 %) | P12, `utilization.tcl` |
-| Partition flops | at most 8,000 | 9,593 | P10 |
-| Longest scan chain, partition | at most 2,000 | 2,399 | P10 |
-| lclk insertion delay / skew, SS | 350 / 80 ps | 353.7 to 468.2 / 114.4 ps | P10, `clock_report.tcl` |
-| cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 234.7 to 274.9 / 266.2 to 307.9 ps | P10, `clock_report.tcl` |
-| Static IR drop, partition / top | 1 % / 2 % | pass / pass (sign-off ir) | P10 / T11c |
+| Mutants caught, partition, all / control logic | 85 % / 70 % | 29 of 30 / 17 of 20 | P13 sign-off (a65c33f); P12 read 30 / 17, P10 30 / 18 |
+| Setup at SS, partition, func | 0 or more | +14.2 (sign-off) | P13, a65c33f (P12: +17.8, P10: +18.2) |
+| Hold, partition, both modes | 0 or more | +2.1 over all corners (sign-off, P13; func +29.8 / +17.5 / +7.6, shift +2.2 / +3.7 / +3.4 at SS / TT / FF by `hold_report.tcl`); P12: +3.0 over all corners (sign-off; shift +5.4 / +7.2 / +2.3 at SS / TT / FF by `hold_report.tcl`); P10: +3.6 over all corners (sign-off); func +13.8 / +12.5 / +3.1, shift +13.8 / +12.5 / +3.1 at SS / TT / FF (`hold_report.tcl`; the script of dd1f208 reads the same on P11) | P10, P11 |
+| Hold buffers, partition | under 8 % of cell area | 3.49 % (P13; P12: 2.53 %, P10: 3.24 %) | P13, `hold_report.tcl` |
+| SLVT share, partition | at most 35 % | 22.5 % of cells (P13; P12: 18.1 %, P10: 17.4 %) | P13 final netlist |
+| Utilization, partition | 58 % | 59.45 % (P13; P12: 58.94 %, P10: 59.19 %) | P13, `utilization.tcl` |
+| Partition flops | at most 8,000 | 9,555 (P10: 9,593) | P13 |
+| Longest scan chain, partition | at most 2,000 | 2,389 (P10: 2,399) | P13, `scan_report.py`; `scan_shift_sim.py` passed on P13 |
+| lclk insertion delay / skew, SS | 350 / 80 ps | 337.1 to 458.0 / 121.0 ps (P10: 353.7 to 468.2 / 114.4) | P13, `clock_report.tcl` |
+| cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 228.6 to 267.8 / 236.5 to 281.8 ps | P13, `clock_report.tcl` |
+| Static IR drop, partition / top | 1 % / 2 % | 0.35 % (VDD), 0.37 % (VSS) / pass (sign-off ir) | P13 / T11c |
 | Setup at SS, top, func | 0 or more | +0.3 (sign-off) | T19, 9fd4018 |
 | Hold, top, func | 0 or more | line ports -195.1 / -158.7 / -138.6 at SS / TT / FF (sign-off, tool fault), all else met (sign-off); +13.5 / +10.2 / +2.9 (`hold_report.tcl`, model views); flat +13.5 / +10.5 / +3.1 | T19 |
 | Hold, top, shift | 0 or more | met (sign-off, on the partitions' func views: +13.5 / +10.3 / +3.1); +13.5 / +10.2 / +2.9 (`hold_report.tcl`); flat +3.2 / +5.6 / +3.1 | T19 |
