@@ -13,10 +13,10 @@ and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
 ![Top after routing and its ECOs (run T19): partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t19.png)
 
-![Partition after routing (run P12, repaired RTL of 0758335)](runs/gmp_port_p12.png)
+![Partition after routing (run P13, repaired RTL of a65c33f)](runs/gmp_port_p13.png)
 
 The top's picture is the final database of run T19, built from the RTL of acdce6c; the
-partition's is run P12 (`runs/port_run6.rst`), built from the repaired RTL of 0758335 with
+partition's is run P13 (`runs/port_run7.rst`), built from the repaired RTL of a65c33f with
 the flow of fa48d86.
 T19 is the top's run of record (flow of 9fd4018, record `runs/top_run14.rst`): run T18
 (flow of b227325, `runs/top_run13.rst`, the whole top rebuilt from synthesis on a new
