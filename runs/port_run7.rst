@@ -66,8 +66,12 @@ of the counters' handshake and the run repeated from the start.
   17 of 20. Survivors: ``byte_pack.sv:437`` (bit 0 of the tributary size in
   the first chunk's lane rows), ``byte_pack.sv:189`` and ``:82`` (as in
   earlier draws) and ``port_regs.sv:97`` (the counters' stop at 0xFFFF
-  taken away, which the bench cannot reach within its time). None was
-  analysed further in this run.
+  taken away, which the bench cannot reach within its time). ``make
+  counter-visibility`` now also counts 65,540 events in ``port_regs`` and
+  ``ingress_regs`` alone and fails on the ``port_regs.sv:97`` mutant and on
+  its twin in ``ingress_regs`` (written by hand: FIFO_DROPS and RING_DROPS_0
+  read 4 for 0xFFFF); the bench's draw does not see that check. The other
+  three were not analysed further in this run.
 - The figures were written to ``runs/signoff.csv`` (``--record``), among
   them 19 exceptions, 761 excepted endpoints and a largest max-delay of
   11.93 ns.

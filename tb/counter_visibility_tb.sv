@@ -14,6 +14,11 @@
 // so they meet the counter handshake and the pclk edges at all phases, and
 // reports the worst and the mean of that time for each counter block.
 // Define VISIBILITY_LIMIT_PS to check against another bound.
+//
+// It then checks the counters' limits (sections 7.3 and 7.4), which the
+// top-level bench cannot reach within its run time: after 65,540 further
+// events FIFO_DROPS and RING_DROPS_0 read 0xFFFF, and CELL_COUNT, which
+// wraps, reads its count modulo 65,536.
 
 `ifndef VISIBILITY_LIMIT_PS
 `define VISIBILITY_LIMIT_PS 22000
@@ -35,7 +40,9 @@ module counter_visibility_tb;
   logic lclk_reset = 1'b1;
   logic cclk_reset = 1'b1;
   logic cm_error   = 1'b0;
+  logic fifo_drop  = 1'b0;
   logic cell_sent  = 1'b0;
+  logic ring_drop  = 1'b0;
   int   failures   = 0;
 
   logic [31:0] port_prdata;
@@ -64,7 +71,7 @@ module counter_visibility_tb;
     .slot_first  (slot_first),
     .cm_error    (cm_error),
     .cnd_error   (1'b0),
-    .fifo_drop   (1'b0)
+    .fifo_drop   (fifo_drop)
   );
 
   logic [31:0] top_prdata;
@@ -88,7 +95,7 @@ module counter_visibility_tb;
     .cclk         (cclk),
     .cclk_reset   (cclk_reset),
     .cell_sent    (cell_sent),
-    .ring_drop    (8'h00)
+    .ring_drop    ({7'd0, ring_drop})
   );
 
   // The value that a read in the setup phase would register
@@ -151,6 +158,42 @@ module counter_visibility_tb;
     report("ingress_regs CELL_COUNT", worst, sum);
   endtask
 
+  localparam int LIMIT_EVENTS = 65540;
+
+  task automatic expect_value(input string name, input logic [15:0] value,
+                              input logic [15:0] expected);
+    $display("%s: %0d after %0d events, expected %0d", name, value, LIMIT_EVENTS, expected);
+    if (value !== expected) begin
+      $display("%s: wrong value", name);
+      failures++;
+    end
+  endtask
+
+  // One event on every source cycle, then time for the snapshot to pass
+  task automatic check_limits();
+    fork
+      begin
+        @(posedge lclk);
+        fifo_drop <= 1'b1;
+        repeat (LIMIT_EVENTS) @(posedge lclk);
+        fifo_drop <= 1'b0;
+      end
+      begin
+        @(posedge cclk);
+        cell_sent <= 1'b1;
+        ring_drop <= 1'b1;
+        repeat (LIMIT_EVENTS) @(posedge cclk);
+        cell_sent <= 1'b0;
+        ring_drop <= 1'b0;
+      end
+    join
+    repeat (16) @(posedge pclk);
+    expect_value("port_regs FIFO_DROPS", u_port_regs.count_view[2], 16'hFFFF);
+    expect_value("ingress_regs RING_DROPS_0", u_ingress_regs.counter_view[1], 16'hFFFF);
+    expect_value("ingress_regs CELL_COUNT", u_ingress_regs.counter_view[0],
+                 16'((EVENTS + LIMIT_EVENTS) % 65536));
+  endtask
+
   initial begin
     repeat (20) @(posedge pclk);
     pclk_reset = 1'b0;
@@ -166,6 +209,7 @@ module counter_visibility_tb;
       sweep_port();
       sweep_top();
     join
+    check_limits();
     if (failures == 0)
       $display("VISIBILITY PASS");
     else

@@ -268,7 +268,7 @@ pytest.
 | `make -k signoff` | Both levels, then `signoff run` on each and the project's own measurements; `-k` goes on past a measurement that misses its target |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make reset-skew` | The directed reset bench (`tb/reset_skew_tb.sv`, Verilator): one synchronizer's first stage resolves an edge late, and the first access after the reset and the partitions' resets against the top's are checked |
-| `make counter-visibility` | `port_regs` and `ingress_regs` alone at the rated clocks (`tb/counter_visibility_tb.sv`, Verilator): 3,000 single counts each at random gaps, the worst time from a count to the pclk edge that registers it for a read, against 22.0 ns |
+| `make counter-visibility` | `port_regs` and `ingress_regs` alone at the rated clocks (`tb/counter_visibility_tb.sv`, Verilator): 3,000 single counts each at random gaps, the worst time from a count to the pclk edge that registers it for a read, against 22.0 ns; then 65,540 counts each, after which FIFO_DROPS and RING_DROPS_0 must read 0xFFFF and CELL_COUNT its count modulo 65,536 |
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
 with its violations counted, as runs P3 and P4 did; left empty, as in every later run,
