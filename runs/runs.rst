@@ -623,11 +623,11 @@ without fill. A dash means the stage did not produce the figure.
      - ``port_run7.rst``; SIGNOFF PASS gmp_port: 26 passed (``--record``)
    * - T21
      - gmp_ingress
-     - waits for P13 (``make top THREADS=12``)
+     - running (``make top THREADS=12`` on P13's views); 5_3_eco_electrical done
+     - -77.7 (5_3_eco_electrical, extracted)
+     - -2,683
+     - +25.3 SS, +5.1 FF
      - -
      - -
      - -
-     - -
-     - -
-     - -
-     - not recorded yet
+     - ``top_run15.rst``; RTL of a65c33f, flow of fa48d86

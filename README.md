@@ -30,39 +30,46 @@ among them. Figures below that name T11c to T18 come from earlier runs of record
 
 ## Status
 
-**The layout is of the RTL before its repairs.** Commits 4f1f303 to 0758335 mend four
-faults of the RTL of acdce6c (record `runs/bench_run2.rst`): a core reset no longer lets
-the crossing FIFO count dropped words (FIFO_DROPS read 14 to 375 after core resets of 4
-to 128 cclk cycles under 32 ODU0s at Cm = P, now 0), a port register access that waits
-through an APB reset is answered with the register's value, `crst_n` and `prst_n` are
-synchronized once in the top and passed to the partitions so that the whole block leaves
-each reset at the same edge, and the counters cross to pclk as a held snapshot, so that a
-clear can no longer be read as a mix of old and new bits. Commit a65c33f mends a fifth
-fault, of that snapshot crossing: after a line or core reset, and after power-up, a
-counter's pclk copy kept its value from before the reset, or its power-up contents, until
-the first snapshot after the reset reached pclk, about 9 pclk cycles after the reset had
-ended. The reset now clears the pclk copy through a synchronized clear, and reads take the
-hold register while its capture is due, so a count reaches a read one pclk edge sooner
-(`make counter-visibility`: at most 21.2 ns from a count to the pclk edge that registers
-it, against the 22.0 ns that give the interface specification's 5 pclk cycles at the
-rated clocks, section 7.3; 25.2 ns before). Each repair has a test that failed on the RTL
-before it: the testbench reads every counter with the first setup phase in the first pclk
-cycle after line resets, core resets and the power-up resets (test=apb runs from
-Verilator's random fill), and its runs start 4 pclk cycles after the resets again. On
-a65c33f the testbench passes 12 of 12 runs, and the tests of the fifth repair fail on the
-RTL of 9eccc12 (reset_line, reset_core and overflow read 2, 0x19 and 0x33 for 0; test=apb
-from the random fill reads power-up contents). The partition has been laid out again and
-signed off on this RTL (run P13, below); the top's run T21 on P13's views was running
-when this was written, so every top-level layout figure below belongs to older RTL. Before
-it, the partition was built from 0758335 (run P12, `make port
-THREADS=8`, flow of fa48d86, after a first attempt stopped on 32 routing violations of the
-routed ECO, which a slew margin at global route removed): its sign-off without `--record`
-passed 25 checks (setup +17.8 ps at SS, hold +3.0 ps, crossings, lvs, drc, mutants 30 of 30
-and 17 of 20 among them) and failed gatesim and record, both open in `signoff/pending`
-(rows partition_gatesim and partition_record). The top's run T20 on P12's views (`make top
-THREADS=12`) was in detailed routing when this was written and has not landed. Until it
-does, every figure below that names T10 to T19, P10 or P11 belongs to the RTL of acdce6c
-and says nothing about the current RTL.
+In short, at this commit:
+
+- **RTL**: five faults of the RTL of acdce6c are mended, each with a test that failed
+  before its mend (records `runs/bench_run2.rst` and `runs/bench_run3.rst`). The testbench
+  passes 12 of 12 runs on a65c33f, and CI passed 8 of 8 on f2969bc.
+- **Partition**: signed off on the repaired RTL (run P13, `SIGNOFF PASS gmp_port: 26
+  passed`, record `runs/port_run7.rst`).
+- **Top**: not signed off. Its layout of record (T19) and that sign-off are of the RTL of
+  acdce6c. The run on the repaired RTL, T21 on P13's views (`make top THREADS=12`, record
+  `runs/top_run15.rst`), had passed its first ECO stages and was still running when this
+  was written: after `5_3_eco_electrical`, setup -77.7 ps at SS (extracted) on two path
+  families, `u_slice0.cell_full` into the cell output register and the core reset from
+  `u_crst_sync`, with hold met; the ECO stages that closed setup on T13 to T19 had not yet
+  run. Every top-level layout figure below that names T10 to T19, P10 or P11 belongs to the
+  RTL of acdce6c and says nothing about the current RTL.
+
+The repairs. Commits 4f1f303 to 0758335 mend four faults of the RTL of acdce6c (record
+`runs/bench_run2.rst`): a core reset no longer lets the crossing FIFO count dropped words
+(FIFO_DROPS read 14 to 375 after core resets of 4 to 128 cclk cycles under 32 ODU0s at
+Cm = P, now 0), a port register access that waits through an APB reset is answered with
+the register's value, `crst_n` and `prst_n` are synchronized once in the top and passed to
+the partitions so that the whole block leaves each reset at the same edge, and the
+counters cross to pclk as a held snapshot, so that a clear can no longer be read as a mix
+of old and new bits. Commit a65c33f mends a fifth fault, of that snapshot crossing (record
+`runs/bench_run3.rst`): after a line or core reset, and after power-up, a counter's pclk
+copy kept its value from before the reset, or its power-up contents, until the first
+snapshot after the reset reached pclk, about 9 pclk cycles after the reset had ended. The
+reset now clears the pclk copy through a synchronized clear, and reads take the hold
+register while its capture is due, so a count reaches a read one pclk edge sooner (`make
+counter-visibility`: at most 21.2 ns from a count to the pclk edge that registers it,
+against the 22.0 ns that give the interface specification's 5 pclk cycles at the rated
+clocks, section 7.3; 25.2 ns before). The testbench reads every counter with the first
+setup phase in the first pclk cycle after line resets, core resets and the power-up resets
+(test=apb runs from Verilator's random fill), and its runs start 4 pclk cycles after the
+resets again; on the RTL of 9eccc12 (as 0758335) reset_line, reset_core and overflow read
+2, 0x19 and 0x33 for 0, and test=apb from the random fill reads power-up contents.
+Partition run P12 and top run T20, of 0758335, are superseded: P12's sign-off had failed
+gatesim (the snapshot assertion from random starts, which a65c33f arms once pclk has seen a
+reset's clear end) and record, and T20 ended in its first ECO stage with the last
+session.
 
 The partition is **signed off** on the repaired RTL: `signoff run signoff/gmp_port.toml -j 3
 --record` on run P13 (RTL of a65c33f, flow of fa48d86, `make port THREADS=8`, record
