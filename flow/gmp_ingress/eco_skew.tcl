@@ -153,7 +153,11 @@ foreach line [split $text \n] {
         set sink      [string map {\\ ""} [$sink_inst getName]]
         set sink_cell [[$sink_inst getMaster] getName]
         if {[string match BUF* $sink_cell]} {
-          lappend nets [[$sink_inst findITerm Y] getNet]
+          # The tree's dummy loads (clkload*) drive no net and clock nothing
+          set sink_net [[$sink_inst findITerm Y] getNet]
+          if {$sink_net ne "NULL"} {
+            lappend nets $sink_net
+          }
         } elseif {[string match SDFH* $sink_cell] && ![dict exists $port_registers $sink]} {
           lappend clocked $sink
         } else {
