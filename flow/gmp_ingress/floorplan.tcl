@@ -160,6 +160,27 @@ if {$placed != 32} {
 }
 
 # ------------------------------------------------------------------------------
+# Synthesis buffers
+# ------------------------------------------------------------------------------
+# Synthesis buffers high-fanout nets in trees that placement then spreads:
+# in run T21 the core reset reached u_ingress_regs through four of them in
+# series across the die (-190.6 ps at SS after the tree), and the cell
+# select of u_slice0 into u_cell_out through two long-wire drivers. With
+# them removed here, after the outline is sized from the cells as
+# synthesized, the repair after placement buffers each net from the placed
+# cells (trial on T21's netlist: -19.9 ps of setup at SS after placement,
+# against -166.5 ps). The scan port buffers below come after this on
+# purpose.
+set synthesis_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    incr synthesis_buffers
+  }
+}
+remove_buffers
+puts "floorplan: $synthesis_buffers synthesis buffers removed"
+
+# ------------------------------------------------------------------------------
 # Buffers on the partitions' scan ports
 # ------------------------------------------------------------------------------
 # scan_in and scan_out of the partitions run straight to the north edge, up to
