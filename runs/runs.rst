@@ -623,7 +623,7 @@ without fill. A dash means the stage did not produce the figure.
      - ``port_run7.rst``; SIGNOFF PASS gmp_port: 26 passed (``--record``)
    * - T21
      - gmp_ingress
-     - running (``make top THREADS=12`` on P13's views); 5_3_eco_electrical done
+     - 5_5_eco_skew (stopped by hand; superseded by T22)
      - -77.7 (5_3_eco_electrical, extracted)
      - -2,683
      - +25.3 SS, +5.1 FF
@@ -631,3 +631,13 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``top_run15.rst``; RTL of a65c33f, flow of fa48d86
+   * - T22
+     - gmp_ingress
+     - running (``make top THREADS=12`` on P13's views, from the floorplan)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_run16.rst``; RTL of a65c33f, flow of 9aceb64 (synthesis buffers removed)

@@ -58,6 +58,16 @@ parasitics before ``5_3_eco`` and the flow's extraction from it on):
      - -77.7 (-2,683)
      - +25.3 / +5.1
      - 1,171
+   * - ``5_4_shift_pass`` (shift)
+     - 70,235
+     - +523.2
+     - -3.0 / -17.5
+     - 800
+   * - ``5_4_eco_shift`` (shift)
+     - 70,236
+     - +523.2
+     - -163.3 / -111.8
+     - 473
 
 ``5_2_route`` was stopped by hand two minutes after it started, when a
 restart from the floorplan was weighed against the paths below, and started
@@ -91,11 +101,32 @@ T20, on the RTL of 0758335 with the same reset structure, read -8.9 ps at
 ``ingress_regs`` and ``port_regs``, so the placement moved these paths, not
 the repair. Not tried: removing the synthesis buffers before placement, so
 that repair builds the reset's and the select's buffering from the placed
-cells (ORFS does so by default; this flow does not).
+cells (ORFS does so by default; this flow did not). A trial on T21's
+netlist, in a build folder of its own with 3 threads, removed them at the
+end of the top's floorplan script (3,302 buffers, the 64 that the script
+itself puts on the partitions' scan ports among them) and read -19.9 ps
+of setup at SS (TNS -49.0 ps) and +34.2 ps of hold after placement, with
+122,910 um2 of cells.
 
-3 Not yet run
-=============
+3 The end of the run
+====================
 
-The ECO stages from ``5_4_shift_pass`` on, the final stage, flat timing,
-the project's measurements and sign-off had not run when this record was
-written.
+``5_5_eco_skew`` stopped on its first start::
+
+    Error: eco_skew.tcl, 215 invalid command name "NULL"
+
+While tracing the registers behind a clock gate it followed the tree's
+buffers, and one of them was a dummy load of the tree (``clkload*``, a
+buffer whose output drives no net). The walk now passes over such buffers
+(commit 8fc3115, ``eco_skew.tcl``). On its second
+start the stage planned 954 delay buffers on the clock pins of 497
+registers; its estimate before the reroute (new nets without wire) put 16
+of them still short, the worst -20.1 ps.
+
+The run was stopped by hand in that stage's reroute. The trial of
+section 2, removing the synthesis buffers, had read -19.9 ps (TNS -49 ps)
+after placement on T21's netlist against T21's -166.5 ps (-2,372 ps), so
+the top's floorplan removes them since 9aceb64 (``flow/gmp_ingress/floorplan.tcl``)
+and run T22 starts again from the floorplan on the same netlist and views.
+T21 is superseded. Its stage logs and summaries were kept outside the
+repository, its databases were not.
