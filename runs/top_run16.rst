@@ -1,6 +1,6 @@
-===========================================================
+==============================================================
 gmp_ingress, sixteenth record: synthesis buffers removed (T22)
-===========================================================
+==============================================================
 
 Run T22 takes the top from its floorplan on the synthesized netlist of
 run T21 (RTL of a65c33f) and the views of partition run P13, with ``make
