@@ -23,6 +23,16 @@ flow's extraction from it on):
      - Setup SS (TNS)
      - Hold SS / FF
      - Seconds
+   * - ``2_1_floorplan``
+     - 3,238 synthesis buffers removed
+     - -
+     - -
+     - -
+   * - ``3_place``
+     - 56,084
+     - -23.2 (-564)
+     - +33.3 / -
+     - 913
 
 2 Not yet run
 =============

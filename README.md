@@ -38,13 +38,16 @@ In short, at this commit:
 - **Partition**: signed off on the repaired RTL (run P13, `SIGNOFF PASS gmp_port: 26
   passed`, record `runs/port_run7.rst`).
 - **Top**: not signed off. Its layout of record (T19) and that sign-off are of the RTL of
-  acdce6c. The run on the repaired RTL, T21 on P13's views (`make top THREADS=12`, record
-  `runs/top_run15.rst`), had passed its first ECO stages and was still running when this
-  was written: after `5_3_eco_electrical`, setup -77.7 ps at SS (extracted) on two path
-  families, `u_slice0.cell_full` into the cell output register and the core reset from
-  `u_crst_sync`, with hold met; the ECO stages that closed setup on T13 to T19 had not yet
-  run. Every top-level layout figure below that names T10 to T19, P10 or P11 belongs to the
-  RTL of acdce6c and says nothing about the current RTL.
+  acdce6c. On the repaired RTL, run T21 on P13's views (record `runs/top_run15.rst`) placed
+  at -166.5 ps of setup at SS and read -77.7 ps after its first ECO stages, on two path
+  families (`u_slice0.cell_full` into the cell output register, and the core reset from
+  `u_crst_sync` through four synthesis buffers in series across the die). The top's
+  floorplan now removes the synthesis buffers (9aceb64), and run T22 (`make top
+  THREADS=12`, record `runs/top_run16.rst`) placed the same netlist at -23.2 ps (TNS
+  -564 ps against -2,372 ps); it was still running when this was written, and its ECO
+  stages, flat timing and sign-off have not run. Every top-level layout figure below that
+  names T10 to T19, P10 or P11 belongs to the RTL of acdce6c and says nothing about the
+  current RTL.
 
 The repairs. Commits 4f1f303 to 0758335 mend four faults of the RTL of acdce6c (record
 `runs/bench_run2.rst`): a core reset no longer lets the crossing FIFO count dropped words
@@ -202,7 +205,7 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Layout of the repaired RTL | partition signed off (P13), top run T21 not landed | T21 runs on P13's views; P12 and T20 were of 0758335, before the counter repair of a65c33f; every top-level layout figure in this file is of acdce6c |
+| Layout of the repaired RTL | partition signed off (P13), top run T22 not landed | T22 runs on P13's views from the floorplan of 9aceb64 (T21, on the floorplan before it, superseded); P12 and T20 were of 0758335, before the counter repair of a65c33f; every top-level layout figure in this file is of acdce6c |
 | Partition flops and chains | 9,552 flops, chains of 2,388 (P12, 0758335; P10: 9,593 and 2,399) | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 343.2 to 452.9 ps, 109.7 ps spread (SS, P12; P10: 353.7 to 468.2, 114.4) | one gated tree for most of the partition's flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
