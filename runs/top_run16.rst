@@ -33,8 +33,35 @@ flow's extraction from it on):
      - -23.2 (-564)
      - +33.3 / -
      - 913
+   * - ``4_1_cts``
+     - 59,815
+     - -672.0 (-318,725)
+     - -601.2 / -391.4
+     - 198
+   * - ``4_2_cts_repair``
+     - 65,456
+     - -106.6 (-24,952)
+     - +17.7 / +6.9
+     - 784
+   * - ``4_3_cts_shift`` (shift)
+     - 65,546
+     - +1,224.5
+     - +17.7 / +8.0
+     - 250
 
-2 Not yet run
+2 Paths
+=======
+
+At ``4_2_cts_repair`` (T21: -190.6 ps, TNS -71,744 ps) the core reset's
+paths from ``u_crst_sync`` no longer appear among the 400 worst endpoints.
+379 of them start at ``u_slice0.cell_full`` and end in
+``u_cell_out.cell_data`` (worst -106.6 ps); the rest start at ``cell_q``
+registers of the slices, at the partitions' ``wd_cell`` pins and at
+``cell_ready``. The flow's useful-skew stage (``eco_skew.tcl``) delays the
+clock of such capture registers; on T21 it planned buffers for these
+endpoints and estimated them at -3 to +17 ps before its reroute.
+
+3 Not yet run
 =============
 
 Every stage after those in the table, flat timing, the project's
