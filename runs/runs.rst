@@ -633,10 +633,10 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run15.rst``; RTL of a65c33f, flow of fa48d86
    * - T22
      - gmp_ingress
-     - running (``make top THREADS=12`` on P13's views, from the floorplan)
-     - -
-     - -
-     - -
+     - 5_2_route running (``make top THREADS=12`` on P13's views, from the floorplan)
+     - -71.0 (5_1_grt, estimate)
+     - -8,362
+     - +13.0 SS, +6.1 FF (5_1_grt)
      - -
      - -
      - -

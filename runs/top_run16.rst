@@ -48,6 +48,11 @@ flow's extraction from it on):
      - +1,224.5
      - +17.7 / +8.0
      - 250
+   * - ``5_1_grt``
+     - 66,662
+     - -71.0 (-8,362)
+     - +13.0 / +6.1
+     - 1,176
 
 2 Paths
 =======
@@ -60,6 +65,16 @@ registers of the slices, at the partitions' ``wd_cell`` pins and at
 ``cell_ready``. The flow's useful-skew stage (``eco_skew.tcl``) delays the
 clock of such capture registers; on T21 it planned buffers for these
 endpoints and estimated them at -3 to +17 ps before its reroute.
+
+At ``5_1_grt`` (T21: -43.1 ps, TNS -1,933 ps) the gain of the placement
+is gone: 337 of the 387 failing endpoints start at ``u_slice0.cell_full``,
+the others at the partitions' ``wd_cell`` pins, at ``cell_ready`` and at
+the slices' queue and cell registers. The worst, -72.3 ps, is
+``cell_ready`` into the enable of ``u_cell_out.u_output_gate``, a clock
+gate near the root of the cclk tree: its clock arrives at 496.2 ps, 318 ps
+before the 814.0 ps from which the input's external delay counts. Whether
+removing the synthesis buffers leaves the top better or worse after its
+ECO stages is not known yet; T21 and T22 differ in this alone.
 
 3 Not yet run
 =============

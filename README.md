@@ -44,8 +44,10 @@ In short, at this commit:
   `u_crst_sync` through four synthesis buffers in series across the die). The top's
   floorplan now removes the synthesis buffers (9aceb64), and run T22 (`make top
   THREADS=12`, record `runs/top_run16.rst`) placed the same netlist at -23.2 ps (TNS
-  -564 ps against -2,372 ps); it was still running when this was written, and its ECO
-  stages, flat timing and sign-off have not run. Every top-level layout figure below that
+  -564 ps against -2,372 ps), without the reset paths, but read -71.0 ps at global route
+  (T21: -43.1 ps), mostly from `u_slice0.cell_full` into the cell output register; it was
+  in detailed routing when this was written, and its ECO stages (useful skew among them),
+  flat timing and sign-off have not run. Every top-level layout figure below that
   names T10 to T19, P10 or P11 belongs to the RTL of acdce6c and says nothing about the
   current RTL.
 
