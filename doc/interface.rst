@@ -665,10 +665,12 @@ A line reset clears the ``pclk`` copy of the counters as well. A read whose
 setup phase starts 3 ``lclk`` cycles and 5 ``pclk`` cycles or more after
 ``lrst<p>_n`` is sampled low returns 0, during the reset and after it until
 the counters count again, so the first access after the reset (section
-9.6) reads 0 once the reset has lasted that long. The handshake starts again
-20 ``lclk`` cycles after the reset has ended, so an event counted in those
-cycles is visible to a read whose setup phase starts 24 ``lclk`` cycles and
-3 ``pclk`` cycles or more after the reset has ended.
+9.6) reads 0 once the reset has lasted that long. A read whose setup phase
+starts earlier returns 0 or a value that the counter held in the 5 ``pclk``
+and 5 ``lclk`` cycles before ``lrst<p>_n`` is sampled low. The handshake
+starts again 20 ``lclk`` cycles after the reset has ended, so an event
+counted in those cycles is visible to a read whose setup phase starts 24
+``lclk`` cycles and 3 ``pclk`` cycles or more after the reset has ended.
 
 7.4 Top registers
 -----------------
