@@ -53,6 +53,16 @@ flow's extraction from it on):
      - -71.0 (-8,362)
      - +13.0 / +6.1
      - 1,176
+   * - ``5_2_route`` (estimate)
+     - 66,662
+     - +110.9 (0)
+     - -47.9 / -44.2
+     - 1,732
+   * - ``5_3_eco`` (extracted)
+     - 67,202
+     - -73.7 (-3,492)
+     - +8.6 / +8.0
+     - 1,120
 
 2 Paths
 =======
@@ -75,6 +85,19 @@ gate near the root of the cclk tree: its clock arrives at 496.2 ps, 318 ps
 before the 814.0 ps from which the input's external delay counts. Whether
 removing the synthesis buffers leaves the top better or worse after its
 ECO stages is not known yet; T21 and T22 differ in this alone.
+
+After ``5_3_eco`` (extracted; report_checks at SS alone on the stage's
+database and extraction, 400 worst endpoints, 291 of them failing) 285 of
+the failing endpoints start at ``u_slice0.cell_full``: 157 end in the
+output pool ``u_cell_out.g_pool`` and 130 in ``u_cell_out.cell_data``.
+On the worst of them, ``cell_data[94]`` at -77.9 ps, the capture clock
+arrives 134.3 ps before the launch clock (695.4 against 829.7 ps), the
+select crosses the die through nine BUFx16f and BUFx12f wire and slew
+buffers, and the last gate (AO21x2) drives 25.9 fF with a 150 ps slew into
+the register. Three endpoints are ``cell_ready`` into the pool's and the
+output's clock gates (worst -80.0 ps at ``g_pool[1].u_gate``, whose clock
+arrives at 538.8 ps against the 842.6 ps from which the input's external
+delay counts), and three start at ``u_port3/wd_cell``.
 
 3 Not yet run
 =============
