@@ -4,6 +4,7 @@
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 open_stage 5_3_eco
 load_parasitics 5_3_eco
 

@@ -37,6 +37,7 @@
 set corners {slow}
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 source $::env(LEVEL_DIR)/eco_lib.tcl
 set input     $::env(INPUT_STAGE)
 set output    $::env(OUTPUT_STAGE)

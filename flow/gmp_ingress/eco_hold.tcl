@@ -18,6 +18,7 @@
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 read_liberty -corner fast -min $::env(PARTITION_VIEWS)/gmp_port_fast_min.lib
 set input  $::env(INPUT_STAGE)
 set output $::env(OUTPUT_STAGE)

@@ -13,6 +13,7 @@
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
+source $::env(LEVEL_DIR)/eco_route.tcl
 set input  $::env(INPUT_STAGE)
 set output $::env(OUTPUT_STAGE)
 open_stage $input

@@ -93,26 +93,26 @@ $(eval $(call top_stage,4_3_cts_shift,flow/common/shift_hold.tcl,4_2_cts_repair.
 $(eval $(call top_stage,5_1_grt,flow/common/grt.tcl,4_3_cts_shift.odb,))
 $(eval $(call top_stage,5_2_route,flow/common/drt.tcl,5_1_grt.odb,,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_3_eco,flow/common/eco.tcl,5_2_route.odb,flow/common/reroute.tcl,DRT_END_ITER=$(DRT_END_ITER)))
-$(eval $(call top_stage,5_3_eco_electrical,flow/gmp_ingress/eco_electrical.tcl,5_3_eco.odb,flow/common/reroute.tcl,DRT_END_ITER=$(DRT_END_ITER)))
+$(eval $(call top_stage,5_3_eco_electrical,flow/gmp_ingress/eco_electrical.tcl,5_3_eco.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,DRT_END_ITER=$(DRT_END_ITER)))
 $(eval $(call top_stage,5_4_shift_pass,flow/common/shift_hold.tcl,5_3_eco_electrical.odb,,$(TOP_SHIFT_AFTER_ECO)))
-$(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift_pass.odb,flow/common/reroute.tcl,FLOW_MODE=shift))
+$(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift_pass.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,FLOW_MODE=shift))
 # Run T13: the first sizing round (eco_setup.tcl, since removed) needed a
 # full second route after DRT-1231 and stopped on 7 violations left; the
 # clock of the registers that miss setup is delayed instead (eco_skew.tcl),
 # shift hold is repaired after it, then hold at FF against the partitions'
 # _min views (eco_hold.tcl), and last the scan inputs that hold repair left
 # (eco_scan_hold.tcl).
-$(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_skew))
+$(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_skew))
 $(eval $(call top_stage,5_5_shift_pass,flow/common/shift_hold.tcl,5_5_eco_skew.odb,,FLOW_MODE=shift INPUT_STAGE=5_5_eco_skew OUTPUT_STAGE=5_5_shift_pass))
-$(eval $(call top_stage,5_6_eco_hold,flow/gmp_ingress/eco_hold.tcl,5_5_shift_pass.odb,flow/common/reroute.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_5_shift_pass OUTPUT_STAGE=5_6_eco_hold))
-$(eval $(call top_stage,5_7_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_6_eco_hold.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_6_eco_hold OUTPUT_STAGE=5_7_eco_scan_hold))
+$(eval $(call top_stage,5_6_eco_hold,flow/gmp_ingress/eco_hold.tcl,5_5_shift_pass.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_5_shift_pass OUTPUT_STAGE=5_6_eco_hold))
+$(eval $(call top_stage,5_7_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_6_eco_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,FLOW_MODE=shift INPUT_STAGE=5_6_eco_hold OUTPUT_STAGE=5_7_eco_scan_hold))
 # Run T14: setup at SS and hold at FF as sign-off times them, each corner
 # alone and with the extraction read before the SDC (eco_corners.tcl), then
 # the scan inputs again.
-TOP_CORNERS_INPUTS := flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl flow/gmp_ingress/eco_corners_fast.tcl \
+TOP_CORNERS_INPUTS := flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl flow/gmp_ingress/eco_corners_fast.tcl \
                       $(PARTITION_VIEWS)/gmp_port_fast_min.lib
 $(eval $(call top_stage,5_8_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_7_eco_scan_hold.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_7_eco_scan_hold OUTPUT_STAGE=5_8_eco_corners))
-$(eval $(call top_stage,5_9_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_8_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_8_eco_corners OUTPUT_STAGE=5_9_eco_scan_hold))
+$(eval $(call top_stage,5_9_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_8_eco_corners.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,FLOW_MODE=shift INPUT_STAGE=5_8_eco_corners OUTPUT_STAGE=5_9_eco_scan_hold))
 
 # Capture hold in shift from the partitions' wd_* outputs into the slices,
 # which only flat timing sees (eco_capture.tcl): the stage before it is
@@ -153,33 +153,33 @@ $(TOP_CAPTURE_TABLES) &: $(TOP_CAPTURE)/capture.stamp
 	@grep -h "^capture_hold_table:" $(TOP_BUILD)/logs/5_10_capture_*.log
 
 $(TOP_BUILD)/5_10_eco_capture.stamp: $(TOP_CAPTURE_TABLES)
-$(eval $(call top_stage,5_10_eco_capture,flow/gmp_ingress/eco_capture.tcl,5_9_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_CAPTURE_TABLES),INPUT_STAGE=5_9_eco_scan_hold OUTPUT_STAGE=5_10_eco_capture CAPTURE_DIR=$(TOP_CAPTURE)))
+$(eval $(call top_stage,5_10_eco_capture,flow/gmp_ingress/eco_capture.tcl,5_9_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_CAPTURE_TABLES),INPUT_STAGE=5_9_eco_scan_hold OUTPUT_STAGE=5_10_eco_capture CAPTURE_DIR=$(TOP_CAPTURE)))
 # Run T15: eco_capture.tcl read its moved loads' nets without wires and
 # left setup at -166.9 ps at SS after extraction; eco_capture_setup.tcl
 # takes back the chains on paths under the floor, timed on the extraction.
-$(eval $(call top_stage,5_11_eco_capture_setup,flow/gmp_ingress/eco_capture_setup.tcl,5_10_eco_capture.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,INPUT_STAGE=5_10_eco_capture OUTPUT_STAGE=5_11_eco_capture_setup))
+$(eval $(call top_stage,5_11_eco_capture_setup,flow/gmp_ingress/eco_capture_setup.tcl,5_10_eco_capture.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl,INPUT_STAGE=5_10_eco_capture OUTPUT_STAGE=5_11_eco_capture_setup))
 # After it, T15 read -3.0 ps at SS on u_slice5's queue gate enables and
 # u_cell_out's pool, on paths through no chain: eco_corners.tcl and the
 # scan-input stage run once more.
 $(eval $(call top_stage,5_12_eco_corners,flow/gmp_ingress/eco_corners.tcl,5_11_eco_capture_setup.odb,$(TOP_CORNERS_INPUTS),INPUT_STAGE=5_11_eco_capture_setup OUTPUT_STAGE=5_12_eco_corners))
-$(eval $(call top_stage,5_13_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_12_eco_corners.odb,flow/common/reroute.tcl,FLOW_MODE=shift INPUT_STAGE=5_12_eco_corners OUTPUT_STAGE=5_13_eco_scan_hold))
+$(eval $(call top_stage,5_13_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_12_eco_corners.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,FLOW_MODE=shift INPUT_STAGE=5_12_eco_corners OUTPUT_STAGE=5_13_eco_scan_hold))
 # tclk in shift (run T16): the partitions' tclk pins and the top's pclk tree
 # set against the top's cclk tree at SS, TT and FF at once. The partitions'
 # own tclk latency (pin to cclk tree, in ps at SS, TT and FF) comes from flat
 # timing of T15 with P11, as eco_tclk.tcl describes; a new partition run
 # needs it measured again.
 TOP_TCLK_PARTITION_LATENCY := 588.2 410.7 311.1
-$(eval $(call top_stage,5_14_eco_tclk,flow/gmp_ingress/eco_tclk.tcl,5_13_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_13_eco_scan_hold OUTPUT_STAGE=5_14_eco_tclk TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,5_14_eco_tclk,flow/gmp_ingress/eco_tclk.tcl,5_13_eco_scan_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_13_eco_scan_hold OUTPUT_STAGE=5_14_eco_tclk TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
 # Its first run left u_port1 and u_port3 18 to 30 ps late and u_port7 44 to
 # 48 ps early against its prediction (new buffers legalized away from the
 # pin, and u_port7's removed buffers slower than the chain's mean), so the
 # stage runs once more on its own output and trims.
-$(eval $(call top_stage,5_15_eco_tclk_trim,flow/gmp_ingress/eco_tclk.tcl,5_14_eco_tclk.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_14_eco_tclk OUTPUT_STAGE=5_15_eco_tclk_trim TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,5_15_eco_tclk_trim,flow/gmp_ingress/eco_tclk.tcl,5_14_eco_tclk.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_14_eco_tclk OUTPUT_STAGE=5_15_eco_tclk_trim TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
 # Run T17: after the trim, u_port3 read 22.6 / 27.7 / 33.7 ps late and u_port7
 # 30.2 / 29.8 / 27.7 ps early at SS / TT / FF, the latest and earliest of the
 # partitions; the stage's dry run on that output chose one buffer out of
 # u_port3's chain and one into u_port7's, so it runs a third time.
-$(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_eco_tclk_trim.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_15_eco_tclk_trim OUTPUT_STAGE=5_16_eco_tclk_trim2 TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
+$(eval $(call top_stage,5_16_eco_tclk_trim2,flow/gmp_ingress/eco_tclk.tcl,5_15_eco_tclk_trim.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl,FLOW_MODE=shift INPUT_STAGE=5_15_eco_tclk_trim OUTPUT_STAGE=5_16_eco_tclk_trim2 TCLK_PARTITION_LATENCY="$(TOP_TCLK_PARTITION_LATENCY)"))
 
 # Line-input hold in shift (run T18), which only flat timing sees
 # (eco_line_hold.tcl): the stage before it is timed flat from every line
@@ -239,7 +239,7 @@ $(TOP_LINE_NEED): $(TOP_LINE)/line.stamp
 	@mv $@.new $@
 
 $(TOP_BUILD)/5_17_eco_line_hold.stamp: $(TOP_LINE_NEED)
-$(eval $(call top_stage,5_17_eco_line_hold,flow/gmp_ingress/eco_line_hold.tcl,5_16_eco_tclk_trim2.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_LINE_NEED),INPUT_STAGE=5_16_eco_tclk_trim2 OUTPUT_STAGE=5_17_eco_line_hold LINE_NEED=$(TOP_LINE_NEED)))
+$(eval $(call top_stage,5_17_eco_line_hold,flow/gmp_ingress/eco_line_hold.tcl,5_16_eco_tclk_trim2.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_LINE_NEED),INPUT_STAGE=5_16_eco_tclk_trim2 OUTPUT_STAGE=5_17_eco_line_hold LINE_NEED=$(TOP_LINE_NEED)))
 
 # Shift hold that only flat timing sees, left after the line-input stage
 # (run T19, eco_flat_hold.tcl): the stage before it is timed flat in shift at
@@ -280,7 +280,7 @@ $(TOP_FLAT_NEED): $(TOP_FLAT)/flat.stamp
 	@mv $@.new $@
 
 $(TOP_BUILD)/5_18_eco_flat_hold.stamp: $(TOP_FLAT_NEED)
-$(eval $(call top_stage,5_18_eco_flat_hold,flow/gmp_ingress/eco_flat_hold.tcl,5_17_eco_line_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_FLAT_NEED),INPUT_STAGE=5_17_eco_line_hold OUTPUT_STAGE=5_18_eco_flat_hold FLAT_NEED=$(TOP_FLAT_NEED)))
+$(eval $(call top_stage,5_18_eco_flat_hold,flow/gmp_ingress/eco_flat_hold.tcl,5_17_eco_line_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/eco_lib.tcl $(TOP_FLAT_NEED),INPUT_STAGE=5_17_eco_line_hold OUTPUT_STAGE=5_18_eco_flat_hold FLAT_NEED=$(TOP_FLAT_NEED)))
 $(eval $(call top_stage,6_final,flow/common/final.tcl,5_18_eco_flat_hold.odb,,INPUT_STAGE=5_18_eco_flat_hold))
 
 # ------------------------------------------------------------------------------
