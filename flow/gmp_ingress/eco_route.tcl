@@ -87,10 +87,19 @@ proc end_routed_change {stage} {
     if {![catch {detailed_route {*}$route_args} message]} {
       break
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name] || $round >= $max_access_rounds} {
+    # The router's error gives only its code; the pin is named in the
+    # stage's log, which the logger has written by then.
+    if {![string match *DRT-1231* $message] || $round >= $max_access_rounds} {
       error $message
     }
-    set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set log [open $build_dir/logs/$stage.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![llength $pins]} {
+      error "$stage: $message, and the log names no pin"
+    }
+    set pin_name [lindex $pins end]
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       error "$stage: $message, and no cell $inst_name"
