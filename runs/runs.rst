@@ -633,11 +633,21 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run15.rst``; RTL of a65c33f, flow of fa48d86
    * - T22
      - gmp_ingress
-     - 5_2_route running (``make top THREADS=12`` on P13's views, from the floorplan)
-     - -71.0 (5_1_grt, estimate)
-     - -8,362
-     - +13.0 SS, +6.1 FF (5_1_grt)
+     - 5_3_eco_electrical (route held at 96 to 103 violations in three starts; stopped, superseded by T23)
+     - -73.7 (5_3_eco, extracted)
+     - -3,492
+     - +8.6 SS, +8.0 FF (5_3_eco)
+     - -
+     - 96
+     - -
+     - ``top_run16.rst``; RTL of a65c33f, flow of 9aceb64 to 84b1cb7 (synthesis buffers removed; padded ECO cells)
+   * - T23
+     - gmp_ingress
+     - running (``make top THREADS=12`` on P13's views, from the floorplan, die 304.992 × 518.4 um)
      - -
      - -
      - -
-     - ``top_run16.rst``; RTL of a65c33f, flow of 9aceb64 (synthesis buffers removed)
+     - -
+     - -
+     - -
+     - ``top_run17.rst``; RTL of a65c33f, flow of 70f536e (east region sized on the grown cell area)

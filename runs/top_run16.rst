@@ -63,6 +63,11 @@ flow's extraction from it on):
      - -73.7 (-3,492)
      - +8.6 / +8.0
      - 1,120
+   * - ``5_3_eco_electrical``
+     - 67,495 (before its route)
+     - -
+     - -
+     - stopped (section 3)
 
 2 Paths
 =======
@@ -99,8 +104,34 @@ output's clock gates (worst -80.0 ps at ``g_pool[1].u_gate``, whose clock
 arrives at 538.8 ps against the 842.6 ps from which the input's external
 delay counts), and three start at ``u_port3/wd_cell``.
 
-3 Not yet run
-=============
+3 The end of the run
+====================
 
-Every stage after those in the table, flat timing, the project's
-measurements and sign-off had not run when this record was written.
+``5_3_eco_electrical`` (repair of slew and capacitance, 17 hold buffers
+made smaller, setup sizing, 103 clock buffers beside far registers and 151
+scan-input branches, 424 cells new or resized, 890 nets rerouted) did not
+route clean in three starts:
+
+- On the flow of 9aceb64 the incremental route stopped in its third pass
+  with DRT-1231 (no access point) at ``u_slice0.g_queue[0].entry_q[1]/SI``,
+  on a net that the stage had not touched (driver ``hold6483``, placement
+  unchanged). The route of every signal net that followed held at 101
+  violations from its 7th pass to its 64th, and the second route of the
+  nets that the report named left 103, which stopped the stage.
+- With the new cells legalized with a site of padding on each side
+  (2219959) the route stopped with DRT-1231 at the same pin; the stage's
+  handler then found no pin name in the router's error.
+- With the pin read from the stage's log and the wires of its cell's five
+  nets destroyed (84b1cb7) the route went on, and held at 96
+  violations from its 4th pass to its 64th. The second route of the 72
+  nets that the report named was stopped by hand in its first pass, when
+  the run was replaced.
+
+The violations lay in the slices' logic between bank A and bank B (x 240
+to 270 um on a die 293.3 um wide), along the whole height: M2 end-of-line
+keep-outs (33), shorts (14) and spacing on M2 and M3, and cut spacing on
+V3 to V6. 14 of the 96 lay within 0.5 um of a cell that the stage had
+added or changed. T21, on the same flow before 9aceb64, routed the same
+stage clean (964 nets, 0 violations in its 4th pass) at the same 84 % of
+its rows taken. T22 ends here; run T23 (``top_run17.rst``) takes the top
+from its floorplan again in a wider outline.
