@@ -42,3 +42,48 @@ flow's extraction from it on):
      - Setup SS (TNS)
      - Hold SS / FF
      - Seconds
+   * - ``3_place``
+     - 56,618
+     - -89.0 (-53,670)
+     - +24.9 / -
+     - 974
+   * - ``4_1_cts``
+     - 60,499
+     - -664.8 (-522,153)
+     - -623.7 / -396.6
+     - 304
+   * - ``4_2_cts_repair``
+     - 65,357
+     - -232.8 (-107,379)
+     - +16.2 / +7.0
+     - 1,377
+   * - ``4_3_cts_shift`` (shift)
+     - 65,454
+     - +1,133.0
+     - +16.2 / +8.0
+     - 161
+
+T22 read -23.2 ps (TNS -564 ps) after placement and -106.6 ps (TNS
+-24,952 ps) after the tree's repair; the placer's density followed the
+free area down from 0.307 to 0.263.
+
+2 Paths
+=======
+
+After placement (report_checks at SS on the stage's database with
+placement parasitics, 1,768 failing endpoints), the failing paths start
+at ``u_slice0.cell_full`` (681 endpoints), at the partitions' ``wd_cell``
+and ``wd_trib`` pins (about 820, most from ``u_port6``, ``u_port2`` and
+``u_port4``) and at the core reset's synchronizer ``u_crst_sync`` (203,
+worst -89.0 ps into ``u_port7/crst_n``).
+
+After ``4_2_cts_repair`` (1,571 failing endpoints): ``u_slice0.cell_full``
+into the output pool and cell register (1,162 endpoints, worst -160.3 ps),
+``u_crst_sync`` (153, worst -232.8 ps into ``u_port7/crst_n``, -190.3 and
+-184.1 ps into ``u_port6`` and ``u_port5``) and ``u_port2/wd_trib`` (130).
+The synchronizer sits beside the ``crst_n`` port on the north edge, as in
+T22, and repair built its net to the partitions as a chain of 15 BUFx16f
+and one inverter (about 650 ps), against the partition's 146.8 ps of setup
+at the pin and a partition clock pin 367 ps ahead of the synchronizer's
+clock. In T22 the same synchronizer, also on the north edge, met these
+pins after repair.
