@@ -60,18 +60,7 @@ foreach inst [$block getInsts] {
 # the line ports. Without it the only rows lay east of bank A, and run T4
 # placed each line port's buffer 240 um from its pin and 240 um back to the
 # partition, 500 ps of wire on a 930 ps path.
-# The top's utilization (plan, section 4.9) is its cells and memories over
-# the core east of the column at the end of the flow, and the tree, repair,
-# hold and ECO cells grow the top's cells after synthesis. Run T19 ended at
-# 60.28 % east of the column in an outline sized for 51.9 % on the cells as
-# synthesized: its final top cells covered about 10,440 um2 against about
-# 7,310 um2 after synthesis, 1.43 times as much. Run T22, sized the same
-# way (84% of the top's rows taken after its first ECO), left 96 to 103
-# routing violations in the slices' channel after the second ECO's route,
-# which did not converge. The east region is sized for the target on the
-# grown area.
 set target_utilization 0.52
-set final_growth       1.43
 set channel            4.32
 set port_strip         4.32
 set margin             2.16
@@ -79,7 +68,7 @@ set grid_y             2.16
 set grid_x             0.432
 
 set core_height [expr {8 * $partition_height + 7 * $channel}]
-set east_area   [expr {($cell_area * $final_growth + $macro_area) / $target_utilization}]
+set east_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set east_width  [snap_up [expr {$east_area / $core_height}] $grid_x]
 set core_width  [expr {$port_strip + $partition_width + $east_width}]
 set die_width   [snap_up [expr {$core_width + 2 * $margin}] $grid_x]
@@ -287,7 +276,6 @@ foreach {label value unit} [list \
   bank_b_x         $bank_b_x         um \
   output_width     [expr {$core_x1 - $bank_b_x - $bank_width}] um \
   east_utilization [expr {100.0 * ($cell_area + $macro_area) / $east_core}] % \
-  east_utilization_grown [expr {100.0 * ($cell_area * $final_growth + $macro_area) / $east_core}] % \
 ] {
   puts $outline [format "%-20s %10.3f %s" $label $value $unit]
 }
