@@ -246,6 +246,34 @@ set strip_blockage [odb::dbBlockage_create $block \
   [expr {round($column_x0 * $dbu)}] [$core yMax]]
 $strip_blockage setSoft
 
+# The core reset's synchronizer drives every partition's crst_n pin and the
+# top's cclk registers in one cclk cycle. Placement put it beside the crst_n
+# port on the north edge, 500 um from u_port0: in run T23 repair then built a
+# chain of 15 buffers to the south partitions, and u_port7's pin missed setup
+# by 232.8 ps at SS after the tree (T22 met it with the synchronizer in the
+# same place). An inclusive region at mid-height, east of bank A, holds the
+# synchronizer's two flops, so that no partition pin lies more than half the
+# column's height away; other cells may use the region too.
+set sync_half   8.64
+set sync_y      [expr {$core_y0 + $core_height / 2.0}]
+set sync_region [odb::dbRegion_create $block crst_sync_region]
+$sync_region setRegionType INCLUSIVE
+odb::dbBox_create $sync_region \
+  [expr {round(($slice_x0 + $halo) * $dbu)}] [expr {round(($sync_y - $sync_half) * $dbu)}] \
+  [expr {round(($slice_x0 + $halo + 2 * $sync_half) * $dbu)}] [expr {round(($sync_y + $sync_half) * $dbu)}]
+set sync_group [odb::dbGroup_create $sync_region crst_sync_group]
+set sync_flops 0
+foreach inst [$block getInsts] {
+  if {[string match u_crst_sync.* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    $sync_group addInst $inst
+    incr sync_flops
+  }
+}
+if {$sync_flops != 2} {
+  error "floorplan: found $sync_flops flops of u_crst_sync, expected 2"
+}
+puts "floorplan: the core reset synchronizer's $sync_flops flops held at mid-height"
+
 # Each memory keeps a 1.08 um halo clear for its pins and the grid's vias.
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [$block getInsts] {
