@@ -643,11 +643,21 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run16.rst``; RTL of a65c33f, flow of 9aceb64 to 84b1cb7 (synthesis buffers removed; padded ECO cells)
    * - T23
      - gmp_ingress
-     - running (``make top THREADS=12`` on P13's views, from the floorplan, die 304.992 × 518.4 um)
+     - 5_1_grt (stopped in its hold repair; die 304.992 × 518.4 um)
+     - -193.6 (5_1_grt, repair's figure)
+     - -69,211
+     - +16.2 SS, +7.0 FF (4_2_cts_repair)
+     - -
+     - -
+     - -
+     - ``top_run17.rst``; RTL of a65c33f, flow of 70f536e (east region sized on the grown cell area), reverted in 29a2f3c
+   * - T24
+     - gmp_ingress
+     - running (``make top THREADS=12`` on P13's views, from the floorplan, T22's outline)
      - -
      - -
      - -
      - -
      - -
      - -
-     - ``top_run17.rst``; RTL of a65c33f, flow of 70f536e (east region sized on the grown cell area)
+     - ``top_run18.rst``; RTL of a65c33f, flow of 6a08378 (core reset synchronizer at mid-height)

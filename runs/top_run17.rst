@@ -62,6 +62,11 @@ flow's extraction from it on):
      - +1,133.0
      - +16.2 / +8.0
      - 161
+   * - ``5_1_grt`` (repair's own figure, stopped)
+     - -
+     - -193.6 (-69,211), 1,841 endpoints
+     - -
+     - -
 
 T22 read -23.2 ps (TNS -564 ps) after placement and -106.6 ps (TNS
 -24,952 ps) after the tree's repair; the placer's density followed the
@@ -87,3 +92,14 @@ and one inverter (about 650 ps), against the partition's 146.8 ps of setup
 at the pin and a partition clock pin 367 ps ahead of the synchronizer's
 clock. In T22 the same synchronizer, also on the north edge, met these
 pins after repair.
+
+3 The end of the run
+====================
+
+Global routing had no overflow (19.9 % of the resources used), and its
+setup repair ended at -193.6 ps at SS (TNS -69,211 ps, 1,841 endpoints,
+worst ``u_port7/crst_n``) against T22's -71.0 ps, so the run was stopped
+in the stage's hold repair. With the paths of every family failing more
+widely than in T22, the wider outline was taken back (29a2f3c), and
+``top_utilization`` stays open. Run T24 (``top_run18.rst``) keeps T22's
+outline and holds the core reset's synchronizer at mid-height.

@@ -1,0 +1,26 @@
+================================================================
+gmp_ingress, eighteenth record: the reset synchronizer (T24)
+================================================================
+
+Run T24 takes the top from its floorplan on the synthesized netlist of
+runs T21 to T23 (RTL of a65c33f) and the views of partition run P13, with
+``make top THREADS=12`` on the flow of 6a08378: T22's outline (die
+293.328 × 518.4 um, 70f536e reverted in 29a2f3c), the synthesis buffers
+removed, and the core reset synchronizer's two flops held in an inclusive
+region at mid-height east of bank A (``top_run17.rst``, section 2). The
+top's ECO stages pad their new cells (2219959, 84b1cb7).
+
+1 Stages
+========
+
+Stage figures in ps (func; estimated parasitics before ``5_3_eco``, the
+flow's extraction from it on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup SS (TNS)
+     - Hold SS / FF
+     - Seconds
