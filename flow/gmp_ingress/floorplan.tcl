@@ -251,28 +251,42 @@ $strip_blockage setSoft
 # port on the north edge, 500 um from u_port0: in run T23 repair then built a
 # chain of 15 buffers to the south partitions, and u_port7's pin missed setup
 # by 232.8 ps at SS after the tree (T22 met it with the synchronizer in the
-# same place). An inclusive region at mid-height, east of bank A, holds the
-# synchronizer's two flops, so that no partition pin lies more than half the
-# column's height away; other cells may use the region too.
-set sync_half   8.64
-set sync_y      [expr {$core_y0 + $core_height / 2.0}]
-set sync_region [odb::dbRegion_create $block crst_sync_region]
-$sync_region setRegionType INCLUSIVE
-odb::dbBox_create $sync_region \
-  [expr {round(($slice_x0 + $halo) * $dbu)}] [expr {round(($sync_y - $sync_half) * $dbu)}] \
-  [expr {round(($slice_x0 + $halo + 2 * $sync_half) * $dbu)}] [expr {round(($sync_y + $sync_half) * $dbu)}]
-set sync_group [odb::dbGroup_create $sync_region crst_sync_group]
-set sync_flops 0
+# same place). Its two flops are placed here, fixed, side by side on the row
+# nearest mid-height just east of bank A, so that no partition pin lies more
+# than half the column's height away. (An inclusive region of two cells made
+# the global placer diverge, GPL-0304.)
+set sync_y    [expr {round(($core_y0 + $core_height / 2.0) * $dbu)}]
+set sync_row  ""
+foreach row [$block getRows] {
+  if {[string match *_strip [$row getName]]} {
+    continue
+  }
+  set y [lindex [$row getOrigin] 1]
+  if {$sync_row eq "" || abs($y - $sync_y) < abs([lindex [$sync_row getOrigin] 1] - $sync_y)} {
+    set sync_row $row
+  }
+}
+set site_w  [[$sync_row getSite] getWidth]
+set sync_x  [expr {$row_x0 + int(ceil((($slice_x0 + $halo) * $dbu - $row_x0) / double($site_w))) * $site_w}]
+set sync_names {}
 foreach inst [$block getInsts] {
   if {[string match u_crst_sync.* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    $sync_group addInst $inst
-    incr sync_flops
+    lappend sync_names [$inst getName]
   }
+}
+set sync_flops 0
+foreach name [lsort $sync_names] {
+  set inst [$block findInst $name]
+  $inst setOrient [$sync_row getOrient]
+  $inst setLocation $sync_x [lindex [$sync_row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+  set sync_x [expr {$sync_x + [[$inst getMaster] getWidth] + 2 * $site_w}]
+  incr sync_flops
 }
 if {$sync_flops != 2} {
   error "floorplan: found $sync_flops flops of u_crst_sync, expected 2"
 }
-puts "floorplan: the core reset synchronizer's $sync_flops flops held at mid-height"
+puts "floorplan: the core reset synchronizer's $sync_flops flops fixed at mid-height"
 
 # Each memory keeps a 1.08 um halo clear for its pins and the grid's vias.
 set halo_dbu [expr {round($halo * $dbu)}]
