@@ -280,7 +280,9 @@ foreach name [lsort $sync_names] {
   $inst setOrient [$sync_row getOrient]
   $inst setLocation $sync_x [lindex [$sync_row getOrigin] 1]
   $inst setPlacementStatus FIRM
-  set sync_x [expr {$sync_x + [[$inst getMaster] getWidth] + 2 * $site_w}]
+  # Repair may size a fixed cell up in place (SDFHx1 to SDFHx4 after
+  # placement), so the second flop starts 3.024 um (56 sites) after the first.
+  set sync_x [expr {$sync_x + 56 * $site_w}]
   incr sync_flops
 }
 if {$sync_flops != 2} {
