@@ -660,4 +660,4 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - -
-     - ``top_run18.rst``; RTL of a65c33f, flow of b6aac8a (core reset synchronizer fixed at mid-height)
+     - ``top_run18.rst``; RTL of a65c33f, flow of a16e4a2 (core reset synchronizer fixed at mid-height)

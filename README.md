@@ -48,7 +48,7 @@ In short, at this commit:
   `runs/top_run17.rst`), read -193.6 ps at global route against T22's -71.0 ps and was
   stopped; the outline was taken back (29a2f3c). Run T24 (`make top THREADS=12`, record
   `runs/top_run18.rst`) keeps T22's outline, holds the core reset's synchronizer at
-  mid-height (b6aac8a) and pads the ECO stages' new cells (2219959, 84b1cb7); it was in its
+  mid-height (b6aac8a, a16e4a2) and pads the ECO stages' new cells (2219959, 84b1cb7); it was in its
   first stages when this was written, and its ECO
   stages, flat timing and sign-off have not run. Every top-level layout figure below that
   names T10 to T19, P10 or P11 belongs to the RTL of acdce6c and says nothing about the
@@ -211,7 +211,7 @@ What is open, each with its figure in `signoff/pending`:
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
 | Top hold at the line ports | -195.1 ps at SS on 512 endpoints (sign-off, T19 as T18; T17 and earlier -244.5) | a fault of the sign-off command at the top (pending row starting 'tool:', tried again on signoff 1.6d on every run from T10b to T19 with the same fault): its mean clock arrival leaves the partitions out, and every lclk register lies inside them. Flat timing, which counts the ports from the partitions' flops, stands in: func line hold +132.0 / +81.3 / +51.1 ps at SS / TT / FF, setup +20.7 ps at SS, shift line hold +16.5 / +9.2 / +4.6 ps (T19 with P11; T18: +128.5 / +76.7 / +47.1 and +70.5) |
-| Layout of the repaired RTL | partition signed off (P13), top run T24 not landed | T24 runs on P13's views from the floorplan of b6aac8a; T21 (setup -77.7 ps after its first ECO stages), T22 (second ECO stage not routed clean) and T23 (wider outline, -193.6 ps at global route) are superseded; P12 and T20 were of 0758335, before the counter repair of a65c33f; every top-level layout figure in this file is of acdce6c |
+| Layout of the repaired RTL | partition signed off (P13), top run T24 not landed | T24 runs on P13's views from the floorplan of a16e4a2; T21 (setup -77.7 ps after its first ECO stages), T22 (second ECO stage not routed clean) and T23 (wider outline, -193.6 ps at global route) are superseded; P12 and T20 were of 0758335, before the counter repair of a65c33f; every top-level layout figure in this file is of acdce6c |
 | Partition flops and chains | 9,552 flops, chains of 2,388 (P12, 0758335; P10: 9,593 and 2,399) | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 343.2 to 452.9 ps, 109.7 ps spread (SS, P12; P10: 353.7 to 468.2, 114.4) | one gated tree for most of the partition's flops; limits 350 and 80 ps |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps; pclk spread 179.7 ps (flat, T19 with P11, as T16 to T18) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
@@ -219,7 +219,7 @@ What is open, each with its figure in `signoff/pending`:
 | Top utilization | 60.28 % east of the partitions against 52 % (T19; T18: 60.27 %) | the tree, repair and 9,549 hold buffers (the shift capture chains, line-input and flat-hold cells among them) grew the top's cells after the floorplan; the outline that gives 52 % is derived in the plan, section 4.9, and not applied; run T23 widened the east region for 52 % on the grown area (die 304.992 um wide) and read -193.6 ps of setup at global route against T22's -71.0 ps, so it was taken back |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against the ceiling of 34,000 | sign-off's size check passes it, since it allows 1.5 times the limit; the top's own logic (slices, pool, output register) is larger than the plan's estimate of 17,000 |
 | Weaknesses of the flow found in T13 to T19 | not measured | `eco_flat_hold.tcl` (T19) reads each chain's late delay up to about 10 ps low, since the pin's old wire loses its extraction in its session (flat func setup at the line inputs came out +20.7 ps where it kept 30 ps), takes a key's branch from the first corner's table that lists it, leaves the endpoints between +3 and +10 ps alone (the worst after it, +3.1 ps at FF, is one), and carries a third copy of `early_arrival` and `late_arrival` (their home is `eco_lib.tcl`; moving them reruns `5_10` and every stage after it); the func session of its tables waits for the three shift sessions, whose keys it reads; `eco_line_hold.tcl` sizes each chain by its delay in a session at SS whose new nets carry no wire, and takes the delay at TT and FF as HB4xp67's share of it for every cell size (HB1 to HB4), which left four inputs short at FF in T18 (T19's stage mended them); it bounds the chain by its late delay against flat func setup from the table of the stage before, not timed flat after each change; `eco_tclk.tcl` takes each partition's tclk latency from pin to cclk tree as a constant from flat timing of T15 with P11 (`TOP_TCLK_PARTITION_LATENCY`), which a new partition run needs measured again and which the stage does not check, and it folds in an offset between its top-level sessions and flat timing at the top's cclk registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as common to every tree; its model of an added buffer or detour pair missed by up to 58 ps on one pin (buffers legalized up to 22 um from the pin, removed buffers slower than the chains' mean, detour nets measured together with the feed's), so it ran twice for T16 and still left u_port3 30 ps off, and in T17's third run the one buffer it added at u_port7 gave 59.9 / 40.0 / 28.1 ps at SS / TT / FF against 28.1 / 19.4 / 14.2 predicted (why not examined); with SS, TT and FF loaded in one session the tclk arrivals at TT and FF came out 5 to 14 ps off their one-corner values (why not found), so it measures each corner in a session of its own; the partitions' views clock their APB pins from the top's pclk tree in shift, which the partitions themselves do not do; `eco_tclk.tcl`'s header still says the pclk branch takes the same kinds of delay as the partitions and its goal comment that the pclk tree sits level with the cclk tree, whereas 946bf2b builds that branch of RVT buffers alone to 50 ps ahead; it collects the partitions twice and keeps a `TCLK_MAX_PAIRS` setting that no stage uses, and its `driver_of`, `loads_of` and chain walk repeat what `shift_balance.tcl` and `eco_capture.tcl` write inline (left as they are, since any edit to the script reruns both stages after the run of record's sign-off); `eco_capture.tcl` judges setup on nets whose extracted parasitics its own edits dropped, so it read its moved loads without wire (T15: -166.9 ps after extraction), and `eco_capture_setup.tcl` takes chains back afterwards rather than the first stage sizing them on estimated wires; its delay at TT and FF is a fixed share of the delay at SS, checked only by flat timing after the run; `eco_capture_setup.tcl` moves the load nearest the endpoint on each failing path and removes chains whole or by a fixed cell delay, without timing each change; the partitions' timing views that sign-off and the top's timing read are written in mode func (the one shift view, at SS, gives the flow's tclk balance its latency only), so they time no path from a partition's tclk pin; `capture_netlist.tcl` repeats `final.tcl`'s renaming of instances that share a net's name and its list of physical cells (one procedure in `design.tcl` would serve both, but changing `design.tcl` or `final.tcl` reruns both levels); every stage before `eco_corners.tcl` reads the SDC before its parasitics (`open_stage` in `design.tcl`), so its port budgets count from a reference register chosen without wire delay, and the flow's sessions with SS and FF loaded together read hold at FF about 6 ps better than FF alone (cause inside the timer not found); `eco_corners.tcl` guards hold at FF by the setup gain at SS, checked by its FF session after the stage, not for each change; a stage script edited while its stage runs is read half old and half new (T14's first attempt); `eco_corners.tcl` and `eco_corners_fast.tcl` print the reference registers from an internal array of the sign-off command's SDC helper, for the log only; `eco_electrical.tcl` collects port registers with one `get_fanin` over all outputs, which returns the ports themselves, so its set holds only the input side (`eco_skew.tcl` asks one port at a time); `eco_skew.tcl` bounds a delay by the hold slack at data pins, not scan inputs, and its own session keeps the input budgets' reference register of the SDC read before the delays; the routed-change helpers do not count pin swaps as changed cells; global route of T13 differed from T12b's with the same flow and inputs; `eco.tcl` protects only each endpoint's worst path; the older ECO stages keep their own copies of the helpers now in `eco_lib.tcl`; `hold_report.tcl` (dd1f208) writes out again the opening sequence of `eco_open_extracted` in `eco_lib.tcl` (extraction, SDC, extraction), since that file belongs to the top and the script also serves the partition; the right place for one shared procedure is `design.tcl`, and changing it reruns both levels |
-| Weaknesses of the repairs and of runs P13 to T24 | not measured | The clear of a counter's pclk copy during a reset (a read 3 source and 5 pclk cycles after the reset is sampled returns 0) and the figure for events in the first 20 source cycles after a reset (24 source and 3 pclk cycles) are derived from the RTL, not measured; the testbench's resets last 24 cycles or more before its reads. The 22.0 ns bound of `make counter-visibility` rests on the count changing 2 source cycles after the edge that takes the beat, read from `jc_check.sv` and `port_regs.sv`, not measured, and the top-level bench checks the 5 pclk cycles on 8 errors of one port only. The power-up reads from random flop contents rest on one run (test=apb, Verilator's fill with seed 1); other seeds were run by hand. The reset-pair test checks a flush length that the specification does not state; a single-cycle core reset from the top's synchronizer into the partitions at 1 GHz is timed but not proved in simulation; the line side's figures of section 9.5 (10 lclk cycles to take beats, 2 to ignore them) were not measured again; the bench's longest run nears its 40 s limit on a busy machine; `apb_read`'s table keeps reads that no caller collects. `TOP_TCLK_PARTITION_LATENCY` still holds the values measured with P11. The removal of synthesis buffers at the top's floorplan was judged at placement on one netlist, and it removes every BUF cell that synthesis left (none is known to be needed); the slew margins of `grt.tcl` (fa48d86) change the top's runs as well as the partition's. P13's mutant survivor `byte_pack.sv:437` is not analysed. T21's route was stopped by hand once and started again on the same inputs. CI last ran on 2219959 (8 of 8); it does not build the top's floorplan or ECO stages, so 9aceb64, 8fc3115, 2219959, 84b1cb7, 70f536e, 6a08378 and b6aac8a are tried only by T22 to T24. T22 was stopped by hand in the second route of its second ECO stage. `eco_route.tcl` takes the pin of a DRT-1231 from the stage's own log, since the router's error carries only its code, and clears only the nets of that pin's cell. The wider outline of T23 was judged on one placement against T22's one placement, and the placements of T21 to T23 on the same netlist differed widely (setup after placement -166.5, -23.2 and -89.0 ps), so the comparison may owe as much to chance as to the outline. The synchronizer's region at mid-height rests on T23's paths and had not been judged at placement when this was written. The floorplan's message counts the BUF cells before `remove_buffers`, not those it removed (equal in the trial, where none was left) |
+| Weaknesses of the repairs and of runs P13 to T24 | not measured | The clear of a counter's pclk copy during a reset (a read 3 source and 5 pclk cycles after the reset is sampled returns 0) and the figure for events in the first 20 source cycles after a reset (24 source and 3 pclk cycles) are derived from the RTL, not measured; the testbench's resets last 24 cycles or more before its reads. The 22.0 ns bound of `make counter-visibility` rests on the count changing 2 source cycles after the edge that takes the beat, read from `jc_check.sv` and `port_regs.sv`, not measured, and the top-level bench checks the 5 pclk cycles on 8 errors of one port only. The power-up reads from random flop contents rest on one run (test=apb, Verilator's fill with seed 1); other seeds were run by hand. The reset-pair test checks a flush length that the specification does not state; a single-cycle core reset from the top's synchronizer into the partitions at 1 GHz is timed but not proved in simulation; the line side's figures of section 9.5 (10 lclk cycles to take beats, 2 to ignore them) were not measured again; the bench's longest run nears its 40 s limit on a busy machine; `apb_read`'s table keeps reads that no caller collects. `TOP_TCLK_PARTITION_LATENCY` still holds the values measured with P11. The removal of synthesis buffers at the top's floorplan was judged at placement on one netlist, and it removes every BUF cell that synthesis left (none is known to be needed); the slew margins of `grt.tcl` (fa48d86) change the top's runs as well as the partition's. P13's mutant survivor `byte_pack.sv:437` is not analysed. T21's route was stopped by hand once and started again on the same inputs. CI last ran on 2219959 (8 of 8); it does not build the top's floorplan or ECO stages, so 9aceb64, 8fc3115, 2219959, 84b1cb7, 70f536e, 6a08378, b6aac8a and a16e4a2 are tried only by T22 to T24. T22 was stopped by hand in the second route of its second ECO stage. `eco_route.tcl` takes the pin of a DRT-1231 from the stage's own log, since the router's error carries only its code, and clears only the nets of that pin's cell. The wider outline of T23 was judged on one placement against T22's one placement, and the placements of T21 to T23 on the same netlist differed widely (setup after placement -166.5, -23.2 and -89.0 ps), so the comparison may owe as much to chance as to the outline. The synchronizer's region at mid-height rests on T23's paths and had not been judged at placement when this was written. The floorplan's message counts the BUF cells before `remove_buffers`, not those it removed (equal in the trial, where none was left) |
 | Mutant survivors | four at the top (repaired RTL, CI on f48ddcf), two in the partition's draw of acdce6c | described in `runs/bench_run1.rst` and `runs/bench_run2.rst` (section 6) with the reason each cannot show at the ports; the arguments are not machine proofs. A second draw (`--seed 2`) leaves two more in slot_lookup.sv that only a multiframe too long for the bench's time limit reaches |
 
 The table below gives each target of the specification against the measured result, with
