@@ -653,9 +653,9 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run17.rst``; RTL of a65c33f, flow of 70f536e (east region sized on the grown cell area), reverted in 29a2f3c
    * - T24
      - gmp_ingress
-     - running (``make top THREADS=12`` on P13's views, from the floorplan, T22's outline)
-     - -
-     - -
+     - 4_1_cts running (``make top THREADS=12`` on P13's views, from the floorplan, T22's outline)
+     - -20.7 (3_place, estimate)
+     - -1,397
      - -
      - -
      - -

@@ -31,3 +31,25 @@ flow's extraction from it on):
      - Setup SS (TNS)
      - Hold SS / FF
      - Seconds
+   * - ``3_place``
+     - 56,110
+     - -20.7 (-1,397)
+     - +37.1 / -
+     - 1,113
+
+2 Paths
+=======
+
+After placement (report_checks at SS on the stage's database with
+placement parasitics) 152 endpoints fail, worst -20.7 ps: 57 start at
+``u_port4/wd_trib``, 50 at ``u_slice0.cell_full``, 22 at the core reset's
+synchronizer (worst -19.0 ps, all into ``u_ingress_regs.counter_hold_q``;
+no partition's ``crst_n`` pin among them) and the rest at the slices'
+queue registers. T22 read -23.2 ps (TNS -564 ps) and T23 -89.0 ps (1,768
+endpoints) at the same point.
+
+3 Not yet run
+=============
+
+The stages after ``3_place``, flat timing, the project's measurements and
+sign-off had not run when this record was written.

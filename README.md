@@ -48,9 +48,10 @@ In short, at this commit:
   `runs/top_run17.rst`), read -193.6 ps at global route against T22's -71.0 ps and was
   stopped; the outline was taken back (29a2f3c). Run T24 (`make top THREADS=12`, record
   `runs/top_run18.rst`) keeps T22's outline, holds the core reset's synchronizer at
-  mid-height (b6aac8a, a16e4a2) and pads the ECO stages' new cells (2219959, 84b1cb7); it was in its
-  first stages when this was written, and its ECO
-  stages, flat timing and sign-off have not run. Every top-level layout figure below that
+  mid-height (b6aac8a, a16e4a2) and pads the ECO stages' new cells (2219959, 84b1cb7); it placed
+  at -20.7 ps of setup at SS (TNS -1,397 ps, 152 endpoints, no partition's `crst_n` pin
+  among them) and was building its clock trees when this was written; its later stages,
+  flat timing and sign-off have not run. Every top-level layout figure below that
   names T10 to T19, P10 or P11 belongs to the RTL of acdce6c and says nothing about the
   current RTL.
 
