@@ -247,14 +247,13 @@ set strip_blockage [odb::dbBlockage_create $block \
 $strip_blockage setSoft
 
 # The core reset's synchronizer drives every partition's crst_n pin and the
-# top's cclk registers in one cclk cycle. Placement put it beside the crst_n
-# port on the north edge, 500 um from u_port0: in run T23 repair then built a
-# chain of 15 buffers to the south partitions, and u_port7's pin missed setup
-# by 232.8 ps at SS after the tree (T22 met it with the synchronizer in the
-# same place). Its two flops are placed here, fixed, side by side on the row
-# nearest mid-height just east of bank A, so that no partition pin lies more
-# than half the column's height away. (An inclusive region of two cells made
-# the global placer diverge, GPL-0304.)
+# top's cclk registers in one cclk cycle. Left to placement it stands beside
+# the crst_n port on the north edge, 500 um from u_port0, and repair builds a
+# chain of 15 buffers whose last partition pin (u_port7's crst_n) missed
+# setup by 232.8 ps at SS after the tree (run T23). Its two flops are placed
+# here, fixed, side by side on the row nearest mid-height just east of bank
+# A, so that no partition pin lies more than half the column's height away.
+# (An inclusive region of two cells made the global placer diverge, GPL-0304.)
 set sync_y    [expr {round(($core_y0 + $core_height / 2.0) * $dbu)}]
 set sync_row  ""
 foreach row [$block getRows] {
