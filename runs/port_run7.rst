@@ -126,3 +126,26 @@ P13's synthesized netlist (five control outputs known from 80.3 ns).
   when this record was written.
 - ``TOP_TCLK_PARTITION_LATENCY`` in ``top.mk`` still holds the values
   measured with P11, which ``eco_tclk.tcl`` uses for P13 unchecked.
+
+5 Rebuild on a new machine
+==========================
+
+The build folder was lost with the machine, and ``make port THREADS=8``
+rebuilt P13 from synthesis on the RTL of a65c33f; the partition's flow and
+constraints had not changed since fa48d86. Every stage summary repeated
+P13's figures (for example ``5_1_grt`` 45,754 cells, setup +10.5 ps at SS,
+hold +7.5 ps at FF; ``5_3_eco`` 46,113 cells, +12.8 ps, +29.8 / +8.0 ps),
+and the layout picture came out byte for byte the same. The rebuild took
+80 minutes from synthesis to the picture (route 21 minutes).
+
+``signoff run signoff/gmp_port.toml -j 3 --out build/signoff_port`` (signoff
+1.6d, without ``--record``) on the rebuilt partition, beside the top's run,
+ended::
+
+    SIGNOFF PASS gmp_port: 27 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults
+
+with the record check passing against ``runs/signoff.csv`` and the same
+figures as section 2: setup +14.2 ps, hold +2.1 ps, cell area 7,375.5 um2,
+power 17.32 mW, the same four mutant survivors.
+
