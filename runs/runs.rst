@@ -653,7 +653,7 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run17.rst``; RTL of a65c33f, flow of 70f536e (east region sized on the grown cell area), reverted in 29a2f3c
    * - T24
      - gmp_ingress
-     - 4_1_cts running (``make top THREADS=12`` on P13's views, from the floorplan, T22's outline)
+     - 4_1_cts (ended with the session; repeated as T25)
      - -20.7 (3_place, estimate)
      - -1,397
      - -
@@ -661,3 +661,23 @@ without fill. A dash means the stage did not produce the figure.
      - -
      - -
      - ``top_run18.rst``; RTL of a65c33f, flow of a16e4a2 (core reset synchronizer fixed at mid-height)
+   * - P13 rebuilt
+     - gmp_port
+     - GDS, views (new machine, ``make port THREADS=8``)
+     - +14.2 (sign-off)
+     - 0
+     - +2.1 (sign-off, all corners)
+     - -
+     - 0
+     - 7,375.5
+     - ``port_run7.rst``, section 5; every stage figure and the picture as P13; SIGNOFF PASS gmp_port: 27 passed (without ``--record``)
+   * - T25
+     - gmp_ingress
+     - 5_3_eco_electrical (second route left 204 violations; stage failed)
+     - -82.0 (5_3_eco, extracted)
+     - -10,693
+     - +8.4 SS, +8.0 FF (5_3_eco)
+     - 0
+     - 204
+     - -
+     - ``top_run19.rst``; T24 repeated on a new machine, RTL of a65c33f, flow of 12c470d (``make top THREADS=12``)

@@ -1,0 +1,162 @@
+==========
+Weaknesses
+==========
+
+Weaknesses of the tests, the flow and the runs that are known and not
+mended. None of them is measured unless the item says so. Each names the
+run or script where it was found; the runs are in ``runs.rst``.
+
+1 Repairs and tests
+===================
+
+- The clear of a counter's pclk copy during a reset (a read 3 source and
+  5 pclk cycles after the reset is sampled returns 0) and the figure for
+  events in the first 20 source cycles after a reset (24 source and 3 pclk
+  cycles) are derived from the RTL, not measured; the testbench's resets
+  last 24 cycles or more before its reads.
+- The 22.0 ns bound of ``make counter-visibility`` rests on the count
+  changing 2 source cycles after the edge that takes the beat, read from
+  ``jc_check.sv`` and ``port_regs.sv``, not measured; the top-level bench
+  checks the 5 pclk cycles on 8 errors of one port only.
+- The power-up reads from random flop contents rest on one run (test=apb,
+  Verilator's fill with seed 1); other seeds were run by hand.
+- The reset-pair test checks a flush length that the interface
+  specification does not state.
+- A single-cycle core reset from the top's synchronizer into the
+  partitions at 1 GHz is timed but not proved in simulation.
+- The line side's figures of the interface specification, section 9.5
+  (10 lclk cycles to take beats, 2 to ignore them), were not measured
+  again after the repairs.
+- The bench's longest run nears its 40 s limit on a busy machine;
+  ``apb_read``'s table keeps reads that no caller collects.
+- The partition's mutant survivor ``byte_pack.sv:437`` (sign-off of P13)
+  is not analysed.
+
+2 Flow
+======
+
+Partition and shared scripts
+----------------------------
+
+- The partitions' timing views that sign-off and the top's timing read are
+  written in mode func (the one shift view, at SS, gives the flow's tclk
+  balance its latency only), so they time no path from a partition's tclk
+  pin; they clock their APB pins from the top's pclk tree in shift, which
+  the partitions themselves do not do.
+- Every stage before ``eco_corners.tcl`` reads the SDC before its
+  parasitics (``open_stage`` in ``design.tcl``), so its port budgets count
+  from a reference register chosen without wire delay; sessions with SS
+  and FF loaded together read hold at FF about 6 ps better than FF alone
+  (cause inside the timer not found).
+- The slew margins of ``grt.tcl`` (fa48d86) change the top's runs as well
+  as the partition's.
+- ``eco.tcl`` protects only each endpoint's worst path; the routed-change
+  helpers do not count pin swaps as changed cells.
+- ``hold_report.tcl`` writes out again the opening sequence of
+  ``eco_open_extracted`` in ``eco_lib.tcl`` (extraction, SDC, extraction),
+  since that file belongs to the top and the script also serves the
+  partition. The right place for one shared procedure is ``design.tcl``,
+  and changing it reruns both levels.
+- ``eco_route.tcl`` holds a copy of ``design.tcl``'s ``end_routed_change``
+  that clears the wires of a pin's cell on DRT-1231, and takes that pin
+  from the stage's own log, since the router's error carries only its
+  code; it clears only the nets of that pin's cell.
+- A stage script edited while its stage runs is read half old and half
+  new (T14's first attempt).
+- At a fixed thread count the stages repeated their figures up to global
+  route, but global route of T13 differed from T12b's with the same flow
+  and inputs (cause not found).
+
+Top floorplan
+-------------
+
+- The removal of synthesis buffers at the floorplan was judged at
+  placement on one netlist, and it removes every BUF cell that synthesis
+  left (none is known to be needed). The floorplan's message counts the
+  BUF cells before ``remove_buffers``, not those it removed (equal in the
+  trial, where none was left).
+- The core reset synchronizer's fixed place at mid-height is a layout
+  answer to a one-cycle reset distribution over 518 um; pipelining the
+  reset in the RTL would be the general one.
+- The one-cycle path from ``u_slice0.cell_full`` into the 512-bit cell
+  output register crosses the die, and its capture clock arrived 134 ps
+  before its launch clock in T22; it may need an RTL or clock-tree change
+  if the ECO stages cannot close it.
+- The wider outline of T23 was judged on one placement against T22's one
+  placement, and the placements of T21 to T23 on the same netlist differed
+  widely (setup after placement -166.5, -23.2 and -89.0 ps), so the
+  comparison may owe as much to chance as to the outline.
+
+Top ECO stages
+--------------
+
+- ``eco_flat_hold.tcl`` (T19) reads each chain's late delay up to about
+  10 ps low, since the pin's old wire loses its extraction in its session
+  (flat func setup at the line inputs came out +20.7 ps where it kept
+  30 ps); it takes a key's branch from the first corner's table that lists
+  it, leaves the endpoints between +3 and +10 ps alone, and carries a third
+  copy of ``early_arrival`` and ``late_arrival`` (their home is
+  ``eco_lib.tcl``). The func session of its tables waits for the three
+  shift sessions, whose keys it reads.
+- ``eco_line_hold.tcl`` sizes each chain by its delay in a session at SS
+  whose new nets carry no wire, and takes the delay at TT and FF as
+  HB4xp67's share of it for every cell size (HB1 to HB4), which left four
+  inputs short at FF in T18 (T19's stage mended them); it bounds the chain
+  by its late delay against flat func setup from the table of the stage
+  before, not timed flat after each change.
+- ``eco_tclk.tcl`` takes each partition's tclk latency from pin to cclk
+  tree as a constant from flat timing of T15 with P11
+  (``TOP_TCLK_PARTITION_LATENCY``), which a new partition run needs
+  measured again and which the stage does not check; it folds in an offset
+  between its top-level sessions and flat timing at the top's cclk
+  registers (22.7 / 13.8 / 9.0 ps at SS / TT / FF, cause not found) as
+  common to every tree. Its model of an added buffer or detour pair missed
+  by up to 58 ps on one pin (T16, T17). With SS, TT and FF loaded in one
+  session the tclk arrivals at TT and FF came out 5 to 14 ps off their
+  one-corner values (why not found), so it measures each corner in a
+  session of its own. Its header still says the pclk branch takes the same
+  kinds of delay as the partitions, whereas 946bf2b builds that branch of
+  RVT buffers alone to 50 ps ahead; it collects the partitions twice,
+  keeps a ``TCLK_MAX_PAIRS`` setting that no stage uses, and its
+  ``driver_of``, ``loads_of`` and chain walk repeat what
+  ``shift_balance.tcl`` and ``eco_capture.tcl`` write inline.
+- ``eco_capture.tcl`` judges setup on nets whose extracted parasitics its
+  own edits dropped, so it read its moved loads without wire (T15:
+  -166.9 ps after extraction); ``eco_capture_setup.tcl`` takes chains back
+  afterwards, moving the load nearest the endpoint on each failing path
+  and removing chains whole or by a fixed cell delay, without timing each
+  change. The capture chains' delay at TT and FF is a fixed share of the
+  delay at SS, checked only by flat timing after the run.
+- ``capture_netlist.tcl`` repeats ``final.tcl``'s renaming of instances
+  that share a net's name and its list of physical cells.
+- ``eco_corners.tcl`` guards hold at FF by the setup gain at SS, checked by
+  its FF session after the stage, not for each change; it and
+  ``eco_corners_fast.tcl`` print the reference registers from an internal
+  array of the sign-off command's SDC helper, for the log only.
+- ``eco_electrical.tcl`` collects port registers with one ``get_fanin``
+  over all outputs, which returns the ports themselves, so its set holds
+  only the input side (``eco_skew.tcl`` asks one port at a time).
+- ``eco_skew.tcl`` bounds a delay by the hold slack at data pins, not scan
+  inputs, and its own session keeps the input budgets' reference register
+  of the SDC read before the delays.
+- The older ECO stages keep their own copies of the helpers now in
+  ``eco_lib.tcl``.
+
+3 Runs
+======
+
+- The top's second ECO stage (``5_3_eco_electrical``) has not routed clean
+  on the repaired RTL: T22 held at 96 to 103 violations, and T25 rebuilt
+  the same 204 violations after destroying the 128 nets named (cause not
+  found, ``top_run19.rst``, section 3).
+- From an empty build folder the partition took 80 minutes and the top
+  another 2 hours 15 minutes to ``5_3_eco`` (T25); the 18 stages after it
+  took about 20 minutes each in earlier runs, so the whole top does not
+  fit one working session from an empty build folder.
+
+- T21's route was stopped by hand once and started again on the same
+  inputs; T22 was stopped by hand in the second route of its second ECO
+  stage.
+- CI does not build the top's floorplan or ECO stages, so the flow changes
+  of 9aceb64, 8fc3115, 2219959, 84b1cb7, 70f536e, 6a08378, b6aac8a and
+  a16e4a2 are tried only by the top's runs from T22 on.
