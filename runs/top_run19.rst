@@ -1,6 +1,6 @@
-================================================================
+===================================================================
 gmp_ingress, nineteenth record: T24 repeated on a new machine (T25)
-================================================================
+===================================================================
 
 The build folder was lost with the machine. Partition run P13 was rebuilt
 first and repeated every figure (``port_run7.rst``, section 5). Run T25

@@ -35,7 +35,7 @@ run or script where it was found; the runs are in ``runs.rst``.
 2 Flow
 ======
 
-Partition and shared scripts
+Partition and common scripts
 ----------------------------
 
 - The partitions' timing views that sign-off and the top's timing read are
@@ -51,11 +51,11 @@ Partition and shared scripts
 - The slew margins of ``grt.tcl`` (fa48d86) change the top's runs as well
   as the partition's.
 - ``eco.tcl`` protects only each endpoint's worst path; the routed-change
-  helpers do not count pin swaps as changed cells.
+  procedures do not count pin swaps as changed cells.
 - ``hold_report.tcl`` writes out again the opening sequence of
   ``eco_open_extracted`` in ``eco_lib.tcl`` (extraction, SDC, extraction),
   since that file belongs to the top and the script also serves the
-  partition. The right place for one shared procedure is ``design.tcl``,
+  partition. The right place for one common procedure is ``design.tcl``,
   and changing it reruns both levels.
 - ``eco_route.tcl`` holds a copy of ``design.tcl``'s ``end_routed_change``
   that clears the wires of a pin's cell on DRT-1231, and takes that pin
@@ -132,14 +132,14 @@ Top ECO stages
 - ``eco_corners.tcl`` guards hold at FF by the setup gain at SS, checked by
   its FF session after the stage, not for each change; it and
   ``eco_corners_fast.tcl`` print the reference registers from an internal
-  array of the sign-off command's SDC helper, for the log only.
+  array of the sign-off command's SDC procedures, for the log only.
 - ``eco_electrical.tcl`` collects port registers with one ``get_fanin``
   over all outputs, which returns the ports themselves, so its set holds
   only the input side (``eco_skew.tcl`` asks one port at a time).
 - ``eco_skew.tcl`` bounds a delay by the hold slack at data pins, not scan
   inputs, and its own session keeps the input budgets' reference register
   of the SDC read before the delays.
-- The older ECO stages keep their own copies of the helpers now in
+- The older ECO stages keep their own copies of the procedures now in
   ``eco_lib.tcl``.
 
 3 Runs
