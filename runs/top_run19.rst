@@ -115,8 +115,11 @@ was written. In the final report 130 nets are named: VSS and VDD in 26 of
 the violations, 19 clock nets, and in each of the cut spacing violations
 on V5 and V6 only one net (net1088, net11420, net4296 and the like), that
 is, cuts of one net too close to each other or to a cut that the report
-does not name. Why the router rebuilds the same violations on nets whose
-wires were destroyed was not found in this run.
+does not name. Of the 130 nets, 16 are new in the stage (seven ``scan_branch`` and five
+``clock_far`` nets of its buffers, four repair nets); the other 114 stand
+in the database of ``5_3_eco``, among them 17 gated clock nets of the
+slices' word registers. Why the router rebuilds the same violations on
+nets whose wires were destroyed was not found in this run.
 
 The picture ``gmp_ingress_t25_5_3_eco.png`` is ``picture.tcl`` on the
 database of ``5_3_eco`` (routed, before this stage), scaled to 900 pixels
