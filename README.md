@@ -141,7 +141,7 @@ coverage and mutants (lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 o
 same four survivors), the partition's design, `make reset-skew`, `make
 counter-visibility`, the partition placed with its floorplan and scan checks (the
 chain-length miss open as listed), and `signoff run --early` on both levels. The commits
-after e4abed1 change run records only.
+after e4abed1 change a run record and this file only.
 
 ## Layout of the repository
 
