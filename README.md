@@ -70,8 +70,8 @@ Each has its row in `signoff/pending`.
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps (flat, T19 with P11, acdce6c) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
 | SRAM clock advance | -19.8 to +44.3 ps at FF against 45 ps (T19 with P11, acdce6c) | the top's tree does not set the memory pins' offset to the plan's figure; memory input hold met flat (+9.6 ps) |
 | Top utilization | 60.28 % east of the partitions against 52 % (T19, acdce6c); T25 sized at 51.9 % at its floorplan | the tree, repair and hold buffers grow the top's cells after the floorplan; a wider outline (T23) read -193.6 ps at global route and was taken back |
-| Top cell count | 38,735 cells after synthesis, buffers and ties aside, against 34,000 | sign-off's size check allows 1.5 times the limit and passes it |
-| Mutant survivors | four at the top (CI on f2969bc), four in the partition (P13) | each argued in `runs/bench_run1.rst`, `runs/bench_run2.rst` and `runs/port_run7.rst`, not proved; `byte_pack.sv:437` not analysed |
+| Top cell count | 38,735 cells after synthesis, buffers and ties aside, against 34,000 (sign-off of T10b, acdce6c; not counted by sign-off on a65c33f) | sign-off's size check allows 1.5 times the limit and passes it |
+| Mutant survivors | four at the top (CI on e4abed1, as on f2969bc), four in the partition (P13) | each argued in `runs/bench_run1.rst`, `runs/bench_run2.rst` and `runs/port_run7.rst`, not proved; `byte_pack.sv:437` not analysed |
 
 ### Targets
 
@@ -141,7 +141,7 @@ coverage and mutants (lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 o
 same four survivors), the partition's design, `make reset-skew`, `make
 counter-visibility`, the partition placed with its floorplan and scan checks (the
 chain-length miss open as listed), and `signoff run --early` on both levels. The commits
-after e4abed1 change a run record and this file only.
+after e4abed1 change a run record, `signoff/pending` and this file only.
 
 ## Layout of the repository
 
