@@ -350,8 +350,18 @@ proc end_routed_change {stage} {
     }
     detailed_route {*}$route_args
   }
-  if {[detailed_route_num_drvs] > 0} {
-    error "$stage: the rerouted design has [detailed_route_num_drvs] violations"
+  count_route_violations $stage
+}
+
+# Violations that a route leaves are counted, and do not stop the stage: it
+# writes its database, its summary gives route_violations, and the flow goes
+# on to the layout, which sign-off's routing and drc checks judge. The
+# router's report of the stage names each violation.
+set ::route_violations ""
+proc count_route_violations {stage} {
+  set ::route_violations [detailed_route_num_drvs]
+  if {$::route_violations > 0} {
+    puts "$stage: the route leaves $::route_violations violations, which the stage's database keeps"
   }
 }
 
@@ -398,6 +408,9 @@ proc report_stage {stage} {
       set tns   [sta::total_negative_slack -corner $corner -$path_delay]
       puts $report [format "%-24s %8.1f ps  tns %10.1f ps" $name $wns $tns]
     }
+  }
+  if {$::route_violations ne ""} {
+    puts $report [format "%-24s %d" route_violations $::route_violations]
   }
   puts $report [format "%-24s %d" seconds $seconds]
   close $report

@@ -33,13 +33,7 @@ puts $summary [format "%-20s %s" end_iteration [expr {$end_iteration eq "" ? "no
 puts $summary [format "%-20s %d" violations $violations]
 close $summary
 
-# A database with violations is kept under its own name, and is the stage's
-# database only when the router was stopped on purpose.
-if {$violations > 0} {
-  write_db $build_dir/5_2_route_violations.odb
-  if {$end_iteration eq ""} {
-    error "drt: the routed design has $violations violations"
-  }
-}
+# Violations left are counted (design.tcl), and the database keeps them.
+count_route_violations 5_2_route
 save_stage 5_2_route
 write_extraction 5_2_route

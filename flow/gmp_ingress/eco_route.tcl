@@ -114,7 +114,5 @@ proc end_routed_change {stage} {
     }
     puts "$stage: $message; the $cleared routed nets on $inst_name are routed again"
   }
-  if {[detailed_route_num_drvs] > 0} {
-    error "$stage: the rerouted design has [detailed_route_num_drvs] violations"
-  }
+  count_route_violations $stage
 }

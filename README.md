@@ -130,7 +130,11 @@ pytest.
 
 `DRT_END_ITER=0` stops the detailed router after its first pass and keeps the database
 with its violations counted, as runs P3 and P4 did; left empty, as in every later run,
-routing must converge. `THREADS` (default 8) sets every tool's thread count; at a fixed count
+the router runs until it converges or ends its passes. Violations that a route leaves,
+in `5_2_route` or in any ECO stage, do not stop the flow: the stage keeps them in its
+database, its summary (`build/<level>/reports/<stage>.summary`) gives `route_violations`
+and the router's report names each one, and sign-off's `routing` and `drc` checks judge
+the final layout. `THREADS` (default 8) sets every tool's thread count; at a fixed count
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
