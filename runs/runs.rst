@@ -681,3 +681,23 @@ without fill. A dash means the stage did not produce the figure.
      - 204
      - -
      - ``top_run19.rst``; T24 repeated on a new machine, RTL of a65c33f, flow of 12c470d (``make top THREADS=12``)
+   * - P13 rebuilt (2)
+     - gmp_port
+     - GDS, views (new machine, ``make port THREADS=8``, flow of 493daf4)
+     - +14.2 (sign-off)
+     - 0
+     - +2.1 (sign-off, all corners)
+     - -
+     - 0
+     - 7,375.5
+     - ``top_run20.rst``; every stage figure as P13; SIGNOFF PASS gmp_port: 27 passed
+   * - T26
+     - gmp_ingress
+     - 5_7_eco_scan_hold (``5_8_eco_corners`` still running when recorded)
+     - -430.4 (5_6_eco_hold, extracted)
+     - -15,391
+     - -17.2 FF (5_6_eco_hold); shift -111.5 SS, -71.6 FF (5_7)
+     - 0
+     - 0 (sign-off ``routing`` on 5_3_eco_electrical; router 204 there)
+     - -
+     - ``top_run20.rst``; RTL of a65c33f, flow of 493daf4 (route violations counted, not a stop; ``make top THREADS=12``)

@@ -145,14 +145,31 @@ Top ECO stages
 3 Runs
 ======
 
-- The top's second ECO stage (``5_3_eco_electrical``) has not routed clean
-  on the repaired RTL: T22 held at 96 to 103 violations, and T25 rebuilt
-  the same 204 violations after destroying the 128 nets named (cause not
-  found, ``top_run19.rst``, section 3).
-- From an empty build folder the partition took 80 minutes and the top
-  another 2 hours 15 minutes to ``5_3_eco`` (T25); the 18 stages after it
-  took about 20 minutes each in earlier runs, so the whole top does not
-  fit one working session from an empty build folder.
+- The router's count of a stage need not be the database's. In T26 the
+  routes of ``5_3_eco_electrical`` held at 204 violations (V5 and V6 cut
+  spacing along single long nets, M2 and M3 shorts and keep-outs east of
+  the partitions) from their second pass on, and the database that the
+  stage wrote holds no cut at the places marked (``net1088`` over
+  ``u_slice6.u_bank_a``); in fresh sessions the next stage's route ended at
+  0 and ``drt::check_drc`` marked none of those kinds (``top_run20.rst``,
+  section 3). Why the router marks them in the stage's own session was not
+  found. Since 493daf4 route violations no longer stop a stage, so a real
+  one shows only in the stage summaries and in sign-off's ``routing`` and
+  ``drc`` checks.
+- ``drt::check_drc`` in a fresh session marks 215 violations (end-of-line
+  keep-outs and spacing on M2 to M5) on T26's ``5_3_eco``, which its own
+  route left at 0; which of the two is right was not settled.
+- The shift passes protect only the nets that the stage before them lists
+  in ``<stage>.setup_nets`` (``eco.tcl``, ``eco_electrical.tcl``); the
+  later ECO stages write no such list. In T26 setup at SS read -109.5 ps
+  after ``5_5_eco_skew`` and -430.9 ps (extracted) on the database of
+  ``5_5_shift_pass``, whose hold repair could reach those paths (into
+  ``u_cell_out``'s pool and output register); which cells cost the
+  difference was not read.
+- From an empty build folder on the machine of 2026-12-26 the partition
+  took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26); its
+  ECO stages after that took 7 to 24 minutes each, so the whole chain to
+  GDS takes about five hours, and the top's sign-off comes on top.
 
 - T21's route was stopped by hand once and started again on the same
   inputs; T22 was stopped by hand in the second route of its second ECO

@@ -11,13 +11,14 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top run T25 after detailed routing and its first ECO stage (5_3_eco), before the ECO stages that remain: partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t25_5_3_eco.png)
+![Top run T26 after its ECO stage 5_7_eco_scan_hold, before the ECO stages that remain: partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t26_5_7.png)
 
 ![Partition after routing (run P13, RTL of a65c33f)](runs/gmp_port_p13.png)
 
-The top's picture is run T25's routed database after `5_3_eco`, on the RTL of a65c33f and
-the flow of 12c470d (record `runs/top_run19.rst`); it is not a finished layout. The
-partition's is run P13 (`runs/port_run7.rst`), RTL of a65c33f, flow of fa48d86.
+The top's picture is run T26's routed database after `5_7_eco_scan_hold`, on the RTL of
+a65c33f and the flow of 493daf4 (record `runs/top_run20.rst`); it is not a finished
+layout. The partition's is run P13 (`runs/port_run7.rst`), RTL of a65c33f, flow of fa48d86,
+which the rebuild on 493daf4 repeated.
 
 ## Status
 
@@ -31,26 +32,30 @@ partition's is run P13 (`runs/port_run7.rst`), RTL of a65c33f, flow of fa48d86.
   --record` on run P13 (flow of fa48d86, `make port THREADS=8`) ended `SIGNOFF PASS gmp_port:
   26 passed`; P13 rebuilt from synthesis on a new machine repeated every figure, and
   `signoff run` on the rebuild ended `SIGNOFF PASS gmp_port: 27 passed`, the record check
-  against `runs/signoff.csv` included (`runs/port_run7.rst`, section 5).
-- **Top**: **not laid out to the end and not signed off on the repaired RTL.** Run T25
-  (`make top THREADS=12`, flow of 12c470d, P13's views) routed clean (0 violations) and
-  read -82.0 ps of setup at SS after its first ECO stage (`5_3_eco`, the flow's
-  extraction; hold +8.4 / +8.0 ps at SS / FF). Its second ECO stage,
-  `5_3_eco_electrical`, did not route clean: two routes left the same 204 violations, and the
-  stage failed, as T22 had in the same stage (96 to 103). No later ECO stage, no GDS, no
-  flat timing, no measurement and no sign-off of the top exists on the repaired RTL.
+  against `runs/signoff.csv` included (`runs/port_run7.rst`, section 5). Rebuilt again on
+  the flow of 493daf4 it repeated every figure and passed the same 27 checks
+  (`runs/top_run20.rst`).
+- **Top**: **not laid out to the end and not signed off on the repaired RTL.** Run T26
+  (flow of 493daf4, `make top THREADS=12`, P13's views) reached `5_7_eco_scan_hold`, with
+  setup at SS at -430.4 ps in func (the flow's extraction) and hold in shift at -111.5 /
+  -71.6 ps at SS / FF; `5_8_eco_corners` had not ended when this file was written. In
+  `5_3_eco_electrical` the router counted 204 violations in the stage's own session; the
+  flow keeps such a count in the stage's summary and goes on, and sign-off's `routing`
+  check on that stage's database passed with 0, as every later route of the run ended at
+  0 (`runs/top_run20.rst`, section 3). No GDS, flat timing, measurement or sign-off of the
+  repaired top exists yet; its setup, shift hold and record checks are listed as misses.
 - **The handed-over top layout still carries the five faults.** The last finished top
   layout is run T19, built from the RTL of acdce6c (flow of 9fd4018, record
   `runs/top_run14.rst`); its GDS, views and sign-off (`SIGNOFF OPEN gmp_ingress: 28 passed;
   open: slack`, the line-port hold row of the tool) are of that RTL. Figures in this file
   that name T19 or P11 describe that layout, not the current RTL.
 
-What binds the top now (`runs/top_run19.rst`, section 2): 585 endpoints from
-`u_slice0.cell_full` into `u_cell_out`'s output register and pool (-97.8 ps at SS in a
-report on `5_3_eco`), whose launch clock runs through 12 delay buffers at the register
-tree's root and arrives 140.7 ps after the capture clock, and the `cell_ready` input into
-the pool's clock gates (-99.1 ps). The flow's useful-skew stage (`5_5_eco_skew`) delays
-capture clocks by at most four buffers; it has not run on this layout.
+What binds the top now (`runs/top_run20.rst`, section 2): after `5_5_eco_skew` (-109.5 ps at
+SS) the paths into `u_cell_out`'s pool and output register read -430.9 ps on the database
+of `5_5_shift_pass`, with chains of hold buffers on them that `5_8_eco_corners` sizes
+down; after `5_3_eco` the binding paths were the 585 endpoints from `u_slice0.cell_full`
+into the same registers (-97.8 ps), whose launch clock arrives 140.7 ps after the capture
+clock (`runs/top_run19.rst`, section 2).
 
 Every run is listed in `runs/runs.rst` with its record; `runs/signoff.csv` holds the
 figures of the last sign-off runs with `--record` (the partition's of run P13, the top's
@@ -63,8 +68,8 @@ Each has its row in `signoff/pending`.
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top layout of the repaired RTL | T25 stopped in `5_3_eco_electrical` (204 violations left after two routes) | the top's ECO stages after the route have not routed clean since T22 (96 to 103 violations there, 204 in T25, in the column east of the partitions); setup -82.0 ps at SS after `5_3_eco` (`runs/top_run19.rst`) |
-| Top sign-off | none on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); not tried again on the repaired RTL, since no top layout of the repaired RTL reached sign-off |
+| Top layout of the repaired RTL | T26 at `5_7_eco_scan_hold`: setup -430.4 ps at SS (func), hold -111.5 / -71.6 ps at SS / FF (shift), the flow's figures | the stages after `5_7_eco_scan_hold`, the GDS and the top's measurements have not run on the repaired RTL; the router's 204 violations in `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
+| Top sign-off | none on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); not tried again on the repaired RTL, since no top layout of the repaired RTL reached sign-off; setup at SS (-430.4 ps in the flow at T26's `5_7_eco_scan_hold`) and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
 | Partition flops and chains | 9,555 flops, chains of 2,389 (P13) against 8,000 and 2,000 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 337.1 to 458.0 ps, 121.0 ps spread at SS (P13) against 350 and 80 ps | one gated tree for most of the partition's flops |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps (flat, T19 with P11, acdce6c) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
@@ -98,10 +103,10 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 228.6 to 267.8 / 236.5 to 281.8 ps | P13, `clock_report.tcl` |
 | Static IR drop, partition | 1 % | 0.35 % (VDD), 0.37 % (VSS) | P13 sign-off |
 | Four-state reset | no unknown control output | pass at both levels: the partition alone (control outputs known from 80.3 ns), and the top with its partitions (4 control outputs known from 80.3 ns to 1,200 ns) | P13 and T25 synthesized netlists, a65c33f, `fourstate_sim.py` |
-| Setup at SS, top, func | 0 or more | -82.0 after `5_3_eco` (flow's extraction; not finished) | T25, 12c470d |
-| Hold, top, func, SS / FF | 0 or more | +8.4 / +8.0 after `5_3_eco` (flow; not finished) | T25, 12c470d |
-| Hold, top, shift, SS / FF | 0 or more | +18.6 / +8.0 after `4_3_cts_shift` (estimate) | T25, 12c470d |
-| Detailed route, top | no violation | 0 after `5_2_route`; 204 left in `5_3_eco_electrical` | T25, 12c470d |
+| Setup at SS, top, func | 0 or more | -430.4 after `5_6_eco_hold` (flow's extraction; not finished) | T26, 493daf4 |
+| Hold, top, func, SS / FF | 0 or more | -9.9 / -17.2 after `5_6_eco_hold` (flow; not finished) | T26, 493daf4 |
+| Hold, top, shift, SS / FF | 0 or more | -111.5 / -71.6 after `5_7_eco_scan_hold` (flow; not finished) | T26, 493daf4 |
+| Detailed route, top | no violation | 0 by sign-off's `routing` check on `5_3_eco_electrical` (the stage's router counted 204); 0 at the end of every later route up to `5_7_eco_scan_hold` | T26, 493daf4 |
 | Hold buffers, SLVT share, utilization, flops, chains, clock trees, flat timing, scan shift, DRC, LVS, IR, top | as the specification | not measured on the repaired RTL; T19 on acdce6c: hold buffers 9.03 %, SLVT 17.4 %, utilization 60.28 %, 11,696 flops, longest chain 1,950, flat timing met in both modes, DRC and LVS pass | T19, 9fd4018 (`runs/top_run14.rst`) |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 38,743 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P13 / T10b sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.3 × 518.4 um | plan, section 4.9 |
