@@ -151,5 +151,8 @@ The stages from ``5_8_eco_corners`` on, the capture, line-input and
 flat-hold tables, ``6_final``, the GDS, flat timing, the project's
 measurements of the top and the top's sign-off did not run to their end
 in this session, so the 'tool:' row of the line ports was not tried
-again. ``5_8_eco_corners`` was still sizing cells on the path of
-section 2 when the session's work was committed.
+again. ``5_8_eco_corners`` listed 326 endpoints under its setup target at
+SS; 80 minutes after it began it was still sizing cells on the first of
+them (``u_cell_out.g_pool[0].entry_q[289]``, -430.9 to -130.1 ps so far,
+hold-buffer chains made smaller and clock buffers of ``cclk_int_regs``
+swapped to SLVT) when this record was written.

@@ -166,10 +166,16 @@ Top ECO stages
   ``5_5_shift_pass``, whose hold repair could reach those paths (into
   ``u_cell_out``'s pool and output register); which cells cost the
   difference was not read.
+- ``eco_corners.tcl`` sizes one cell at a time and times the design after
+  each trial. In T26 it listed 326 endpoints under its setup target at SS,
+  and 80 minutes after the stage began it was still on the first one
+  (``u_cell_out.g_pool[0].entry_q[289]``, -430.9 to -130.1 ps), so the
+  stage can take hours when setup misses widely.
 - From an empty build folder on the machine of 2026-12-26 the partition
   took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26); its
-  ECO stages after that took 7 to 24 minutes each, so the whole chain to
-  GDS takes about five hours, and the top's sign-off comes on top.
+  ECO stages up to ``5_7_eco_scan_hold`` took 7 to 24 minutes each, and
+  ``5_8_eco_corners`` had not ended after 80 minutes, so the whole chain to
+  GDS and the top's sign-off do not fit one working session.
 
 - T21's route was stopped by hand once and started again on the same
   inputs; T22 was stopped by hand in the second route of its second ECO

@@ -27,7 +27,7 @@ which the rebuild on 493daf4 repeated.
   and core resets synchronized once in the top and passed to the partitions, no FIFO_DROPS
   counted while a core reset holds the read side, port register accesses served through an
   APB reset, counters crossing to pclk as a held snapshot, and a reset clearing the
-  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on e4abed1.
+  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on 493daf4.
 - **Partition**: **signed off** on the repaired RTL. `signoff run signoff/gmp_port.toml
   --record` on run P13 (flow of fa48d86, `make port THREADS=8`) ended `SIGNOFF PASS gmp_port:
   26 passed`; P13 rebuilt from synthesis on a new machine repeated every figure, and
@@ -76,7 +76,7 @@ Each has its row in `signoff/pending`.
 | SRAM clock advance | -19.8 to +44.3 ps at FF against 45 ps (T19 with P11, acdce6c) | the top's tree does not set the memory pins' offset to the plan's figure; memory input hold met flat (+9.6 ps) |
 | Top utilization | 60.28 % east of the partitions against 52 % (T19, acdce6c); T25 sized at 51.9 % at its floorplan | the tree, repair and hold buffers grow the top's cells after the floorplan; a wider outline (T23) read -193.6 ps at global route and was taken back |
 | Top cell count | 38,735 cells after synthesis, buffers and ties aside, against 34,000 (sign-off of T10b, acdce6c; not counted by sign-off on a65c33f) | sign-off's size check allows 1.5 times the limit and passes it |
-| Mutant survivors | four at the top (CI on e4abed1, as on f2969bc), four in the partition (P13) | each argued in `runs/bench_run1.rst`, `runs/bench_run2.rst` and `runs/port_run7.rst`, not proved; `byte_pack.sv:437` not analysed |
+| Mutant survivors | four at the top (CI on 493daf4, as on e4abed1 and f2969bc), four in the partition (P13) | each argued in `runs/bench_run1.rst`, `runs/bench_run2.rst` and `runs/port_run7.rst`, not proved; `byte_pack.sv:437` not analysed |
 
 ### Targets
 
@@ -89,8 +89,8 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | Uncontended latency | at most 15 cclk cycles | 13 (partition's bench), 14 (top's bench, T19) | sign-off bench, P13; T19 on acdce6c |
 | Testbench runs on RTL | all pass | 12 of 12 (25 of 25 items) | bench of a65c33f |
 | Counter visibility at the rated clocks | a read 5 pclk cycles after the event | at most 21.2 ns from a count to the registering pclk edge (limit 22.0 ns) | `make counter-visibility`, a65c33f |
-| Coverage, lines / branches | 90 % / 90 % | 99.58 % / 99.16 % (top); 99.42 % / 98.75 % (partition) | CI on e4abed1 (as on f2969bc); P13 sign-off |
-| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on e4abed1 (as on f2969bc) |
+| Coverage, lines / branches | 90 % / 90 % | 99.58 % / 99.16 % (top); 99.42 % / 98.75 % (partition) | CI on 493daf4 (as on e4abed1); P13 sign-off |
+| Mutants caught, top, all / control logic | 85 % / 70 % | 27 of 30 / 19 of 20 | CI on 493daf4 (as on e4abed1) |
 | Mutants caught, partition, all / control logic | 85 % / 70 % | 29 of 30 / 17 of 20 | P13 sign-off |
 | Setup at SS, partition, func | 0 or more | +14.2 (sign-off) | P13, a65c33f |
 | Hold, partition, both modes | 0 or more | +2.1 over all corners (sign-off); func +29.8 / +17.5 / +7.6, shift +2.2 / +3.7 / +3.4 at SS / TT / FF (`hold_report.tcl`) | P13 |
@@ -144,13 +144,13 @@ the stages repeated their figures from run to run up to global route, but global
 differed from T12b's with the same flow and inputs (cause not found).
 
 The test command is `make ci`. `.ci/run` installs what it uses and runs it; on a fresh
-clone of e4abed1, with an empty HOME and an environment holding only PATH and FLOW_HOME,
-it printed `ci: 8 passed, 0 failed` in about 40 minutes: model tests, the top's bench with
+clone of 493daf4, with an empty HOME and an environment holding only PATH and FLOW_HOME,
+it printed `ci: 8 passed, 0 failed` in about 36 minutes: model tests, the top's bench with
 coverage and mutants (lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 of 20, the
 same four survivors), the partition's design, `make reset-skew`, `make
 counter-visibility`, the partition placed with its floorplan and scan checks (the
 chain-length miss open as listed), and `signoff run --early` on both levels. The commits
-after e4abed1 change a run record, `signoff/pending` and this file only.
+after 493daf4 change run records, `signoff/pending` and this file only.
 
 ## Layout of the repository
 
