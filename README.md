@@ -139,7 +139,9 @@ the router runs until it converges or ends its passes. Violations that a route l
 in `5_2_route` or in any ECO stage, do not stop the flow: the stage keeps them in its
 database, its summary (`build/<level>/reports/<stage>.summary`) gives `route_violations`
 and the router's report names each one, and sign-off's `routing` and `drc` checks judge
-the final layout. `THREADS` (default 8) sets every tool's thread count; at a fixed count
+the final layout. From an empty build folder the partition takes about 50 minutes and the
+top about 80 minutes to `5_3_eco` at `THREADS=12`; the top's ECO stages after it take
+hours when setup misses widely (`runs/weaknesses.rst`, section 3). `THREADS` (default 8) sets every tool's thread count; at a fixed count
 the stages repeated their figures from run to run up to global route, but global route of T13
 differed from T12b's with the same flow and inputs (cause not found).
 
