@@ -132,7 +132,8 @@ That database does not hold what the router marked:
 - ``signoff run`` with ``--only routing`` on a copy of the top's
   configuration that names ``5_3_eco_electrical.odb`` as the database
   passed 5 of 5 items (the router's checker afresh, opens, shorts, wires
-  inside the die): ``router_violations`` 0.
+  inside the die): ``router_violations`` 0. The same check on
+  ``5_7_eco_scan_hold.odb`` passed as well (0, 716,486 um of signal wire).
 - ``drt::check_drc`` alone, in a new session, marked 219 places on that
   database and 215 on ``5_3_eco``'s (whose route ended at 0), 204 of them
   the same; none is a cut spacing marker or a short. The sign-off

@@ -106,7 +106,7 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | Setup at SS, top, func | 0 or more | -430.4 after `5_6_eco_hold` (flow's extraction; not finished) | T26, 493daf4 |
 | Hold, top, func, SS / FF | 0 or more | -9.9 / -17.2 after `5_6_eco_hold` (flow; not finished) | T26, 493daf4 |
 | Hold, top, shift, SS / FF | 0 or more | -111.5 / -71.6 after `5_7_eco_scan_hold` (flow; not finished) | T26, 493daf4 |
-| Detailed route, top | no violation | 0 by sign-off's `routing` check on `5_3_eco_electrical` (the stage's router counted 204); 0 at the end of every later route up to `5_7_eco_scan_hold` | T26, 493daf4 |
+| Detailed route, top | no violation | 0 by sign-off's `routing` check on `5_3_eco_electrical` (the stage's router counted 204) and on `5_7_eco_scan_hold`; 0 at the end of every route in between | T26, 493daf4 |
 | Hold buffers, SLVT share, utilization, flops, chains, clock trees, flat timing, scan shift, DRC, LVS, IR, top | as the specification | not measured on the repaired RTL; T19 on acdce6c: hold buffers 9.03 %, SLVT 17.4 %, utilization 60.28 %, 11,696 flops, longest chain 1,950, flat timing met in both modes, DRC and LVS pass | T19, 9fd4018 (`runs/top_run14.rst`) |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 38,743 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P13 / T10b sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.3 × 518.4 um | plan, section 4.9 |
