@@ -10,6 +10,16 @@
 # spare, so each scan input that still misses hold in shift gets one delay
 # cell of its own in front of it (HB4xp67, about 105 ps at SS), on a net of
 # its own. The changed nets are rerouted and extracted again.
+#
+# The first stage of a synchronizer (sync_cell) misses hold at its data
+# input in shift where its launch and capture registers sit on different
+# trees, which the shift passes leave out (shift_trees_apart): in run T26,
+# u_ingress_regs.u_ack_sync.stage1_q read -111.5 ps at SS and -71.6 ps at
+# FF from 5_4_eco_shift on. In func that input is a crossing between cclk
+# and pclk, bounded by a set_max_delay of one cclk period without clock
+# latency, so it can take delay: each such input that misses hold in shift
+# gets HB4xp67 cells in front of it, one at a time, until its hold in shift
+# reaches sync_hold_target at both corners (at most sync_max_cells).
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
@@ -27,7 +37,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set db_insts [string map {\\ ""} [$inst getName]] $inst
 }
 
-set pins [dict create]
+set sync_hold_target 5.0
+set sync_max_cells   4
+
+set pins      [dict create]
+set sync_pins [dict create]
 foreach corner {slow fast} {
   sta::redirect_string_begin
   report_checks -path_delay min -corner $corner -group_path_count 200 -endpoint_path_count 1 \
@@ -35,6 +49,11 @@ foreach corner {slow fast} {
   set text [sta::redirect_string_end]
   foreach line [split $text \n] {
     if {![regexp {^(\S+)/(\S+) \((\S+)\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> inst_name pin_name cell slack]} {
+      continue
+    }
+    if {$pin_name eq "D" && [regexp {_sync\.stage1_q} $inst_name]} {
+      puts [format "eco_scan_hold: %-50s hold %7.2f at %s (a synchronizer's first stage)" $inst_name/$pin_name $slack $corner]
+      dict set sync_pins $inst_name 1
       continue
     }
     if {$pin_name ne "SI"} {
@@ -48,31 +67,48 @@ foreach corner {slow fast} {
 
 set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set block  [ord::get_db_block]
-if {[dict size $pins]} {
+
+# One delay cell in front of an input pin, on a net of its own, placed at
+# the pin.
+proc delay_cell_ahead {iterm name} {
+  global block master
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] ok x y
+  set cell       [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output_net
+  $iterm connect $output_net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+
+if {[dict size $pins] || [dict size $sync_pins]} {
   begin_routed_change
   set count 0
   foreach inst_name [dict keys $pins] {
-    set iterm [[dict get $db_insts $inst_name] findITerm SI]
-    set net   [$iterm getNet]
-    lassign [$iterm getAvgXY] ok x y
-    set name   scan_hold_[incr count]
-    set cell   [odb::dbInst_create $block $master $name]
-    set output_net [odb::dbNet_create $block ${name}_net]
-    $iterm disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $output_net
-    $iterm connect $output_net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    delay_cell_ahead [[dict get $db_insts $inst_name] findITerm SI] scan_hold_[incr count]
+  }
+  set sync_count 0
+  foreach inst_name [dict keys $sync_pins] {
+    set cells 0
+    while {$cells < $sync_max_cells
+           && [get_property [get_pins $inst_name/D] slack_min] < $sync_hold_target} {
+      delay_cell_ahead [[dict get $db_insts $inst_name] findITerm D] sync_hold_[incr sync_count]
+      incr cells
+    }
+    puts [format "eco_scan_hold: %-50s %d delay cells, hold %7.2f ps before extraction" \
+            $inst_name/D $cells [get_property [get_pins $inst_name/D] slack_min]]
   }
   legalize_routed_change
   foreach inst_name [dict keys $pins] {
     puts [format "eco_scan_hold: %-50s now hold %7.2f" $inst_name/SI [get_property [get_pins $inst_name/SI] slack_min]]
   }
   end_routed_change_checked $output
-  puts "eco_scan_hold: $count scan inputs given a delay cell"
+  puts "eco_scan_hold: $count scan inputs given a delay cell, $sync_count delay cells at synchronizers' first stages"
 } else {
-  puts "eco_scan_hold: no scan input misses hold in shift"
+  puts "eco_scan_hold: no scan input or synchronizer's first stage misses hold in shift"
 }
 
 save_stage $output

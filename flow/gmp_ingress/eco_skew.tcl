@@ -19,11 +19,15 @@
 # is not delayed past the latest clock arrival of the port registers, so the
 # spread that sign-off's port skew check reads does not grow. Shift hold,
 # which the later clock can shorten at the registers' scan inputs, is
-# repaired by the shift pass that follows (5_5_shift_pass).
+# repaired by the shift pass that follows (5_5_shift_pass), which leaves
+# alone the nets that this stage lists as near a setup miss after its
+# extraction (setup_nets.tcl): a hold buffer that the shift pass puts on
+# such a path takes up to 112 ps of setup in func.
 
 source $::env(COMMON_DIR)/design.tcl
 source $::env(COMMON_DIR)/reroute.tcl
 source $::env(LEVEL_DIR)/eco_route.tcl
+source $::env(LEVEL_DIR)/setup_nets.tcl
 read_liberty -corner fast -min $::env(PARTITION_VIEWS)/gmp_port_fast_min.lib
 set input  $::env(INPUT_STAGE)
 set output $::env(OUTPUT_STAGE)
@@ -250,5 +254,6 @@ write_extraction $output
 read_spef $build_dir/$output.spef
 puts [format "eco_skew: after extraction, setup slack %.1f ps, hold slack %.1f ps in func" \
         [sta::worst_slack -max] [sta::worst_slack -min]]
+puts "eco_skew: [write_setup_nets $output] nets within $kept_slack ps of a setup miss"
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1

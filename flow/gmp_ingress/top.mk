@@ -102,8 +102,8 @@ $(eval $(call top_stage,5_4_eco_shift,flow/gmp_ingress/shift_ports.tcl,5_4_shift
 # shift hold is repaired after it, then hold at FF against the partitions'
 # _min views (eco_hold.tcl), and last the scan inputs that hold repair left
 # (eco_scan_hold.tcl).
-$(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_skew))
-$(eval $(call top_stage,5_5_shift_pass,flow/common/shift_hold.tcl,5_5_eco_skew.odb,,FLOW_MODE=shift INPUT_STAGE=5_5_eco_skew OUTPUT_STAGE=5_5_shift_pass))
+$(eval $(call top_stage,5_5_eco_skew,flow/gmp_ingress/eco_skew.tcl,5_4_eco_shift.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl flow/gmp_ingress/setup_nets.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_4_eco_shift OUTPUT_STAGE=5_5_eco_skew))
+$(eval $(call top_stage,5_5_shift_pass,flow/common/shift_hold.tcl,5_5_eco_skew.odb,$(TOP_BUILD)/5_5_eco_skew.setup_nets,FLOW_MODE=shift INPUT_STAGE=5_5_eco_skew OUTPUT_STAGE=5_5_shift_pass))
 $(eval $(call top_stage,5_6_eco_hold,flow/gmp_ingress/eco_hold.tcl,5_5_shift_pass.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl $(PARTITION_VIEWS)/gmp_port_fast_min.lib,INPUT_STAGE=5_5_shift_pass OUTPUT_STAGE=5_6_eco_hold))
 $(eval $(call top_stage,5_7_eco_scan_hold,flow/gmp_ingress/eco_scan_hold.tcl,5_6_eco_hold.odb,flow/common/reroute.tcl flow/gmp_ingress/eco_route.tcl,FLOW_MODE=shift INPUT_STAGE=5_6_eco_hold OUTPUT_STAGE=5_7_eco_scan_hold))
 # Run T14: setup at SS and hold at FF as sign-off times them, each corner
