@@ -31,14 +31,15 @@
 #      other sizes of its function, smallest first.
 # New and resized cells are legalized and their nets rerouted and extracted.
 #
-# The timer follows each trial incrementally. On the extracted database of
-# 5_4_eco_shift, the slacks after replace_cell, eco_insert_cell and
-# eco_remove_cell read the same to the last digit as after a full retiming
-# (sta::arrivals_invalid), at 1 to 290 ms a trial against 4.2 to 9.4 s; a
-# full retiming is kept only after an odb swapMaster, which that comparison
-# did not cover. A trial that inserts a cell and removes it again leaves the
-# net that it cut without its extracted wire (cell_data[92]'s D net read
-# -51.6 ps after such a trial, -92.3 ps before it), so the gain of a
+# The timer follows a replace_cell incrementally: on the extracted database
+# of 5_4_eco_shift, the slacks after it read the same to the last digit as
+# after a full retiming (sta::arrivals_invalid), at 30 to 290 ms a trial
+# against 4.2 to 9.4 s. Cells that the database adds, removes or swaps
+# (eco_insert_cell, eco_remove_cell, swapMaster) are followed by a full
+# retiming: without it, the timer stopped on its levels after 136 inserted
+# cells (STA-2300). A trial that inserts a cell and removes it again leaves
+# the net that it cut without its extracted wire (cell_data[92]'s D net
+# read -51.6 ps after such a trial, -92.3 ps before it), so the gain of a
 # buffer trial, and the timing of that net after it, are read without wire
 # until the stage's own extraction.
 
@@ -53,6 +54,9 @@ set output $::env(OUTPUT_STAGE)
 set setup_target 3.0
 set hold_target  4.0
 set hold_keep    4.0
+# Slew at an endpoint, in ps at SS, above which a one-load net may get a
+# buffer for setup.
+set buffer_slew 60.0
 
 eco_open_extracted $input
 foreach key [array names ::clock_arrival::chosen] { puts "eco_corners: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]" }
@@ -165,6 +169,7 @@ dict for {pin slack} $fast_endpoints {
   set setup_before [get_property [get_pins $pin] slack_max]
   set iterm [[dict get $db_insts $inst_name] findITerm $pin_name]
   set cell  [eco_insert_cell $iterm $delay_master eco_hold_ff_[incr inserted]]
+  sta::arrivals_invalid
   set setup_after [get_property [get_pins $pin] slack_max]
   if {$setup_after < $setup_target} {
     $cell swapMaster $small_master
@@ -173,6 +178,7 @@ dict for {pin slack} $fast_endpoints {
   }
   if {$setup_after < $setup_target && $setup_after < $setup_before} {
     eco_remove_cell $cell
+    sta::arrivals_invalid
     incr inserted -1
     lappend left "$pin ([format %.2f $slack] ps, setup at SS [format %.2f $setup_before] ps leaves no room)"
     continue
@@ -306,14 +312,20 @@ foreach entry $setup_misses {
     }
   }
 
-  # An endpoint still short whose net has no other load gets a buffer beside
-  # its driver, which then drives only the buffer's input, and the buffer
-  # the wire (run T13: a NOR2x2 drove 10.7 fF to a clock gate's enable, with
-  # a 72.7 ps slew there and a setup time of 75.1 ps).
+  # An endpoint still short whose net has no other load and a slow slew
+  # gets a buffer beside its driver, which then drives only the buffer's
+  # input, and the buffer the wire (run T13: a NOR2x2 drove 10.7 fF to a
+  # clock gate's enable, with a 72.7 ps slew there and a setup time of
+  # 75.1 ps). The trial reads both new nets without wire, so one size is
+  # tried (a choice among sizes would rest on that reading), and only where
+  # the endpoint's slew at SS is over buffer_slew: a short net gains nothing
+  # real from a buffer.
   set now [get_property $end_pin slack_max]
   set net [get_nets -of_objects $end_pin]
   set driver [get_pins -of_objects $net -filter "direction == output"]
+  set end_slew [get_property $end_pin slew_max]
   if {$now < $setup_target && [llength $driver] == 1 && ![$driver is_top_level_port]
+      && [string is double -strict $end_slew] && $end_slew > $buffer_slew
       && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
     set driver_name [get_full_name $driver]
     set driver_iterm [[dict get $db_insts [get_full_name [$driver instance]]] findITerm [get_property $driver lib_pin_name]]
@@ -323,8 +335,9 @@ foreach entry $setup_misses {
     set driver_before [get_property $driver slack_max]
     set best ""
     set best_slack $now
-    foreach choice {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+    foreach choice {BUFx4f_ASAP7_75t_SL} {
       set cell [eco_insert_cell $end_iterm [[ord::get_db] findMaster $choice] eco_setup_ss_trial [list $x $y]]
+      sta::arrivals_invalid
       set trial [get_property $end_pin slack_max]
       set gain  [expr {max(0.0, [get_property $driver slack_max] - $driver_before)}]
       if {$trial > $best_slack + 0.05 && [hold_kept $driver_name $gain]} {
@@ -332,10 +345,12 @@ foreach entry $setup_misses {
         set best_slack $trial
       }
       eco_remove_cell $cell
+      sta::arrivals_invalid
     }
     if {$best ne ""} {
       set name eco_setup_ss_[incr buffered]
       eco_insert_cell $end_iterm [[ord::get_db] findMaster $best] $name [list $x $y]
+      sta::arrivals_invalid
       puts [format "eco_corners: %-50s %s added after %s, %s %.2f to %.2f ps" \
               $name $best $driver_name $endpoint $now [get_property $end_pin slack_max]]
     }
