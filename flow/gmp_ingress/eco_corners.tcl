@@ -19,14 +19,15 @@
 #      delay cell in front of it (HB1xp67, or BUFx2 where setup at SS has
 #      no room for it); scan inputs are left to the shift stages;
 #   2. setup at SS: on the worst path into each endpoint under SETUP_TARGET,
-#      each delay cell is made smaller and each other cell is tried in the
+#      worst endpoint first, each cell not tried for an earlier endpoint:
+#      a delay cell is made smaller and any other cell is tried in the
 #      other sizes and thresholds of its function, a change kept only if it
 #      raises the endpoint's slack, leaves no endpoint worse than before, and
 #      keeps hold at the cell's output pin at SS and, by the FF table less
 #      the whole setup gain (a delay lost at FF is smaller than at SS), at FF;
 #      a clock gate's enable still short is tried with the gate in its
-#      other threshold flavours, and a data net with one load gets a buffer
-#      beside its driver;
+#      other threshold flavours, and a data net with one load and a slow
+#      slew gets a buffer beside its driver;
 #   3. slew at SS: the driver of each pin over its limit is tried in the
 #      other sizes of its function, smallest first.
 # New and resized cells are legalized and their nets rerouted and extracted.
@@ -209,6 +210,11 @@ proc hold_kept {out_pin gain} {
   return [expr {[dict get $fast_outputs $out_pin] - $gain >= $hold_keep}]
 }
 
+# A cell is tried once, on the worst path that holds it: the 281 endpoints
+# of T27's first full start share most of their cells (the fan-out of
+# u_slice0.cell_full, the register tree's buffers), and trying each cell
+# again for every endpoint took minutes an endpoint.
+set tried    [dict create]
 set resized  0
 set buffered 0
 foreach entry $setup_misses {
@@ -227,6 +233,10 @@ foreach entry $setup_misses {
     if {$now >= $setup_target} {
       break
     }
+    if {[dict exists $tried $name]} {
+      continue
+    }
+    dict set tried $name 1
     set inst     [get_cells $name]
     set original [get_property $inst ref_name]
     if {[string match HB* $original]} {
