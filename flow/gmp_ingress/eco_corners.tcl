@@ -215,6 +215,18 @@ proc hold_kept {out_pin gain} {
 # u_slice0.cell_full, the register tree's buffers), and trying each cell
 # again for every endpoint took minutes an endpoint.
 set tried    [dict create]
+# The setup gain at an output pin between two readings of its slack, 0
+# where either reading is not a finite number (a pin on no timed path, such
+# as the scan enable's buffers in func, reads INF, and INF - INF fails).
+proc slack_gain {after before} {
+  if {![string is double -strict $after] || ![string is double -strict $before]
+      || [string match -nocase *inf* $after] || [string match -nocase *inf* $before]
+      || [string match -nocase *nan* $after] || [string match -nocase *nan* $before]} {
+    return 0.0
+  }
+  return [expr {$after - $before}]
+}
+
 set resized  0
 set buffered 0
 foreach entry $setup_misses {
@@ -263,7 +275,7 @@ foreach entry $setup_misses {
                        && [sta::worst_slack -max] >= min($worst_before, $trial)}]
       foreach out_pin $out_pins {
         set out_name [get_full_name $out_pin]
-        set out_gain [expr {max($gain, [get_property $out_pin slack_max] - [dict get $before $out_name])}]
+        set out_gain [expr {max($gain, [slack_gain [get_property $out_pin slack_max] [dict get $before $out_name]])}]
         if {$kept && ![hold_kept $out_name $out_gain]} {
           set kept 0
         }
@@ -349,7 +361,7 @@ foreach entry $setup_misses {
       set cell [eco_insert_cell $end_iterm [[ord::get_db] findMaster $choice] eco_setup_ss_trial [list $x $y]]
       sta::arrivals_invalid
       set trial [get_property $end_pin slack_max]
-      set gain  [expr {max(0.0, [get_property $driver slack_max] - $driver_before)}]
+      set gain  [expr {max(0.0, [slack_gain [get_property $driver slack_max] $driver_before])}]
       if {$trial > $best_slack + 0.05 && [hold_kept $driver_name $gain]} {
         set best $choice
         set best_slack $trial
@@ -395,7 +407,7 @@ foreach pin $slew_pins {
     set kept 1
     foreach out_pin $out_pins {
       set name [get_full_name $out_pin]
-      set gain [expr {max(0.0, [get_property $out_pin slack_max] - [dict get $before $name])}]
+      set gain [expr {max(0.0, [slack_gain [get_property $out_pin slack_max] [dict get $before $name]])}]
       if {![hold_kept $name $gain]} {
         set kept 0
       }
