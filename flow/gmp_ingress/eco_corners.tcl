@@ -169,7 +169,8 @@ dict for {pin slack} $fast_endpoints {
   }
   set setup_before [get_property [get_pins $pin] slack_max]
   set iterm [[dict get $db_insts $inst_name] findITerm $pin_name]
-  set cell  [eco_insert_cell $iterm $delay_master eco_hold_ff_[incr inserted]]
+  set cell  [eco_insert_cell $iterm $delay_master [eco_free_name eco_hold_ff]]
+  incr inserted
   sta::arrivals_invalid
   set setup_after [get_property [get_pins $pin] slack_max]
   if {$setup_after < $setup_target} {
@@ -370,7 +371,8 @@ foreach entry $setup_misses {
       sta::arrivals_invalid
     }
     if {$best ne ""} {
-      set name eco_setup_ss_[incr buffered]
+      set name [eco_free_name eco_setup_ss]
+      incr buffered
       eco_insert_cell $end_iterm [[ord::get_db] findMaster $best] $name [list $x $y]
       sta::arrivals_invalid
       puts [format "eco_corners: %-50s %s added after %s, %s %.2f to %.2f ps" \

@@ -53,6 +53,18 @@ proc eco_endpoints {path_delay slack_max {count 5000}} {
   return [lsort -real -index 1 $found]
 }
 
+# PREFIX_N with the smallest N for which neither an instance PREFIX_N nor a
+# net PREFIX_N_net exists. A stage script that runs on more than one stage
+# (eco_corners.tcl for 5_8 and 5_12) names its cells so, since the database
+# refuses an instance whose name is taken.
+proc eco_free_name {prefix} {
+  set block  [ord::get_db_block]
+  set number 0
+  while {[$block findInst ${prefix}_[incr number]] ne "NULL"
+         || [$block findNet ${prefix}_${number}_net] ne "NULL"} {}
+  return ${prefix}_$number
+}
+
 # One cell of a master in front of an input pin, on a signal net of its own,
 # placed at the pin or at the point given; legalize_routed_change moves it
 # to a free site.

@@ -69,9 +69,15 @@ set master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set block  [ord::get_db_block]
 
 # One delay cell in front of an input pin, on a net of its own, placed at
-# the pin.
-proc delay_cell_ahead {iterm name} {
+# the pin, named PREFIX_N with the smallest N that neither an instance nor
+# a net (PREFIX_N_net) holds: the stage runs as 5_7, 5_9 and 5_13 on one
+# database's successors, and the database refuses a name that is taken.
+proc delay_cell_ahead {iterm prefix} {
   global block master
+  set number 0
+  while {[$block findInst ${prefix}_[incr number]] ne "NULL"
+         || [$block findNet ${prefix}_${number}_net] ne "NULL"} {}
+  set name ${prefix}_$number
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] ok x y
   set cell       [odb::dbInst_create $block $master $name]
@@ -88,14 +94,16 @@ if {[dict size $pins] || [dict size $sync_pins]} {
   begin_routed_change
   set count 0
   foreach inst_name [dict keys $pins] {
-    delay_cell_ahead [[dict get $db_insts $inst_name] findITerm SI] scan_hold_[incr count]
+    delay_cell_ahead [[dict get $db_insts $inst_name] findITerm SI] scan_hold
+    incr count
   }
   set sync_count 0
   foreach inst_name [dict keys $sync_pins] {
     set cells 0
     while {$cells < $sync_max_cells
            && [get_property [get_pins $inst_name/D] slack_min] < $sync_hold_target} {
-      delay_cell_ahead [[dict get $db_insts $inst_name] findITerm D] sync_hold_[incr sync_count]
+      delay_cell_ahead [[dict get $db_insts $inst_name] findITerm D] sync_hold
+      incr sync_count
       incr cells
     }
     puts [format "eco_scan_hold: %-50s %d delay cells, hold %7.2f ps before extraction" \
