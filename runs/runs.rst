@@ -701,3 +701,13 @@ without fill. A dash means the stage did not produce the figure.
      - 0 (sign-off ``routing`` on 5_3_eco_electrical; router 204 there)
      - -
      - ``top_run20.rst``; RTL of a65c33f, flow of 493daf4 (route violations counted, not a stop; ``make top THREADS=12``)
+   * - T27
+     - gmp_ingress
+     - 5_11_eco_capture_setup (``5_12_eco_corners`` running when recorded)
+     - -187.3 (5_11_eco_capture_setup, extracted); -109.5 (5_8_eco_corners)
+     - -25,146
+     - +3.3 SS (5_11); shift +3.3 SS, +1.6 FF (5_9)
+     - 0
+     - 0 (router's count, every route)
+     - -
+     - ``top_run21.rst``; T26 continued from ``5_4_eco_shift``, RTL of a65c33f, flow of 41dd730 to ef36a9c (``make top THREADS=12``, seven starts)

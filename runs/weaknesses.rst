@@ -159,27 +159,52 @@ Top ECO stages
 - ``drt::check_drc`` in a fresh session marks 215 violations (end-of-line
   keep-outs and spacing on M2 to M5) on T26's ``5_3_eco``, which its own
   route left at 0; which of the two is right was not settled.
-- The shift passes protect only the nets that the stage before them lists
-  in ``<stage>.setup_nets`` (``eco.tcl``, ``eco_electrical.tcl``); the
-  later ECO stages write no such list. In T26 setup at SS read -109.5 ps
-  after ``5_5_eco_skew`` and -430.9 ps (extracted) on the database of
-  ``5_5_shift_pass``, whose hold repair could reach those paths (into
-  ``u_cell_out``'s pool and output register); which cells cost the
-  difference was not read.
-- ``eco_corners.tcl`` sizes one cell at a time and times the design after
-  each trial. In T26 it listed 326 endpoints under its setup target at SS,
-  and 80 minutes after the stage began it was still on the first one
-  (``u_cell_out.g_pool[0].entry_q[289]``, -430.9 to -130.1 ps), so the
-  stage can take hours when setup misses widely.
-- From an empty build folder on the machine of 2026-12-26 the partition
-  took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26); its
-  ECO stages up to ``5_7_eco_scan_hold`` took 7 to 24 minutes each, and
-  ``5_8_eco_corners`` had not ended after 80 minutes, so the whole chain to
-  GDS and the top's sign-off do not fit one working session.
+- The shift passes after routing leave alone the nets that the functional
+  stage before them lists in ``<stage>.setup_nets`` (``eco.tcl``,
+  ``eco_electrical.tcl``, and ``eco_skew.tcl`` since 41dd730); the list is
+  one of ``5_5_shift_pass``'s stamped inputs but not of
+  ``5_4_shift_pass``'s, whose list comes with its stage's database. The
+  list keeps every net within 130 ps of a setup miss (15,970 nets after
+  ``5_5_eco_skew`` in T27), so hold in shift that only those nets could
+  mend is left: sign-off's slack check on T27's ``5_7_eco_scan_hold``
+  read shift hold at -3.2 and -5.6 ps at TT and FF on data inputs of
+  ``u_cell_out``'s pool (2 and 60 endpoints), which a scan flop does not
+  take in shift (``top_run21.rst``, section 3).
+- ``eco_electrical.tcl`` keeps its own copy of the procedures in
+  ``setup_nets.tcl``, since changing it would run its stage again.
+- ``eco_scan_hold.tcl`` delays a synchronizer's first stage for hold in
+  shift without timing func in its session; it relies on the crossing's
+  bound of one cclk period (at most four HB4xp67 cells, about 420 ps at
+  SS), not on a reading.
+- ``eco_corners.tcl`` times a resized cell incrementally and any cell that
+  the database adds or removes by a full retiming (4 to 9 s each), tries
+  each cell once, on the worst path that holds it, and resizes clock
+  buffers on those paths as well (in T27 the root buffers of the top's
+  register tree), judged by setup at SS and hold at SS and, from a table
+  taken before the stage, at FF, not at TT. Its buffer trial reads both
+  new nets without wire, and the trial's removal leaves the cut net
+  without its extraction for the rest of the session; in T27 the two
+  buffers it kept at clock-gate enables read -63.1 and -68.0 ps in the
+  session and -84.0 and -109.5 ps after extraction. Its slew step tries a
+  driver once for each pin that it drives, so one driver changed size
+  back and forth (``hold9627``, T27).
 
+- From an empty build folder on the machine of 2026-12-26 the partition
+  took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26). In
+  T27 the ECO stages from ``5_5_eco_skew`` to ``5_11_eco_capture_setup``
+  took 5 to 10 minutes each, ``5_8_eco_corners`` 42 minutes and the capture
+  tables about 10, so the chain from ``5_3_eco`` to GDS takes several
+  hours and, with the top's sign-off, does not fit one working session
+  from an empty folder.
+- ``eco_capture.tcl`` bounded the chain on ``u_port7/wd_index[2]`` by a
+  setup reading of its session that left 30.6 ps, and setup read
+  -229.8 ps after its extraction (T27), the weakness listed under the ECO
+  stages above; ``eco_capture_setup.tcl`` moved one load of that chain
+  back and left -187.3 ps.
 - T21's route was stopped by hand once and started again on the same
   inputs; T22 was stopped by hand in the second route of its second ECO
   stage.
 - CI does not build the top's floorplan or ECO stages, so the flow changes
   of 9aceb64, 8fc3115, 2219959, 84b1cb7, 70f536e, 6a08378, b6aac8a and
-  a16e4a2 are tried only by the top's runs from T22 on.
+  a16e4a2 are tried only by the top's runs from T22 on, and those of
+  41dd730 to ef36a9c only by T27.

@@ -11,12 +11,12 @@ placed eight times, and the top `gmp_ingress` with 16 `fakeram_256x64` and 8
 `fakeregfile_32x46`. Clocks are lclk0-7 (1,075.46 MHz), cclk (1 GHz), pclk (250 MHz)
 and tclk (100 MHz, scan shift); the modes are `func` and `shift`.
 
-![Top run T26 after its ECO stage 5_7_eco_scan_hold, before the ECO stages that remain: partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t26_5_7.png)
+![Top run T27 after its ECO stage 5_11_eco_capture_setup, before the ECO stages that remain: partitions in the west column with the port-buffer strip beside them, banks and stamp RAMs to the east](runs/gmp_ingress_t27_5_11.png)
 
 ![Partition after routing (run P13, RTL of a65c33f)](runs/gmp_port_p13.png)
 
-The top's picture is run T26's routed database after `5_7_eco_scan_hold`, on the RTL of
-a65c33f and the flow of 493daf4 (record `runs/top_run20.rst`); it is not a finished
+The top's picture is run T27's routed database after `5_11_eco_capture_setup`, on the RTL
+of a65c33f and the flow of ef36a9c (record `runs/top_run21.rst`); it is not a finished
 layout. The partition's is run P13 (`runs/port_run7.rst`), RTL of a65c33f, flow of fa48d86,
 which the rebuild on 493daf4 repeated.
 
@@ -27,7 +27,7 @@ which the rebuild on 493daf4 repeated.
   and core resets synchronized once in the top and passed to the partitions, no FIFO_DROPS
   counted while a core reset holds the read side, port register accesses served through an
   APB reset, counters crossing to pclk as a held snapshot, and a reset clearing the
-  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on 493daf4.
+  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on 6525d78.
 - **Partition**: **signed off** on the repaired RTL. `signoff run signoff/gmp_port.toml
   --record` on run P13 (flow of fa48d86, `make port THREADS=8`) ended `SIGNOFF PASS gmp_port:
   26 passed`; P13 rebuilt from synthesis on a new machine repeated every figure, and
@@ -35,27 +35,38 @@ which the rebuild on 493daf4 repeated.
   against `runs/signoff.csv` included (`runs/port_run7.rst`, section 5). Rebuilt again on
   the flow of 493daf4 it repeated every figure and passed the same 27 checks
   (`runs/top_run20.rst`).
-- **Top**: **not laid out to the end and not signed off on the repaired RTL.** Run T26
-  (flow of 493daf4, `make top THREADS=12`, P13's views) reached `5_7_eco_scan_hold`, with
-  setup at SS at -430.4 ps in func (the flow's extraction) and hold in shift at -111.5 /
-  -71.6 ps at SS / FF; `5_8_eco_corners` had not ended when this file was written. In
-  `5_3_eco_electrical` the router counted 204 violations in the stage's own session; the
-  flow keeps such a count in the stage's summary and goes on, and sign-off's `routing`
-  check on that stage's database passed with 0, as every later route of the run ended at
-  0 (`runs/top_run20.rst`, section 3). No GDS, flat timing, measurement or sign-off of the
-  repaired top exists yet; its setup, shift hold and record checks are listed as misses.
+- **Top**: **not laid out to the end and not signed off on the repaired RTL.** Run T27
+  goes on from T26's databases up to `5_4_eco_shift` (flow of 493daf4, `make top
+  THREADS=12`, P13's views) on the flow of 41dd730 to ef36a9c, which gives the shift
+  pass after `5_5_eco_skew` its list of setup-critical nets, delays a synchronizer's
+  first stage for shift hold, and makes `eco_corners.tcl` fast enough to end
+  (`runs/top_run21.rst`). It reached `5_11_eco_capture_setup` in this record: setup at SS in func
+  -187.3 ps after that stage's extraction (the flow's figure; -109.5 ps after
+  `5_8_eco_corners`), func hold +3.3 ps at SS, shift hold +3.3 / +1.6 ps at SS / FF after
+  `5_9_eco_scan_hold`, every route clean by the router's count; `5_12_eco_corners` was
+  running when this file was written. No GDS, flat timing, measurement or
+  sign-off of the repaired top exists yet; its setup, shift hold and record checks are
+  listed as misses.
 - **The handed-over top layout still carries the five faults.** The last finished top
   layout is run T19, built from the RTL of acdce6c (flow of 9fd4018, record
   `runs/top_run14.rst`); its GDS, views and sign-off (`SIGNOFF OPEN gmp_ingress: 28 passed;
   open: slack`, the line-port hold row of the tool) are of that RTL. Figures in this file
   that name T19 or P11 describe that layout, not the current RTL.
 
-What binds the top now (`runs/top_run20.rst`, section 2): after `5_5_eco_skew` (-109.5 ps at
-SS) the paths into `u_cell_out`'s pool and output register read -430.9 ps on the database
-of `5_5_shift_pass`, with chains of hold buffers on them that `5_8_eco_corners` sizes
-down; after `5_3_eco` the binding paths were the 585 endpoints from `u_slice0.cell_full`
-into the same registers (-97.8 ps), whose launch clock arrives 140.7 ps after the capture
-clock (`runs/top_run19.rst`, section 2).
+What binds the top now (`runs/top_run21.rst`, sections 3 and 4), setup at SS in func:
+
+- the enables of `u_cell_out`'s three clock gates (pool entries and output register), all
+  from `cell_ready`: -109.5, -84.0 and -82.8 ps after `5_8_eco_corners` (the flow's
+  extraction; sign-off's slack check on T27's `5_7_eco_scan_hold` read -104.3 ps there).
+  The input's budget counts from the registers' mean clock arrival, and each gate is
+  clocked 290 to 320 ps before it, since it stands above the 512 registers that it
+  clocks; the enable then has about 80 ps for an input buffer, three gates and a wire of
+  about 100 um to the gate. Every other endpoint met +3.6 ps or more in that stage's own
+  session.
+- the enables of `u_slice7`'s queue gates and its `pending_q`: -187.3 ps after
+  `5_11_eco_capture_setup`, behind the delay chain that `5_10_eco_capture` put on
+  `u_port7/wd_index[2]` for capture hold in shift (187.3 ps at SS, bounded by a setup
+  reading of its session that left 30.6 ps).
 
 Every run is listed in `runs/runs.rst` with its record; `runs/signoff.csv` holds the
 figures of the last sign-off runs with `--record` (the partition's of run P13, the top's
@@ -68,8 +79,8 @@ Each has its row in `signoff/pending`.
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top layout of the repaired RTL | T26 at `5_7_eco_scan_hold`: setup -430.4 ps at SS (func), hold -111.5 / -71.6 ps at SS / FF (shift), the flow's figures | the stages after `5_7_eco_scan_hold`, the GDS and the top's measurements have not run on the repaired RTL; the router's 204 violations in `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
-| Top sign-off | none on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); not tried again on the repaired RTL, since no top layout of the repaired RTL reached sign-off; setup at SS (-430.4 ps in the flow at T26's `5_7_eco_scan_hold`) and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
+| Top layout of the repaired RTL | T27 at `5_11_eco_capture_setup`: setup -187.3 ps at SS (func), hold +3.3 ps at SS (func), shift hold +3.3 / +1.6 ps at SS / FF after `5_9_eco_scan_hold`, the flow's figures | the stages after `5_11_eco_capture_setup`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
+| Top sign-off | none of a finished layout on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); tried again with the slack check alone on T27's `5_7_eco_scan_hold`, which reads the same fault (-232.9 / -179.4 / -154.2 ps at SS / TT / FF), setup -104.3 ps at SS and shift hold -5.6 ps at FF (`runs/top_run21.rst`, section 3); setup at SS and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
 | Partition flops and chains | 9,555 flops, chains of 2,389 (P13) against 8,000 and 2,000 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 337.1 to 458.0 ps, 121.0 ps spread at SS (P13) against 350 and 80 ps | one gated tree for most of the partition's flops |
 | cclk through the hierarchy | 730.8 to 990.1 ps at SS (259.3 ps spread) against 595 and 100 ps (flat, T19 with P11, acdce6c) | the top's tree balances its registers to the partitions through long delay chains, and its gated branches are balanced coarsely |
@@ -103,10 +114,10 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 228.6 to 267.8 / 236.5 to 281.8 ps | P13, `clock_report.tcl` |
 | Static IR drop, partition | 1 % | 0.35 % (VDD), 0.37 % (VSS) | P13 sign-off |
 | Four-state reset | no unknown control output | pass at both levels: the partition alone (control outputs known from 80.3 ns), and the top with its partitions (4 control outputs known from 80.3 ns to 1,200 ns) | P13 and T25 synthesized netlists, a65c33f, `fourstate_sim.py` |
-| Setup at SS, top, func | 0 or more | -430.4 after `5_6_eco_hold` (flow's extraction; not finished) | T26, 493daf4 |
-| Hold, top, func, SS / FF | 0 or more | -9.9 / -17.2 after `5_6_eco_hold` (flow; not finished) | T26, 493daf4 |
-| Hold, top, shift, SS / FF | 0 or more | -111.5 / -71.6 after `5_7_eco_scan_hold` (flow; not finished) | T26, 493daf4 |
-| Detailed route, top | no violation | 0 by sign-off's `routing` check on `5_3_eco_electrical` (the stage's router counted 204) and on `5_7_eco_scan_hold`; 0 at the end of every route in between | T26, 493daf4 |
+| Setup at SS, top, func | 0 or more | -187.3 after `5_11_eco_capture_setup`, -109.5 after `5_8_eco_corners` (flow's extraction; not finished); -104.3 by sign-off's slack check on `5_7_eco_scan_hold` | T27, ef36a9c |
+| Hold, top, func, SS / FF | 0 or more | +3.3 at SS after `5_11_eco_capture_setup` (flow); at FF, 2 scan inputs at -5.7 and -3.7 in `5_8_eco_corners`' own FF session, given delay cells by `5_9_eco_scan_hold` (not finished); sign-off's slack check on `5_7_eco_scan_hold`: -232.9 / -154.2, the line ports of the 'tool:' row | T27, ef36a9c |
+| Hold, top, shift, SS / FF | 0 or more | +3.3 / +1.6 after `5_9_eco_scan_hold` (flow; not finished); sign-off's slack check on `5_7_eco_scan_hold`: +1.0 / -5.6 | T27, ef36a9c |
+| Detailed route, top | no violation | 0 at the end of every route of T27 (router's count); sign-off's `routing` check read 0 on T26's `5_3_eco_electrical` (whose router counted 204) and `5_7_eco_scan_hold` | T27, ef36a9c; T26, 493daf4 |
 | Hold buffers, SLVT share, utilization, flops, chains, clock trees, flat timing, scan shift, DRC, LVS, IR, top | as the specification | not measured on the repaired RTL; T19 on acdce6c: hold buffers 9.03 %, SLVT 17.4 %, utilization 60.28 %, 11,696 flops, longest chain 1,950, flat timing met in both modes, DRC and LVS pass | T19, 9fd4018 (`runs/top_run14.rst`) |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 38,743 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P13 / T10b sign-off |
 | Die outline at 1.6 | 58 % / 52 % | 316.4 × 506.3 um derived; the build uses 293.3 × 518.4 um | plan, section 4.9 |
@@ -140,19 +151,24 @@ in `5_2_route` or in any ECO stage, do not stop the flow: the stage keeps them i
 database, its summary (`build/<level>/reports/<stage>.summary`) gives `route_violations`
 and the router's report names each one, and sign-off's `routing` and `drc` checks judge
 the final layout. From an empty build folder the partition takes about 50 minutes and the
-top about 80 minutes to `5_3_eco` at `THREADS=12`; the top's ECO stages after it take
-hours when setup misses widely (`runs/weaknesses.rst`, section 3). `THREADS` (default 8) sets every tool's thread count; at a fixed count
-the stages repeated their figures from run to run up to global route, but global route of T13
-differed from T12b's with the same flow and inputs (cause not found).
+top about 80 minutes to `5_3_eco` at `THREADS=12`; in T27 the ECO stages from
+`5_5_eco_skew` to `5_11_eco_capture_setup` took 5 to 10 minutes each, `5_8_eco_corners` 42
+minutes and the capture tables about 10 (`runs/weaknesses.rst`, section 3). `THREADS`
+(default 8) sets every tool's thread count; at a fixed count the stages repeated their
+figures from run to run (T27 ran `5_5_eco_skew`, `5_7_eco_scan_hold` and
+`5_8_eco_corners` twice each with the same figures), but global route of T13 differed from
+T12b's with the same flow and inputs (cause not found).
 
 The test command is `make ci`. `.ci/run` installs what it uses and runs it; on a fresh
-clone of 493daf4, with an empty HOME and an environment holding only PATH and FLOW_HOME,
-it printed `ci: 8 passed, 0 failed` in about 36 minutes: model tests, the top's bench with
+clone of 6525d78, with an empty HOME and an environment holding only PATH and FLOW_HOME,
+it printed `ci: 8 passed, 0 failed` in about 25 minutes: model tests, the top's bench with
 coverage and mutants (lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 of 20, the
 same four survivors), the partition's design, `make reset-skew`, `make
 counter-visibility`, the partition placed with its floorplan and scan checks (the
 chain-length miss open as listed), and `signoff run --early` on both levels. The commits
-after 493daf4 change run records, `signoff/pending` and this file only.
+after 6525d78 change the top's ECO stage scripts (`eco_corners.tcl`, `eco_lib.tcl`,
+`eco_scan_hold.tcl`), which CI does not run, run records, `signoff/pending` and this
+file.
 
 ## Layout of the repository
 
