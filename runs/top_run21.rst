@@ -115,6 +115,36 @@ dash where the stage did not route.
      - +5.8 / -
      - 0
      - 2,497
+   * - ``5_9_eco_scan_hold`` (shift)
+     - 69,059
+     - +479.2
+     - +3.3 / +1.6
+     - 0
+     - 287
+   * - ``5_10_eco_capture``
+     - 69,938
+     - -102.0 (-267)
+     - +3.3 / -
+     - 0
+     - 537
+   * - ``5_11_eco_capture_setup``
+     - 69,932
+     - -200.6 (-25,146)
+     - +3.3 / -
+     - 0
+     - 463
+   * - ``5_12_eco_corners`` (SS alone)
+     - 69,968
+     - -48.3 (-132)
+     - +3.3 / -
+     - 0
+     - 1,775
+   * - ``5_13_eco_scan_hold`` (shift)
+     - 69,969
+     - +474.4
+     - +3.5 / +1.9
+     - 0
+     - 479
 
 3 What the stages did
 =====================
@@ -200,8 +230,8 @@ the pool's own paths into it (``eco_skew.tcl`` leaves such gates alone).
 ``5_9_eco_scan_hold`` gave the two scan inputs one HB4xp67 each; shift hold
 then read +3.3 / +1.6 ps at SS / FF.
 
-4 Capture hold in shift
-=======================
+4 Capture hold in shift, and eco_corners again
+==============================================
 
 The capture tables (the database of ``5_9_eco_scan_hold`` timed flat in
 shift at SS, TT and FF, three sessions side by side, about 10 minutes)
@@ -219,11 +249,30 @@ moved three loads back (one of them from ``capture_hold_437``), removed six
 chains and rewired 12 nets; after its extraction setup read -187.3 ps
 (TNS -25,146 ps in the stage's summary), into the same gate enables.
 
+``5_12_eco_corners`` read 245 endpoints under +3 ps at SS, added 34
+delay cells for hold at FF, resized 73 cells and added two buffers, and
+rerouted 250 nets clean. Among its resized cells are three of the
+capture chains: ``capture_hold_437`` (BUFx2 to BUFx6f in SLVT) and
+``capture_hold_438`` and ``capture_hold_435`` (HB4xp67 to HB3xp67), which
+took ``u_slice7``'s gate enables to -3.9 ps in its session; the stage
+judges hold in func only, so the shift capture hold that those chains
+were put in for is not checked again until flat timing. In its session
+every endpoint but four ended at +3.0 ps or more (the three gate enables
+of ``u_cell_out`` at -48.3, -44.5 and -24.1 ps, ``u_slice7.step_q[0][2]``
+at -8.3 ps). After its extraction it read -129.3 ps at SS
+(``u_cell_out.g_pool[1]``'s gate enable; the output gate's -89.7,
+``g_pool[0]``'s -43.3, ``u_slice7.step_q[0][2]`` -20.2 and
+``u_slice7.g_queue[52]``'s gate enable -16.1 ps) and hold +3.5 ps at SS;
+its FF session read one scan input under zero (-1.8 ps).
+
+``5_13_eco_scan_hold`` gave that scan input a delay cell; shift hold then
+read +3.5 / +1.9 ps at SS / FF (474.4 ps of shift setup at SS).
+
 5 Not run
 =========
 
-``5_12_eco_corners`` was running when this record was written; the
-stages after it, the line-input and flat-hold tables, ``6_final``, the
+The stages after ``5_13_eco_scan_hold`` (``5_14_eco_tclk`` was running
+when this record was written), the line-input and flat-hold tables, ``6_final``, the
 GDS, flat timing, the project's measurements of the top and the top's
 sign-off of a finished layout have not run on the repaired RTL. The
 picture ``runs/gmp_ingress_t27_5_11.png`` is the database of

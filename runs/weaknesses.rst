@@ -187,7 +187,11 @@ Top ECO stages
   buffers it kept at clock-gate enables read -63.1 and -68.0 ps in the
   session and -84.0 and -109.5 ps after extraction. Its slew step tries a
   driver once for each pin that it drives, so one driver changed size
-  back and forth (``hold9627``, T27).
+  back and forth (``hold9627``, T27). Run as ``5_12_eco_corners`` it made
+  cells of the capture chains faster (T27: ``capture_hold_437``, ``_438``
+  and ``_435`` in ``u_slice7``'s paths), judged by hold in func only,
+  while those chains stand for capture hold in shift, which only flat
+  timing reads.
 
 - From an empty build folder on the machine of 2026-12-26 the partition
   took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26). In
