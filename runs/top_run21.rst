@@ -226,6 +226,9 @@ and a wire of 20 to 25 fF (about 100 um) to the gate, whose setup time is
 and the buffers of ``5_8_eco_corners`` did not close it, and useful skew
 on the gates is bounded by the port skew of the output register and by
 the pool's own paths into it (``eco_skew.tcl`` leaves such gates alone).
+Each of the three is one gate for 512 registers; neither the RTL nor the
+flow splits such a gate into copies nearer the leaves of its tree, whose
+clock would arrive later.
 
 ``5_9_eco_scan_hold`` gave the two scan inputs one HB4xp67 each; shift hold
 then read +3.3 / +1.6 ps at SS / FF.
