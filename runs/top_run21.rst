@@ -145,6 +145,18 @@ dash where the stage did not route.
      - +3.5 / +1.9
      - 0
      - 479
+   * - ``5_14_eco_tclk`` (shift)
+     - 69,981
+     - +478.5
+     - +3.4 / +1.8
+     - 0
+     - 467
+   * - ``5_15_eco_tclk_trim`` (shift)
+     - 69,988
+     - +476.8
+     - +3.6 / +1.9
+     - 0
+     - 456
 
 3 What the stages did
 =====================
@@ -271,11 +283,21 @@ its FF session read one scan input under zero (-1.8 ps).
 ``5_13_eco_scan_hold`` gave that scan input a delay cell; shift hold then
 read +3.5 / +1.9 ps at SS / FF (474.4 ps of shift setup at SS).
 
+The tclk stages ``5_14_eco_tclk`` and ``5_15_eco_tclk_trim`` removed or
+added 28 and 15 cells on the partitions' tclk feeds and the top's pclk
+branch, with the partitions' own latency from tclk pin to cclk tree still
+taken from flat timing of T15 with P11 (``TOP_TCLK_PARTITION_LATENCY``).
+After ``5_15`` their sessions read the partitions' cclk trees 44.7 ps
+ahead of the top's cclk tree to 47.8 ps behind it at SS (top cclk tree at
+967.4 ps), and 6.4 ps ahead to 29.8 ps behind at FF; the top's pclk tree
+60.2 and 33.1 ps ahead. Whether that constant still holds for P13 was not
+measured.
+
 5 Not run
 =========
 
-The stages after ``5_13_eco_scan_hold`` (``5_14_eco_tclk`` was running
-when this record was written), the line-input and flat-hold tables, ``6_final``, the
+The stages after ``5_15_eco_tclk_trim`` (``5_16_eco_tclk_trim2`` was
+running when this record was written), the line-input and flat-hold tables, ``6_final``, the
 GDS, flat timing, the project's measurements of the top and the top's
 sign-off of a finished layout have not run on the repaired RTL. The
 picture ``runs/gmp_ingress_t27_5_11.png`` is the database of
