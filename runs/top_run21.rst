@@ -157,6 +157,12 @@ dash where the stage did not route.
      - +3.6 / +1.9
      - 0
      - 456
+   * - ``5_16_eco_tclk_trim2`` (shift)
+     - 69,986
+     - +476.8
+     - +3.6 / +1.9
+     - 0
+     - 472
 
 3 What the stages did
 =====================
@@ -290,13 +296,19 @@ taken from flat timing of T15 with P11 (``TOP_TCLK_PARTITION_LATENCY``).
 After ``5_15`` their sessions read the partitions' cclk trees 44.7 ps
 ahead of the top's cclk tree to 47.8 ps behind it at SS (top cclk tree at
 967.4 ps), and 6.4 ps ahead to 29.8 ps behind at FF; the top's pclk tree
-60.2 and 33.1 ps ahead. Whether that constant still holds for P13 was not
-measured.
+60.2 and 33.1 ps ahead. ``5_16_eco_tclk_trim2`` changed 6 cells and
+took one buffer out of the chains of ``u_port6`` and ``u_port7``. It
+predicted ``u_port7`` at 0.7 ps ahead of the top's cclk tree at SS and
+read it 65.2 ps ahead after extraction (51.8 ps ahead at FF; 42.8 ps
+behind before), and ``u_port6`` at +22.5 ps against a prediction of
++4.3 ps; every other partition stayed within 1 ps of its reading after
+``5_15``. Whether the partition latency
+constant still holds for P13 was not measured.
 
 5 Not run
 =========
 
-The stages after ``5_15_eco_tclk_trim`` (``5_16_eco_tclk_trim2`` was
+The stages after ``5_16_eco_tclk_trim2`` (the line-input tables were
 running when this record was written), the line-input and flat-hold tables, ``6_final``, the
 GDS, flat timing, the project's measurements of the top and the top's
 sign-off of a finished layout have not run on the repaired RTL. The
