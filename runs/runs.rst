@@ -703,9 +703,9 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run20.rst``; RTL of a65c33f, flow of 493daf4 (route violations counted, not a stop; ``make top THREADS=12``)
    * - T27
      - gmp_ingress
-     - 5_16_eco_tclk_trim2 (line-input tables running when recorded)
-     - -129.3 (5_12_eco_corners, extracted); -187.3 (5_11); -109.5 (5_8)
-     - -132 (5_12, before extraction)
+     - 5_17_eco_line_hold (flat-hold tables running when recorded)
+     - -128.3 (5_17_eco_line_hold, extracted); -129.3 (5_12); -187.3 (5_11); -109.5 (5_8)
+     - -498 (5_17, before extraction)
      - +3.5 SS (5_12); shift +3.6 SS, +1.9 FF (5_16)
      - 0
      - 0 (router's count, every route)

@@ -163,6 +163,12 @@ dash where the stage did not route.
      - +3.6 / +1.9
      - 0
      - 472
+   * - ``5_17_eco_line_hold``
+     - 70,398
+     - -128.3 (-498)
+     - +3.6 / -
+     - 0
+     - 475
 
 3 What the stages did
 =====================
@@ -305,11 +311,17 @@ behind before), and ``u_port6`` at +22.5 ps against a prediction of
 ``5_15``. Whether the partition latency
 constant still holds for P13 was not measured.
 
+The line-input tables (flat in shift at SS, TT and FF and in func at SS)
+listed 408 line inputs that need delay for shift hold at the top;
+``5_17_eco_line_hold`` gave each a chain (412 cells, 51.7 to 136.4 ps at
+SS, none short of its need), rerouted 820 nets clean and read -128.3 ps
+of setup at SS after its extraction, as before it.
+
 5 Not run
 =========
 
-The stages after ``5_16_eco_tclk_trim2`` (the line-input tables were
-running when this record was written), the line-input and flat-hold tables, ``6_final``, the
+The stages after ``5_17_eco_line_hold`` (the flat-hold tables were running
+when this record was written), the line-input and flat-hold tables, ``6_final``, the
 GDS, flat timing, the project's measurements of the top and the top's
 sign-off of a finished layout have not run on the repaired RTL. The
 picture ``runs/gmp_ingress_t27_5_11.png`` is the database of

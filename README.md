@@ -40,13 +40,14 @@ which the rebuild on 493daf4 repeated.
   THREADS=12`, P13's views) on the flow of 41dd730 to ef36a9c, which gives the shift
   pass after `5_5_eco_skew` its list of setup-critical nets, delays a synchronizer's
   first stage for shift hold, and makes `eco_corners.tcl` fast enough to end
-  (`runs/top_run21.rst`). It reached `5_16_eco_tclk_trim2` in this record: setup at SS in func
+  (`runs/top_run21.rst`). It reached `5_17_eco_line_hold` in this record: setup at SS in func
   -129.3 ps after `5_12_eco_corners`' extraction (the flow's figure; -109.5 ps after
   `5_8_eco_corners`, -187.3 ps after `5_11_eco_capture_setup`), func hold +3.5 ps at SS,
   shift hold +3.6 / +1.9 ps at SS / FF after `5_16_eco_tclk_trim2` (its tclk trim left
   `u_port7`'s tree 65.2 ps ahead of the top's at SS against a prediction of 0.7 ps),
-  every route clean by the router's count; the line-input tables were running when this
-  file was written. No GDS, flat timing, measurement or
+  408 line inputs given delay chains for shift hold by `5_17_eco_line_hold` (setup -128.3 ps
+  after it), every route clean by the router's count; the flat-hold tables were running
+  when this file was written. No GDS, flat timing, measurement or
   sign-off of the repaired top exists yet; its setup, shift hold and record checks are
   listed as misses.
 - **The handed-over top layout still carries the five faults.** The last finished top
@@ -82,7 +83,7 @@ Each has its row in `signoff/pending`.
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top layout of the repaired RTL | T27 at `5_16_eco_tclk_trim2`: setup -129.3 ps at SS (func, after `5_12_eco_corners`), hold +3.5 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | the stages after `5_16_eco_tclk_trim2`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
+| Top layout of the repaired RTL | T27 at `5_17_eco_line_hold`: setup -128.3 ps at SS (func), hold +3.5 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | the stages after `5_17_eco_line_hold`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
 | Top sign-off | none of a finished layout on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); tried again with the slack check alone on T27's `5_7_eco_scan_hold`, which reads the same fault (-232.9 / -179.4 / -154.2 ps at SS / TT / FF), setup -104.3 ps at SS and shift hold -5.6 ps at FF (`runs/top_run21.rst`, section 3); setup at SS and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
 | Partition flops and chains | 9,555 flops, chains of 2,389 (P13) against 8,000 and 2,000 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 337.1 to 458.0 ps, 121.0 ps spread at SS (P13) against 350 and 80 ps | one gated tree for most of the partition's flops |
