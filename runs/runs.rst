@@ -703,7 +703,7 @@ without fill. A dash means the stage did not produce the figure.
      - ``top_run20.rst``; RTL of a65c33f, flow of 493daf4 (route violations counted, not a stop; ``make top THREADS=12``)
    * - T27
      - gmp_ingress
-     - 5_17_eco_line_hold (flat-hold tables running when recorded)
+     - 5_17_eco_line_hold (``5_18_eco_flat_hold`` stopped on output-port keys)
      - -128.3 (5_17_eco_line_hold, extracted); -129.3 (5_12); -187.3 (5_11); -109.5 (5_8)
      - -498 (5_17, before extraction)
      - +3.5 SS (5_12); shift +3.6 SS, +1.9 FF (5_16)

@@ -60,8 +60,10 @@ did not run them again. Every start below was ``make`` at
    * - 7
      - ef36a9c
      - ``5_6_eco_hold.odb`` (start 2)
-     - ``5_7_eco_scan_hold`` (the script had changed) and on
-     - see section 2
+     - ``5_7_eco_scan_hold`` (the script had changed) to
+       ``5_17_eco_line_hold``
+     - stopped in ``5_18_eco_flat_hold`` on an output port among its keys
+       (section 4)
 
 The stamps hash their inputs' content: start 7 ran ``5_7_eco_scan_hold``
 again since its script had changed, with the same figures as start 2, and
@@ -317,12 +319,20 @@ listed 408 line inputs that need delay for shift hold at the top;
 SS, none short of its need), rerouted 820 nets clean and read -128.3 ps
 of setup at SS after its extraction, as before it.
 
+The flat-hold tables (the database of ``5_17_eco_line_hold`` timed flat in
+shift at SS, TT and FF and in func at SS) listed 163 top-level pins that
+need delay for shift hold, 23 of them output ports of the cell bus
+(``cell_data[7]`` at -7.5 ps at FF, ``cell_data[85]`` the worst at
+-10.4 ps). ``5_18_eco_flat_hold`` (start 7) then stopped at its first
+such key: 'eco_flat_hold: no instance for cell_data[7]'. The stage puts a
+chain ahead of an instance's pin and has no case for an output port, and
+no earlier run of it met one; it wrote no database.
+
 5 Not run
 =========
 
-The stages after ``5_17_eco_line_hold`` (the flat-hold tables were running
-when this record was written), the line-input and flat-hold tables, ``6_final``, the
-GDS, flat timing, the project's measurements of the top and the top's
-sign-off of a finished layout have not run on the repaired RTL. The
+``5_18_eco_flat_hold`` (stopped, section 4), ``6_final``, the GDS, flat
+timing, the project's measurements of the top and the top's sign-off of a
+finished layout have not run on the repaired RTL. The
 picture ``runs/gmp_ingress_t27_5_11.png`` is the database of
 ``5_11_eco_capture_setup``.

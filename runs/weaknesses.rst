@@ -98,6 +98,9 @@ Top ECO stages
   copy of ``early_arrival`` and ``late_arrival`` (their home is
   ``eco_lib.tcl``). The func session of its tables waits for the three
   shift sessions, whose keys it reads.
+- ``eco_flat_hold.tcl`` puts chains ahead of instance pins only and stops
+  on a key that is an output port (T27: ``cell_data[7]``, one of 23 cell
+  bus outputs among 163 keys).
 - ``eco_line_hold.tcl`` sizes each chain by its delay in a session at SS
   whose new nets carry no wire, and takes the delay at TT and FF as
   HB4xp67's share of it for every cell size (HB1 to HB4), which left four

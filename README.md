@@ -40,15 +40,15 @@ which the rebuild on 493daf4 repeated.
   THREADS=12`, P13's views) on the flow of 41dd730 to ef36a9c, which gives the shift
   pass after `5_5_eco_skew` its list of setup-critical nets, delays a synchronizer's
   first stage for shift hold, and makes `eco_corners.tcl` fast enough to end
-  (`runs/top_run21.rst`). It reached `5_17_eco_line_hold` in this record: setup at SS in func
-  -129.3 ps after `5_12_eco_corners`' extraction (the flow's figure; -109.5 ps after
-  `5_8_eco_corners`, -187.3 ps after `5_11_eco_capture_setup`), func hold +3.5 ps at SS,
-  shift hold +3.6 / +1.9 ps at SS / FF after `5_16_eco_tclk_trim2` (its tclk trim left
-  `u_port7`'s tree 65.2 ps ahead of the top's at SS against a prediction of 0.7 ps),
-  408 line inputs given delay chains for shift hold by `5_17_eco_line_hold` (setup -128.3 ps
-  after it), every route clean by the router's count; the flat-hold tables were running
-  when this file was written. No GDS, flat timing, measurement or
-  sign-off of the repaired top exists yet; its setup, shift hold and record checks are
+  (`runs/top_run21.rst`). It reached `5_17_eco_line_hold` and stopped in `5_18_eco_flat_hold`, whose keys
+  held 23 output ports of the cell bus (shift hold flat down to -10.4 ps at FF) and which
+  handles instance pins only. After `5_17_eco_line_hold`: setup at SS in func -128.3 ps
+  (the flow's extraction; -109.5 ps after `5_8_eco_corners`, -187.3 ps after
+  `5_11_eco_capture_setup`), func hold +3.6 ps at SS, shift hold +3.6 / +1.9 ps at SS / FF
+  in the flow after `5_16_eco_tclk_trim2` (its tclk trim left `u_port7`'s tree 65.2 ps
+  ahead of the top's at SS against a prediction of 0.7 ps), 408 line inputs given delay
+  chains for shift hold, every route clean by the router's count. No GDS, flat timing of a
+  final netlist, measurement or sign-off of the repaired top exists yet; its setup, shift hold and record checks are
   listed as misses.
 - **The handed-over top layout still carries the five faults.** The last finished top
   layout is run T19, built from the RTL of acdce6c (flow of 9fd4018, record
@@ -83,7 +83,7 @@ Each has its row in `signoff/pending`.
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top layout of the repaired RTL | T27 at `5_17_eco_line_hold`: setup -128.3 ps at SS (func), hold +3.5 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | the stages after `5_17_eco_line_hold`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
+| Top layout of the repaired RTL | T27 at `5_17_eco_line_hold`: setup -128.3 ps at SS (func), hold +3.5 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | `5_18_eco_flat_hold` (stopped on output-port keys, 163 pins needing delay for shift hold flat), `6_final`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
 | Top sign-off | none of a finished layout on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); tried again with the slack check alone on T27's `5_7_eco_scan_hold`, which reads the same fault (-232.9 / -179.4 / -154.2 ps at SS / TT / FF), setup -104.3 ps at SS and shift hold -5.6 ps at FF (`runs/top_run21.rst`, section 3); setup at SS and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
 | Partition flops and chains | 9,555 flops, chains of 2,389 (P13) against 8,000 and 2,000 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 337.1 to 458.0 ps, 121.0 ps spread at SS (P13) against 350 and 80 ps | one gated tree for most of the partition's flops |
@@ -120,7 +120,7 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | Four-state reset | no unknown control output | pass at both levels: the partition alone (control outputs known from 80.3 ns), and the top with its partitions (4 control outputs known from 80.3 ns to 1,200 ns) | P13 and T25 synthesized netlists, a65c33f, `fourstate_sim.py` |
 | Setup at SS, top, func | 0 or more | -129.3 after `5_12_eco_corners` (-187.3 after `5_11_eco_capture_setup`, -109.5 after `5_8_eco_corners`; flow's extraction; not finished); -104.3 by sign-off's slack check on `5_7_eco_scan_hold` | T27, ef36a9c |
 | Hold, top, func, SS / FF | 0 or more | +3.5 at SS after `5_12_eco_corners` (flow); at FF one scan input at -1.8 in that stage's own FF session, given a delay cell by `5_13_eco_scan_hold` (not finished); sign-off's slack check on `5_7_eco_scan_hold`: -232.9 / -154.2, the line ports of the 'tool:' row | T27, ef36a9c |
-| Hold, top, shift, SS / FF | 0 or more | +3.6 / +1.9 after `5_16_eco_tclk_trim2` (flow; not finished; capture, line-input and flat hold not yet timed flat); sign-off's slack check on `5_7_eco_scan_hold`: +1.0 / -5.6 | T27, ef36a9c |
+| Hold, top, shift, SS / FF | 0 or more | +3.6 / +1.9 after `5_16_eco_tclk_trim2` (flow; not finished); flat on `5_17_eco_line_hold`: 163 top-level pins under +3 ps at some corner, 23 of them cell bus outputs (worst -10.4 at FF), not mended since `5_18_eco_flat_hold` stopped; sign-off's slack check on `5_7_eco_scan_hold`: +1.0 / -5.6 | T27, ef36a9c |
 | Detailed route, top | no violation | 0 at the end of every route of T27 (router's count); sign-off's `routing` check read 0 on T26's `5_3_eco_electrical` (whose router counted 204) and `5_7_eco_scan_hold` | T27, ef36a9c; T26, 493daf4 |
 | Hold buffers, SLVT share, utilization, flops, chains, clock trees, flat timing, scan shift, DRC, LVS, IR, top | as the specification | not measured on the repaired RTL; T19 on acdce6c: hold buffers 9.03 %, SLVT 17.4 %, utilization 60.28 %, 11,696 flops, longest chain 1,950, flat timing met in both modes, DRC and LVS pass | T19, 9fd4018 (`runs/top_run14.rst`) |
 | Cells after synthesis, buffers and ties aside | at most 52,000 / 34,000 (partition / top) | 38,743 / 38,735 (sign-off size, which allows up to 1.5 times the limit) | P13 / T10b sign-off |
