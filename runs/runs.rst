@@ -706,7 +706,7 @@ without fill. A dash means the stage did not produce the figure.
      - 5_17_eco_line_hold (``5_18_eco_flat_hold`` stopped on output-port keys)
      - -128.3 (5_17_eco_line_hold, extracted); -129.3 (5_12); -187.3 (5_11); -109.5 (5_8)
      - -498 (5_17, before extraction)
-     - +3.5 SS (5_12); shift +3.6 SS, +1.9 FF (5_16)
+     - +3.6 SS (5_17); shift +3.6 SS, +1.9 FF (5_16)
      - 0
      - 0 (router's count, every route)
      - -

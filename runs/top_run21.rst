@@ -323,7 +323,10 @@ The flat-hold tables (the database of ``5_17_eco_line_hold`` timed flat in
 shift at SS, TT and FF and in func at SS) listed 163 top-level pins that
 need delay for shift hold, 23 of them output ports of the cell bus
 (``cell_data[7]`` at -7.5 ps at FF, ``cell_data[85]`` the worst at
--10.4 ps). ``5_18_eco_flat_hold`` (start 7) then stopped at its first
+-10.4 ps) and 111 pins in ``u_slice7``, 8 of them ``bank_address_q``
+inputs (``bank_address_q[0][1]``, for which the chain on
+``u_port7/wd_index[2]`` was put in, is not among them); which of them the
+faster chain cells of ``5_12_eco_corners`` caused was not read. ``5_18_eco_flat_hold`` (start 7) then stopped at its first
 such key: 'eco_flat_hold: no instance for cell_data[7]'. The stage puts a
 chain ahead of an instance's pin and has no case for an output port, and
 no earlier run of it met one; it wrote no database.

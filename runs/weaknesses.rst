@@ -198,9 +198,10 @@ Top ECO stages
 
 - From an empty build folder on the machine of 2026-12-26 the partition
   took 50 minutes and the top 1 hour 20 minutes to ``5_3_eco`` (T26). In
-  T27 the ECO stages from ``5_5_eco_skew`` to ``5_11_eco_capture_setup``
-  took 5 to 10 minutes each, ``5_8_eco_corners`` 42 minutes and the capture
-  tables about 10, so the chain from ``5_3_eco`` to GDS takes several
+  T27 the ECO stages from ``5_5_eco_skew`` to ``5_17_eco_line_hold`` took
+  5 to 10 minutes each, ``5_8_eco_corners`` 42 and ``5_12_eco_corners`` 30
+  minutes, and the capture, line-input and flat-hold tables about 10 to 20
+  each, so the chain from ``5_3_eco`` to GDS takes several
   hours and, with the top's sign-off, does not fit one working session
   from an empty folder.
 - ``eco_capture.tcl`` bounded the chain on ``u_port7/wd_index[2]`` by a

@@ -69,8 +69,11 @@ What binds the top now (`runs/top_run21.rst`, sections 3 and 4), setup at SS in 
 - paths in `u_slice7` behind the delay chain that `5_10_eco_capture` put on
   `u_port7/wd_index[2]` for capture hold in shift: -187.3 ps after
   `5_11_eco_capture_setup`, -20.2 ps after `5_12_eco_corners`, which made three cells of
-  that chain faster, judged by hold in func only; whether capture hold in shift still
-  holds there has not been timed flat.
+  that chain faster, judged by hold in func only; the flat tables of
+  `5_17_eco_line_hold` then listed 111 pins in `u_slice7` under +3 ps of shift hold at some
+  corner (8 of them `bank_address_q` inputs; `bank_address_q[0][1]`, for which that chain
+  was put in, is not among them); which of them that chain's faster cells caused was not
+  read.
 
 Every run is listed in `runs/runs.rst` with its record; `runs/signoff.csv` holds the
 figures of the last sign-off runs with `--record` (the partition's of run P13, the top's
@@ -83,7 +86,7 @@ Each has its row in `signoff/pending`.
 
 | Item | Figure | Cause, and what has been done |
 |---|---|---|
-| Top layout of the repaired RTL | T27 at `5_17_eco_line_hold`: setup -128.3 ps at SS (func), hold +3.5 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | `5_18_eco_flat_hold` (stopped on output-port keys, 163 pins needing delay for shift hold flat), `6_final`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
+| Top layout of the repaired RTL | T27 at `5_17_eco_line_hold`: setup -128.3 ps at SS (func), hold +3.6 ps at SS (func), shift hold +3.6 / +1.9 ps at SS / FF, the flow's figures | `5_18_eco_flat_hold` (stopped on output-port keys, 163 pins needing delay for shift hold flat), `6_final`, the GDS and the top's measurements have not run on the repaired RTL; setup misses on clock-gate enables behind `cell_ready` and in `u_slice7` behind a capture-hold chain (`runs/top_run21.rst`); the router's 204 violations in T26's `5_3_eco_electrical` are not in the database by sign-off's `routing` check (`runs/top_run20.rst`) |
 | Top sign-off | none of a finished layout on the repaired RTL; T19 (acdce6c): open on the line-port hold row | the 'tool:' row (the command's mean clock arrival leaves the partitions out, so the 512 line-port endpoints read -195.1 ps at SS on T19 while flat timing meets them); tried again with the slack check alone on T27's `5_7_eco_scan_hold`, which reads the same fault (-232.9 / -179.4 / -154.2 ps at SS / TT / FF), setup -104.3 ps at SS and shift hold -5.6 ps at FF (`runs/top_run21.rst`, section 3); setup at SS and the record check (`runs/signoff.csv` holds T19's figures) are listed as misses |
 | Partition flops and chains | 9,555 flops, chains of 2,389 (P13) against 8,000 and 2,000 | residues, slot store, FIFO and Cm rows exceed the plan's estimate |
 | lclk tree | 337.1 to 458.0 ps, 121.0 ps spread at SS (P13) against 350 and 80 ps | one gated tree for most of the partition's flops |
@@ -118,8 +121,8 @@ that produced it. Slack is in ps; SS, TT and FF are the slow, typical and fast c
 | cclk, pclk in the partition, SS | within 595 ps through the hierarchy | 228.6 to 267.8 / 236.5 to 281.8 ps | P13, `clock_report.tcl` |
 | Static IR drop, partition | 1 % | 0.35 % (VDD), 0.37 % (VSS) | P13 sign-off |
 | Four-state reset | no unknown control output | pass at both levels: the partition alone (control outputs known from 80.3 ns), and the top with its partitions (4 control outputs known from 80.3 ns to 1,200 ns) | P13 and T25 synthesized netlists, a65c33f, `fourstate_sim.py` |
-| Setup at SS, top, func | 0 or more | -129.3 after `5_12_eco_corners` (-187.3 after `5_11_eco_capture_setup`, -109.5 after `5_8_eco_corners`; flow's extraction; not finished); -104.3 by sign-off's slack check on `5_7_eco_scan_hold` | T27, ef36a9c |
-| Hold, top, func, SS / FF | 0 or more | +3.5 at SS after `5_12_eco_corners` (flow); at FF one scan input at -1.8 in that stage's own FF session, given a delay cell by `5_13_eco_scan_hold` (not finished); sign-off's slack check on `5_7_eco_scan_hold`: -232.9 / -154.2, the line ports of the 'tool:' row | T27, ef36a9c |
+| Setup at SS, top, func | 0 or more | -128.3 after `5_17_eco_line_hold` (-129.3 after `5_12_eco_corners`, -187.3 after `5_11_eco_capture_setup`, -109.5 after `5_8_eco_corners`; flow's extraction; not finished); -104.3 by sign-off's slack check on `5_7_eco_scan_hold` | T27, ef36a9c |
+| Hold, top, func, SS / FF | 0 or more | +3.6 at SS after `5_17_eco_line_hold` (flow); at FF one scan input at -1.8 in that stage's own FF session, given a delay cell by `5_13_eco_scan_hold` (not finished); sign-off's slack check on `5_7_eco_scan_hold`: -232.9 / -154.2, the line ports of the 'tool:' row | T27, ef36a9c |
 | Hold, top, shift, SS / FF | 0 or more | +3.6 / +1.9 after `5_16_eco_tclk_trim2` (flow; not finished); flat on `5_17_eco_line_hold`: 163 top-level pins under +3 ps at some corner, 23 of them cell bus outputs (worst -10.4 at FF), not mended since `5_18_eco_flat_hold` stopped; sign-off's slack check on `5_7_eco_scan_hold`: +1.0 / -5.6 | T27, ef36a9c |
 | Detailed route, top | no violation | 0 at the end of every route of T27 (router's count); sign-off's `routing` check read 0 on T26's `5_3_eco_electrical` (whose router counted 204) and `5_7_eco_scan_hold` | T27, ef36a9c; T26, 493daf4 |
 | Hold buffers, SLVT share, utilization, flops, chains, clock trees, flat timing, scan shift, DRC, LVS, IR, top | as the specification | not measured on the repaired RTL; T19 on acdce6c: hold buffers 9.03 %, SLVT 17.4 %, utilization 60.28 %, 11,696 flops, longest chain 1,950, flat timing met in both modes, DRC and LVS pass | T19, 9fd4018 (`runs/top_run14.rst`) |
@@ -156,8 +159,9 @@ database, its summary (`build/<level>/reports/<stage>.summary`) gives `route_vio
 and the router's report names each one, and sign-off's `routing` and `drc` checks judge
 the final layout. From an empty build folder the partition takes about 50 minutes and the
 top about 80 minutes to `5_3_eco` at `THREADS=12`; in T27 the ECO stages from
-`5_5_eco_skew` to `5_16_eco_tclk_trim2` took 5 to 10 minutes each, `5_8_eco_corners` 42
-and `5_12_eco_corners` 30 minutes, and the capture tables about 10 (`runs/weaknesses.rst`, section 3). `THREADS`
+`5_5_eco_skew` to `5_17_eco_line_hold` took 5 to 10 minutes each, `5_8_eco_corners` 42
+and `5_12_eco_corners` 30 minutes, and the capture, line-input and flat-hold tables about
+10 to 20 each (`runs/weaknesses.rst`, section 3). `THREADS`
 (default 8) sets every tool's thread count; at a fixed count the stages repeated their
 figures from run to run (T27 ran `5_5_eco_skew`, `5_7_eco_scan_hold` and
 `5_8_eco_corners` twice each with the same figures), but global route of T13 differed from
