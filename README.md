@@ -27,7 +27,7 @@ which the rebuild on 493daf4 repeated.
   and core resets synchronized once in the top and passed to the partitions, no FIFO_DROPS
   counted while a core reset holds the read side, port register accesses served through an
   APB reset, counters crossing to pclk as a held snapshot, and a reset clearing the
-  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on 6525d78.
+  counters' pclk copy. The testbench passes 12 of 12 runs; CI passed 8 of 8 on 8022052.
 - **Partition**: **signed off** on the repaired RTL. `signoff run signoff/gmp_port.toml
   --record` on run P13 (flow of fa48d86, `make port THREADS=8`) ended `SIGNOFF PASS gmp_port:
   26 passed`; P13 rebuilt from synthesis on a new machine repeated every figure, and
@@ -168,15 +168,13 @@ figures from run to run (T27 ran `5_5_eco_skew`, `5_7_eco_scan_hold` and
 T12b's with the same flow and inputs (cause not found).
 
 The test command is `make ci`. `.ci/run` installs what it uses and runs it; on a fresh
-clone of 6525d78, with an empty HOME and an environment holding only PATH and FLOW_HOME,
-it printed `ci: 8 passed, 0 failed` in about 25 minutes: model tests, the top's bench with
+clone of 8022052, with an empty HOME and an environment holding only PATH and FLOW_HOME,
+it printed `ci: 8 passed, 0 failed` in about 25 minutes (as on 6525d78): model tests, the top's bench with
 coverage and mutants (lines 99.58 %, branches 99.16 %, mutants 27 of 30 and 19 of 20, the
 same four survivors), the partition's design, `make reset-skew`, `make
 counter-visibility`, the partition placed with its floorplan and scan checks (the
-chain-length miss open as listed), and `signoff run --early` on both levels. The commits
-after 6525d78 change the top's ECO stage scripts (`eco_corners.tcl`, `eco_lib.tcl`,
-`eco_scan_hold.tcl`), which CI does not run, run records, `signoff/pending` and this
-file.
+chain-length miss open as listed), and `signoff run --early` on both levels. CI does not
+run the top's ECO stage scripts.
 
 ## Layout of the repository
 
